@@ -1,0 +1,397 @@
+Clackamas-PCC specification
+===========================
+
+Clackamas-PCC is the polar-domain codebook correlator of a 256-antenna radio
+unit. It correlates an accumulated pilot vector against a codebook of 128
+angles and 8 distance rings and reports the best angle and ring. It is built
+in ASAP7 at 1.0625 GHz as eight hardened slices (``pcc_slice``) under one top
+(``pcc_top``). Each slice serves one 32-antenna subarray. Ports and registers
+are listed in the interface document. This document gives the function, the
+timing contracts between the levels, clocking, resets, modes and the
+floorplan.
+
+Search
+------
+
+A search accumulates S pilot vectors, S from 1 to 128, and then reads out
+once. S is taken from the SYMBOLS register when the search starts, which is
+when the first beat of its first vector is accepted.
+
+Pilot vectors
+~~~~~~~~~~~~~
+
+A pilot vector is 32 beats of 160 bits. Beat k carries antennas 8k to 8k+7.
+Sample j of a beat (antenna 8k+j) holds I in bits 20j+9 to 20j and Q in bits
+20j+19 to 20j+10, both 10-bit two's complement. Beats 4s to 4s+3 belong to
+slice s, whose local antenna m = 8(k - 4s) + j runs from 0 to 31.
+
+The top counts accepted beats. ``s_axis_pilot_tlast`` must come on beat 31
+and on no other beat. A vector is dropped when:
+
+- ``tlast`` comes on beat k < 31 (early). The vector ends with that beat.
+- beat 31 comes without ``tlast`` (late or missing). Every following beat up
+  to and including the next beat with ``tlast`` is dropped too.
+
+A dropped vector is not counted in the search and sets the sticky
+``frame_error`` bit of STATUS. The next accepted beat is beat 0 of a new
+vector. Since the top counts from zero after ``rst_n``, a reset in the middle
+of the deframer's vector is caught the same way. The beats of a dropped vector
+may already stand in a slice's buffer. They are overwritten by the next vector,
+since each beat carries its buffer and beat position.
+
+Each slice double-buffers its 32 samples. A vector is written into the buffer
+that the next symbol will read, while the other buffer is processed. The
+pilot stream is held (``tready`` low) while no buffer is free.
+
+Batches and the phase recurrence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol is processed in BATCHES = ceil(32/B) batches of B antennas. B is 4,
+so a symbol has 8 batches. Batch b holds local antennas n = Bb + j, j from 0
+to B-1. Lanes with n above 31 (for B of 3 or 5) get a zero sample. A batch
+steps the 128 angles once each, one per cycle, in ascending order, so a symbol
+takes 128 x BATCHES = 1,024 cycles.
+
+Each slice holds nine 32-bit coefficients per ring r, in units of 2^-32 of a
+turn:
+
+======  ======  ==========================================
+Word    Name    Meaning
+======  ======  ==========================================
+0       P0      phase at angle 0 of antenna 0
+1       P1      first difference of P along the antennas
+2       P2      second difference of P along the antennas
+3       D0      angle step at angle 0 of antenna 0
+4       D1      first difference of D along the antennas
+5       D2      second difference of D along the antennas
+6       Q0      second difference along angles, antenna 0
+7       Q1      first difference of Q along the antennas
+8       Q2      second difference of Q along the antennas
+======  ======  ==========================================
+
+All arithmetic below is modulo 2^32. For local antenna n the seeds are
+
+- p0(n) = P0 + n P1 + n(n-1)/2 P2
+- d0(n) = D0 + n D1 + n(n-1)/2 D2
+- q(n)  = Q0 + n Q1 + n(n-1)/2 Q2
+
+The slice forms them by additions, stepping along the antennas. At the start
+of each batch, every lane of every ring loads p = p0(n), d = d0(n) and
+dd = q(n). In each later cycle of the batch p <= p + d and d <= d + dd. The
+phase of antenna n, ring r and angle a is therefore
+
+  phi(n, a) = p0(n) + a d0(n) + a(a-1)/2 q(n).
+
+A near-field codebook is a quadratic in the antenna index and in the sine of
+the angle, so nine words describe one ring exactly up to rounding. The rounding
+of the highest-order words is multiplied by about 465 along the antennas and
+8,001 along the angles. At 32 bits the worst phase error of such a codebook is
+0.1 degree (1.4 at 28 bits, 22 at 24).
+
+Rotator
+~~~~~~~
+
+The rotation index is the phase rounded to eighths of a turn:
+k = (phi + 2^28) >> 29, taken modulo 8. The sample x = I + jQ is multiplied by
+e^(j k pi/4). With s(v) = (181 v + 128) >> 8, an arithmetic shift that rounds
+toward minus infinity, the product (I', Q') is:
+
+===  ===============  ===============
+k    I'               Q'
+===  ===============  ===============
+0    I                Q
+1    s(I - Q)         s(I + Q)
+2    -Q               I
+3    s(-I - Q)        s(I - Q)
+4    -I               -Q
+5    s(Q - I)         s(-I - Q)
+6    Q                -I
+7    s(I + Q)         s(Q - I)
+===  ===============  ===============
+
+The sums are formed in 11 bits before scaling, and I' and Q' are 11-bit two's
+complement (from -724 to 724).
+
+Accumulation
+~~~~~~~~~~~~
+
+For each ring and angle, the B rotated samples of a batch are added, and the
+sum is added into word a of the ring's bank. Bank words hold 22-bit two's
+complement I (bits 21:0) and Q (bits 43:22), which wrap on overflow. The first
+batch of the first symbol of a search writes its sum without reading, which
+clears the bank. A word is never read and written in the same cycle.
+
+Readout and window
+~~~~~~~~~~~~~~~~~~
+
+When the last symbol of a search is accumulated, the top reads out:
+
+1. Far pass. Angles 0 to 127 of ring 7, one read per cycle. For each angle the
+   top adds the eight slices' I and Q into 25-bit totals and forms the 50-bit
+   magnitude M = I^2 + Q^2. The compare module keeps the best angle a*.
+2. Window. The window start is w = min(max(a* - 2, 0), 123). The top reads
+   angles w to w+4 on every ring, 40 reads, ring 0 first and angle w first
+   within a ring. The compare module keeps the best of the 40.
+
+The compare module orders candidates by M, larger first, then by the lower
+angle, then by the lower ring. The first candidate of a pass is always taken.
+The order of the reads therefore does not change the outcome.
+
+The result word carries the window's winner:
+
+===========  ============================================================
+Bits         Field
+===========  ============================================================
+6:0          angle
+9:7          ring
+15:10        search count, modulo 64, 0 for the first search after rst_n
+25:16        the 10 bits of M that follow its leading one, zero filled
+31:26        E, the bit length of M (0 when M is 0)
+===========  ============================================================
+
+Readout starts when the last symbol's last bank read is done and the result
+register is empty or is taken in that cycle. Once started it never stalls. A
+result held back by ``res_ready`` therefore holds the next search in its
+banks, and the pilot stream backs up through the double buffers.
+
+Enable and idle
+~~~~~~~~~~~~~~~
+
+While CTRL.enable is 1, the top accepts pilot beats and runs searches. When
+enable is cleared, no first beat of a new search is accepted. A search whose
+first beat was accepted completes with the coefficients it started with, its
+remaining beats are accepted and its result is delivered. Then ``tready``
+stays low and STATUS.idle is set. A vector accepted into a buffer always
+belongs to a search that has started, so no accepted data is discarded.
+
+Coefficient and SYMBOLS writes are performed only while enable is 0 and idle
+is 1. At other times they are answered with SLVERR and have no effect.
+
+Slice timing contract
+---------------------
+
+The slice has no parameter or strap. Every slice input is captured in a
+register at the slice's edge, and every output comes from a register. Edges
+below are counted in ``clk`` cycles from the edge T at which the top launches
+``ctl_start``. g = 128b + a counts the steps of a symbol.
+
+=================  ============================================================
+Edge               Event
+=================  ============================================================
+T                  top launches ``ctl_start``, ``ctl_first``, ``ctl_buf``
+T + 1              slice captures them
+T + 2 + 128b       batch b's samples are read from buffer ``ctl_buf``
+T + 3 + g          phase register holds phi for step g (seeds at T + 3 + 128b)
+T + 4 + g          rotator, first stage
+T + 5 + g          rotator, second stage
+T + 6 + g          batch sum of the B lanes, bank read of word a
+T + 7 + g          bank write of word a
+=================  ============================================================
+
+For a symbol of 1,024 steps, the last bank read is at T + 1,029 and the last
+write at T + 1,030. The next symbol may be started at T + 1,024, back to back.
+The ring engines' clock gate is open from T + 2 until the last write.
+
+Pilot beats are captured at W + 1 when launched at W and stored at W + 2. The
+last beat of a vector must be launched no later than T - 1 for the symbol
+that reads it, and a buffer that a symbol reads may be written from
+T + 1,024 on.
+
+A readout request launched at Q is captured at Q + 1, the bank samples the
+address at Q + 2, and ``rdo_data`` is launched at Q + 3. The slice's readout
+latency is exactly 3 cycles. The top keeps each bank's read port to one user:
+
+- the far pass's first request is launched no earlier than T + 1,028 of the
+  search's last symbol, so it reaches the bank after the last engine read.
+- the next search's first ``ctl_start`` is launched after the last window
+  request.
+
+``rdo_data`` carries I in bits 21:0 and Q in bits 43:22 of the requested ring
+and angle. Bit 44 is 0 in the base design and carries the ring's overflow flag
+in revision B. Bits 47:45 are 0. A coefficient write (``cfg_we``) is only
+issued while idle.
+
+Top timing
+----------
+
+Readout loop
+~~~~~~~~~~~~
+
+=======  ============================================================
+Edge     Event
+=======  ============================================================
+0        top launches ``rdo_req``, ``rdo_ring``, ``rdo_angle``
+1        slice captures the request
+2        bank samples the address
+3        slice launches ``rdo_data``
+4        top captures the readout, one register per slice
+5, 6     adder tree of eight, 25-bit I and Q
+7, 8     squares, two stages
+9        sum of squares
+10       compare and running maximum
+11       window start, first window request launched
+=======  ============================================================
+
+The loop from the last far-pass request to the first window request is 11
+cycles and must never exceed 16. The running-maximum update takes one cycle.
+An assertion in the top checks the 16-cycle bound on every search.
+
+Throughput
+~~~~~~~~~~
+
+============================================  =============
+Interval                                      Cycles
+============================================  =============
+Symbol                                        1,024
+Last engine read to far-pass start            about 4
+Far pass                                      128
+Loop                                          11
+Window                                        40
+Next search start after last window request   about 1
+============================================  =============
+
+A one-symbol search therefore repeats every 1,208 cycles or so. The bench
+prints ``FIGURE search_cycles N``, the longest interval between consecutive
+results of back-to-back one-symbol searches with pilots offered without gaps
+and results taken at once. The limit is 1,280. B of 3 would give about 1,600
+and is excluded.
+
+Clocks
+------
+
+======================  ===========  ===========  ===================================
+Clock                   Port         Period       Domain
+======================  ===========  ===========  ===================================
+``clk``                 clk          0.941176 ns  all but the register block
+``axil_clk``            axil_clk     1.882352 ns  AXI4-Lite slave and its registers
+======================  ===========  ===========  ===================================
+
+``axil_clk`` comes from the source of ``clk`` at half its rate, and its
+rising edges fall on every other rising edge of ``clk``. The two are related
+and timed together. The clk side cannot tell the axil_clk phase, so every
+transfer between them is a toggle flag or a held level. There are no
+asynchronous inputs and no synchronizers.
+
+Transfers between the clocks:
+
+- coefficient and STATUS writes, a toggle request from axil_clk with its data
+  held, and a toggle acknowledge back.
+- CTRL.enable and SYMBOLS, held levels read by the clk side.
+- STATUS.idle and STATUS.frame_error, held levels read by the axil_clk side.
+
+Resets
+------
+
+Both resets are synchronous and active low: ``rst_n`` for the clk domain and
+``s_axil_aresetn`` for the axil_clk domain. The top registers ``rst_n`` once
+before it reaches its own logic and the slices, and each slice registers it
+once more.
+
+============================  ==========================  =================
+Reset                         Minimum length              Clears
+============================  ==========================  =================
+``rst_n``                     8 clk cycles                clk domain
+``s_axil_aresetn``            4 axil_clk cycles           axil_clk domain
+============================  ==========================  =================
+
+A reset of the clk domain alone (``rst_n``):
+
+- clears the pilot input, deframer, sequencer, readout, result register,
+  STATUS.frame_error and the search count. ``tready`` and ``res_valid`` are
+  low while it is in effect and for at least the first cycle after it ends.
+- keeps the coefficients and the bank contents, which hold no reset. The
+  next search clears its banks as usual.
+- keeps CTRL and SYMBOLS, which live in the axil_clk domain. With enable set,
+  searching resumes after the reset.
+- clears both ends of the write handshake. A write already accepted and
+  waiting on it is answered with SLVERR. It may or may not have been
+  performed. While ``rst_n`` is in effect, writes to coefficient and STATUS
+  addresses are not accepted (``awready`` stays low for them).
+
+A reset of the axil_clk domain alone (``s_axil_aresetn``):
+
+- clears the AXI4-Lite slave, CTRL (enable 0) and SYMBOLS (S = 1).
+- clears both ends of the write handshake. A write in flight may or may not
+  have been performed.
+- keeps the clk domain running. A search that has started completes and
+  delivers its result, then the top goes idle since enable is 0.
+
+Each side takes the other domain's reset as an ordinary synchronous input,
+which the related clocks allow.
+
+Modes and scan
+--------------
+
+=========  =====================================================================
+Mode       Description
+=========  =====================================================================
+func       both clocks at their functional rates, ``scan_en`` = 0
+shift      both clocks at 100 MHz from the tester, ``scan_en`` = 1
+=========  =====================================================================
+
+Every flop is a scan flop (ASAP7 SDFH), put in after synthesis by the
+project's own database script. The slice has four chains and the top eight.
+Chains do not mix clocks. Clock gates take ``scan_en`` on their test enable.
+The scan ports stand in the RTL, and the RTL drives the slice's ``scan_out``
+low.
+
+Floorplan
+---------
+
+The outline and the figures below are first estimates. They are set again
+from the first synthesis at 46% slice utilization, counting cells, taps and
+the banks over the core, and allowing 8 to 24% of growth from scan, the clock
+tree, hold buffers at the bank pins and repair.
+
+Slice
+~~~~~
+
+- West and east edges are twice as long as north and south. First estimate
+  84 x 168 um.
+- The eight banks (8.36 x 33.6 um each) stand in two columns of four against
+  the west and east edges. The west column is mirrored (MY), so every pin
+  field faces the centre. Ring engine r is fenced beside bank r's pin field.
+- The sample store and the pilot pins are at the north end. The readout mux,
+  control, coefficient and scan pins and the clock are at the south end.
+- The bus pins are at equal heights on the west and east edges, bit 0 nearest
+  the south edge. The banks block M1 to M4, so the bus crosses them on M6. The
+  bus flops sit in the centre strip at their bit's height.
+- Signals and supplies stop at M6. The supply pins are the M6 straps.
+
+Top
+~~~
+
+- Upper row S0 to S3 in R0, lower row S4 to S7 in MX, readout edges facing a
+  central spine. Channels between slices are 12 um at most.
+- The bus of each row runs west to east through its four slices, one
+  register stage in each, so ``dl0_out`` is ``dl0_in`` four cycles later.
+  The west and east margins hold the bus port buffers.
+- The spine holds the sequencer and readout. The first adder level adds each
+  column's pair (S0 + S4 and so on) beside that column.
+- A north strip holds the pilot port registers. The lower row's pilots are
+  registered again in the spine and cross the lower slices on M7.
+- A south strip holds the result and AXI4-Lite registers, the crossing
+  registers and the clock and reset pins.
+- The top routes to M7 and has its supply straps on M7 over the slices.
+
+Power
+~~~~~
+
+The static IR-drop limit of 3% per rail is shared: 2.0% to the slice and 1.0%
+to the top. Each bank counts 3 mW in the slice's analysis. Current enters a
+slice only where a top M7 strap crosses a slice M6 strap. The top's M7 straps
+over the slices are 0.544 um wide at a pitch of 10.8 um, VDD at slice-local
+x = 2.7 + 10.8i um and VSS at x = 8.1 + 10.8i um, so each slice is placed with
+its origin on the 10.8 um grid. The slice's analysis is fed at exactly those
+crossings.
+
+Revisions
+---------
+
+The base design is frozen at RTL freeze. Revision A (ECO 1) orders equal
+magnitudes by the distance of the angle from boresight (index 64), the lower
+index breaking an equal distance. Revision B (ECO 2, on revision A) adds a
+sticky overflow flag for each ring accumulator, cleared when a search starts,
+on ``rdo_data`` bit 44 and gathered into STATUS.overflow. The base design
+carries the spare readout bit, the spare status bit and the compare module's
+angle key for them.
