@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix now in the specification and the test or run that covers
+it. Rows R13 to R16 came from a second reading of the plan. A row whose
+coverage has not run yet says so in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 80 x 160 um and 46% the banks take 17.6% of the core, which leaves
+       less than an XOR2 for each logic cell and nothing for scan, hold
+       buffers or repair.
+     - serious
+     - The outline is set from the first synthesis at 46%, counting cells,
+       taps and banks, with 8 to 24% of growth allowed.
+     - Cell count of the first synthesis (``runs/``), utilization check
+       ``flow/check`` on the placed slice.
+   * - R2
+     - A slice fed over its whole M6 straps hides about 16 mV of drop along
+       the straps beside a bank, and the top sees only the abstract.
+     - serious
+     - The top's M7 pitch and offset over the slices are fixed in the
+       specification. The slice's analysis is fed only at the M7 crossings.
+     - Slice and top ``ir`` checks (not run yet).
+   * - R3
+     - Slice flops clocked about 85 ps after the top's would need thousands
+       of hold buffers on top-to-slice paths at FF.
+     - minor
+     - The top's clk tree targets the slice's insertion delay from its
+       Liberty view, and axil_clk is built to the same target.
+     - Flat timing script at FF and the hold-buffer count (not run yet).
+   * - R4
+     - ``rst_n`` alone clears one end of a toggle crossing and replays the
+       last coefficient write, or acknowledges a write without doing it.
+     - serious
+     - Both ends of every crossing are cleared by either reset. Writes to
+       the clk domain are not accepted while ``rst_n`` is in effect.
+     - Bench runs ``test=resets`` and ``test=crossing_resets``.
+   * - R5
+     - ``rst_n`` in mid-vector makes the top take the deframer's beat 16 as
+       beat 0, and every later vector is 16 beats out of step.
+     - serious
+     - ``tlast`` is checked against the beat count. A bad vector is dropped
+       through the next ``tlast`` and sets ``frame_error``.
+     - Bench runs ``test=framing`` and ``test=resets``.
+   * - R6
+     - With ``res_ready`` low, the next one-symbol search overwrites the
+       single result register.
+     - serious
+     - Readout starts only when the result register is empty or taken in
+       that cycle. The banks hold the finished search.
+     - Bench run ``test=backpressure``.
+   * - R7
+     - A coefficient write during batch 4 gives that search a mix of two
+       codebooks.
+     - serious
+     - Clearing enable lets the search finish and sets idle. COEF and
+       SYMBOLS writes are performed only while idle, else SLVERR.
+     - Bench run ``test=registers``.
+   * - R8
+     - In the window, ring 2 angle 42 and ring 5 angle 38 tie. Keeping the
+       first read gives 42, while the ECO is defined against the lower
+       index.
+     - minor
+     - One compare module orders by magnitude, then the lower angle, then
+       the lower ring, so the read order does not matter.
+     - Bench run ``test=ties``.
+   * - R9
+     - Revision B adds flops to a frozen clock tree, which its ``frozen``
+       check would reject.
+     - minor
+     - The revision's [frozen] table keeps the clock tree and lists exactly
+       the new flops as exceptions.
+     - ``frozen`` check of revision B at both levels (not run yet).
+   * - R10
+     - A far pass requested at the top's own count of the last angle reaches
+       bank 7 in the cycle of the engine's last read, and a next search
+       started early overwrites window words before they are read.
+     - serious
+     - The specification gives the engine stage chart. The far pass starts
+       no earlier than T + 1,028, and the next search after the last window
+       request.
+     - Assertions in ``pcc_bank`` (one word never read and written in one
+       cycle) and in the top (bank read port order), on every bench run.
+   * - R11
+     - At 24 bits the stepped phase is up to 22 degrees off and 5.1% of
+       rotator indices are wrong.
+     - serious
+     - W is 32, with 32-bit coefficients in units of 2^-32 of a turn.
+     - Reference model's codebook phase-error study, and the bench's
+       bit-exact comparison against its model.
+   * - R12
+     - Searches of 1, 3 and 1 symbols back to back have no marked start, so
+       a change of S one search late shifts every later result. The result
+       word cannot hold the 50-bit magnitude.
+     - minor
+     - S changes only while idle and is captured at each search start. The
+       result word carries angle, ring, count and a scaled magnitude.
+     - Bench run ``test=symbols``.
+   * - R13
+     - A vector dropped on beat 9 leaves slice 2 with beats 8 and 9. A slice
+       that counts its own beats then stores the next vector's beats in the
+       wrong positions.
+     - serious
+     - Each beat carries its buffer (``pil_buf``) and beat position
+       (``pil_beat``) from the top's counter, so a dropped vector is
+       overwritten.
+     - Bench run ``test=framing`` (early ``tlast`` at beats that are not a
+       multiple of four).
+   * - R14
+     - ``rst_n`` alone clears the crossing while an accepted coefficient
+       write waits on it, and the register bus hangs without BVALID.
+     - serious
+     - The slave answers every accepted write still waiting on the crossing
+       with SLVERR. Such a write may or may not have been performed.
+     - Bench run ``test=crossing_resets``.
+   * - R15
+     - The top's IR analysis would see only its own 16,000 cells and not
+       the current of the eight slices drawn through its M7 straps.
+     - serious
+     - Each slice instance counts with its own run's analysed power, banks
+       included, drawn at the M7 to M6 crossings. The top's ``ir`` check
+       fails where that power is missing.
+     - Top ``ir`` check (not run yet).
+   * - R16
+     - With S = 1 and vector N+1 buffered, clearing enable left three
+       possible fates for that vector.
+     - minor
+     - No first beat of a new search is accepted after enable clears. A
+       search whose first beat was accepted completes with the old
+       coefficients.
+     - Bench run ``test=registers``.
