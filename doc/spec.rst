@@ -208,8 +208,15 @@ latency is exactly 3 cycles. The top keeps each bank's read port to one user:
 
 ``rdo_data`` carries I in bits 21:0 and Q in bits 43:22 of the requested ring
 and angle. Bit 44 is 0 in the base design and carries the ring's overflow flag
-in revision B. Bits 47:45 are 0. A coefficient write (``cfg_we``) is only
-issued while idle.
+in revision B. Bits 47:45 are 0.
+
+A coefficient write (``cfg_we``) is only issued while idle. It restarts the
+seed steppers from antenna 0, which then take B cycles to prepare the seeds of
+batch 0, so ``ctl_start`` must come at least B cycles after the last
+``cfg_we``. The 32 beats of a search's first vector always give that time.
+Besides the engines' gates, the sample store gates each buffer and beat, and
+the seed unit gates its steppers. Every gate takes ``scan_en`` on its test
+enable.
 
 Top timing
 ----------

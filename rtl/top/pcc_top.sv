@@ -49,4 +49,226 @@ module pcc_top
   output logic [7:0]           scan_out
 );
 
+  localparam int ROW_SLICES = SLICES / 2;
+
+  // RESET
+  logic rst_n_q;                          // clk-domain reset for the top and the slices
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // REGISTERS
+  logic        axil_reset_n;
+  logic        enable;
+  logic [6:0]  symbols;
+  logic        write_request;
+  logic        write_status;
+  logic [9:0]  write_address;
+  logic [31:0] write_data;
+  logic        write_ack;
+  logic        idle;
+  logic        frame_error;
+  logic        frame_error_clear;
+
+  pcc_registers u_registers (
+    .axil_clk         (axil_clk),
+    .s_axil_aresetn   (s_axil_aresetn),
+    .s_axil_awaddr    (s_axil_awaddr),
+    .s_axil_awvalid   (s_axil_awvalid),
+    .s_axil_awready   (s_axil_awready),
+    .s_axil_wdata     (s_axil_wdata),
+    .s_axil_wstrb     (s_axil_wstrb),
+    .s_axil_wvalid    (s_axil_wvalid),
+    .s_axil_wready    (s_axil_wready),
+    .s_axil_bresp     (s_axil_bresp),
+    .s_axil_bvalid    (s_axil_bvalid),
+    .s_axil_bready    (s_axil_bready),
+    .s_axil_araddr    (s_axil_araddr),
+    .s_axil_arvalid   (s_axil_arvalid),
+    .s_axil_arready   (s_axil_arready),
+    .s_axil_rdata     (s_axil_rdata),
+    .s_axil_rresp     (s_axil_rresp),
+    .s_axil_rvalid    (s_axil_rvalid),
+    .s_axil_rready    (s_axil_rready),
+    .clk_reset_n      (rst_n_q),
+    .axil_reset_n     (axil_reset_n),
+    .enable           (enable),
+    .symbols          (symbols),
+    .write_request    (write_request),
+    .write_status     (write_status),
+    .write_address    (write_address),
+    .write_data       (write_data),
+    .write_ack        (write_ack),
+    .idle             (idle),
+    .frame_error      (frame_error)
+  );
+
+  logic [SLICES-1:0] cfg_we;
+  logic [6:0]        cfg_addr;
+  logic [31:0]       cfg_data;
+
+  pcc_cfg_writer u_cfg_writer (
+    .clk              (clk),
+    .rst_n            (rst_n_q),
+    .axil_reset_n     (axil_reset_n),
+    .write_request    (write_request),
+    .write_status     (write_status),
+    .write_address    (write_address),
+    .write_data       (write_data),
+    .write_ack        (write_ack),
+    .cfg_we           (cfg_we),
+    .cfg_addr         (cfg_addr),
+    .cfg_data         (cfg_data),
+    .frame_error_clear(frame_error_clear)
+  );
+
+  // PILOT INPUT
+  logic                      buffer_release;
+  logic                      search_start;
+  logic                      vector_done;
+  logic                      vector_buf;
+  logic                      vector_first;
+  logic                      vector_last;
+  logic [SLICES-1:0]         pil_valid;
+  logic [1:0]                pil_buf;
+  logic [1:0][1:0]           pil_beat;
+  logic [1:0][BEAT_BITS-1:0] pil_data;
+
+  pcc_pilot_input u_pilot_input (
+    .clk                (clk),
+    .rst_n              (rst_n_q),
+    .s_axis_pilot_tdata (s_axis_pilot_tdata),
+    .s_axis_pilot_tvalid(s_axis_pilot_tvalid),
+    .s_axis_pilot_tlast (s_axis_pilot_tlast),
+    .s_axis_pilot_tready(s_axis_pilot_tready),
+    .enable             (enable),
+    .symbols            (symbols),
+    .frame_error_clear  (frame_error_clear),
+    .frame_error        (frame_error),
+    .buffer_release     (buffer_release),
+    .search_start       (search_start),
+    .vector_done        (vector_done),
+    .vector_buf         (vector_buf),
+    .vector_first       (vector_first),
+    .vector_last        (vector_last),
+    .pil_valid          (pil_valid),
+    .pil_buf            (pil_buf),
+    .pil_beat           (pil_beat),
+    .pil_data           (pil_data)
+  );
+
+  // SEQUENCER
+  logic       ctl_start;
+  logic       ctl_first;
+  logic       ctl_buf;
+  logic       rdo_req;
+  logic [2:0] rdo_ring;
+  logic [6:0] rdo_angle;
+  logic       rdo_first;
+  logic       rdo_last;
+  logic       rdo_window;
+  logic       result_free;
+  logic       far_done;
+  logic [6:0] window_start;
+  logic       search_end;
+
+  pcc_sequencer u_sequencer (
+    .clk           (clk),
+    .rst_n         (rst_n_q),
+    .enable        (enable),
+    .search_start  (search_start),
+    .vector_done   (vector_done),
+    .vector_buf    (vector_buf),
+    .vector_first  (vector_first),
+    .vector_last   (vector_last),
+    .buffer_release(buffer_release),
+    .ctl_start     (ctl_start),
+    .ctl_first     (ctl_first),
+    .ctl_buf       (ctl_buf),
+    .rdo_req       (rdo_req),
+    .rdo_ring      (rdo_ring),
+    .rdo_angle     (rdo_angle),
+    .rdo_first     (rdo_first),
+    .rdo_last      (rdo_last),
+    .rdo_window    (rdo_window),
+    .result_free   (result_free),
+    .far_done      (far_done),
+    .window_start  (window_start),
+    .search_end    (search_end),
+    .idle          (idle)
+  );
+
+  // READOUT
+  logic [SLICES-1:0][RDO_BITS-1:0] rdo_data;
+
+  pcc_readout u_readout (
+    .clk         (clk),
+    .rst_n       (rst_n_q),
+    .rdo_req     (rdo_req),
+    .rdo_first   (rdo_first),
+    .rdo_last    (rdo_last),
+    .rdo_window  (rdo_window),
+    .rdo_ring    (rdo_ring),
+    .rdo_angle   (rdo_angle),
+    .rdo_data    (rdo_data),
+    .far_done    (far_done),
+    .window_start(window_start),
+    .search_end  (search_end),
+    .result_free (result_free),
+    .res_data    (res_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready)
+  );
+
+  // SLICES
+  logic [SLICES-1:0][DL_BITS-1:0] dl_west;
+  logic [SLICES-1:0][DL_BITS-1:0] dl_east;
+  logic [SLICES-1:0][3:0]         slice_scan_in;
+  logic [SLICES-1:0][3:0]         slice_scan_out;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int ROW = s / ROW_SLICES;
+
+    // Bus runs west to east through each row
+    if (s == 0) begin : g_bus_row0
+      assign dl_west[s] = dl0_in;
+    end else if (s == ROW_SLICES) begin : g_bus_row1
+      assign dl_west[s] = dl1_in;
+    end else begin : g_bus_chain
+      assign dl_west[s] = dl_east[s-1];
+    end
+
+    // The slice's four chains in series form one top chain
+    assign slice_scan_in[s] = {slice_scan_out[s][2:0], scan_in[s]};
+    assign scan_out[s]      = slice_scan_out[s][3];
+
+    pcc_slice u_slice (
+      .clk      (clk),
+      .rst_n    (rst_n_q),
+      .pil_valid(pil_valid[s]),
+      .pil_buf  (pil_buf[ROW]),
+      .pil_beat (pil_beat[ROW]),
+      .pil_data (pil_data[ROW]),
+      .ctl_start(ctl_start),
+      .ctl_first(ctl_first),
+      .ctl_buf  (ctl_buf),
+      .cfg_we   (cfg_we[s]),
+      .cfg_addr (cfg_addr),
+      .cfg_data (cfg_data),
+      .rdo_req  (rdo_req),
+      .rdo_ring (rdo_ring),
+      .rdo_angle(rdo_angle),
+      .rdo_data (rdo_data[s]),
+      .dl_in    (dl_west[s]),
+      .dl_out   (dl_east[s]),
+      .scan_en  (scan_en),
+      .scan_in  (slice_scan_in[s]),
+      .scan_out (slice_scan_out[s])
+    );
+  end
+
+  assign dl0_out = dl_east[ROW_SLICES-1];
+  assign dl1_out = dl_east[SLICES-1];
+
 endmodule
