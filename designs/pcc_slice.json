@@ -7,7 +7,7 @@
   "bench": {
     "top": "pcc_tb",
     "files": ["rtl/top/*.sv", "tb/pcc_tb.sv"],
-    "instance": "dut.u_slice_0",
+    "instance": "dut.g_slice[0].u_slice",
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,17 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR NUM_CORES
+export TMPDIR = /tmp
+
+YOSYS = yosys -q
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: all clean
+all: pcc_slice-place
+
+include flow/slice/slice.mk
+-include flow/top.mk
+-include ci.mk
+
+clean: clean-pcc_slice

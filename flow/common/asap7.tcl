@@ -1,0 +1,27 @@
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+
+# TECHNOLOGY
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+
+# STANDARD CELLS
+foreach vt {R L SL} {
+  dict set cell_lefs $vt $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  dict set ss_libs $vt [list \
+    $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib]
+}
+
+# Small drives and the x1p5 family crowd the pins, and DFFHQx4 has no scan twin.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+  DFFHQx4_* DFFLQ* DFFASRHQN*
+}
+
+# MACROS
+set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef]
+set macro_libs [list $lib_dir/fakeregfile_128x64.lib]

@@ -1,0 +1,54 @@
+source flow/common/asap7.tcl
+source $::env(SETTINGS)
+set out $::env(OUT_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# DESIGN
+source flow/common/read_libs.tcl
+read_db $out/2_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use [get_lib_cells $dont_use_cells]
+
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MAX_ROUTING_LAYER) $max_routing_layer
+source $platform_dir/fastroute.tcl
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
+
+# SCAN CHAINS
+source flow/common/scan_stitch.tcl
+
+# REPAIR
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+global_connect
+
+# LEGALIZATION
+source flow/slice/fences.tcl
+join_fences
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $out/3_place.odb
+
+# REPORTS
+estimate_parasitics -placement
+set reports $out/reports
+tee -quiet -file $reports/3_place_timing.txt {report_worst_slack -max}
+tee -quiet -append -file $reports/3_place_timing.txt {report_tns}
+tee -quiet -append -file $reports/3_place_timing.txt {report_checks -path_delay max -group_path_count 5 -format summary}
+tee -quiet -append -file $reports/3_place_timing.txt {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}}
+tee -quiet -file $reports/3_place_area.txt {report_design_area}
+tee -quiet -append -file $reports/3_place_area.txt {report_cell_usage}
+source flow/common/vt_share.tcl
+tee -quiet -file $reports/3_place_vt.txt {report_vt_share}
+
+source flow/common/write_boxes.tcl
+write_boxes $reports/3_place_boxes.txt

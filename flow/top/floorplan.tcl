@@ -1,0 +1,138 @@
+source flow/common/asap7.tcl
+source $::env(SETTINGS)
+set out $::env(OUT_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# DESIGN
+read_lef $tech_lef
+foreach vt {R L SL} { read_lef [dict get $cell_lefs $vt] }
+read_lef $::env(SLICE_LEF)
+source flow/common/read_libs.tcl
+read_verilog $out/1_synth.v
+link_design pcc_top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_master [[ord::get_db] findMaster pcc_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+
+# OUTLINE
+# The column pitch is the least multiple of the strap pitch that leaves the minimum channel, so every
+# slice origin falls on the strap grid.
+set column_pitch [expr {ceil(($slice_width + $min_channel) / $strap_pitch) * $strap_pitch}]
+set channel [expr {$column_pitch - $slice_width}]
+set die_width [expr {$west_margin + 3 * $column_pitch + $slice_width + $east_margin}]
+set lower_y $south_strip
+set upper_y [expr {$south_strip + $slice_height + $spine}]
+set die_height [expr {$upper_y + $slice_height + $north_strip}]
+puts [format "outline %.2f x %.2f um, slices %.2f x %.2f um, channels %.2f um" \
+  $die_width $die_height $slice_width $slice_height $channel]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SLICES
+# S0 to S3 form the upper row and S4 to S7 the lower, west to east. The lower row is mirrored so
+# that both rows turn their readout edge to the spine.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice_master} continue
+  regexp {(\d+)\D*$} [$inst getName] -> index
+  dict set slices $index $inst
+}
+if {[dict size $slices] != 8} { error "found [dict size $slices] slices, expected 8" }
+
+dict for {index inst} $slices {
+  set x [expr {$west_margin + ($index % 4) * $column_pitch}]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $upper_y] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $lower_y] -orientation MX
+  }
+  set halo [expr {round($slice_halo * $dbu)}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $slice_halo \
+  -halo_width_y $slice_halo
+
+# BUS PINS
+# Each bus port takes the layer and height of the slice pin that it feeds or is fed by.
+proc bus_pins {port slice pin x} {
+  for {set bit 0} {$bit < 512} {incr bit} {
+    set iterm [$slice findITerm "$pin\[$bit\]"]
+    set box [$iterm getBBox]
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    place_pin -pin_name "$port\[$bit\]" -layer [$layer getName] -location [list $x $y] \
+      -pin_size [list 0.2 [expr {[$layer getWidth] / double($::dbu)}]] -force_to_die_boundary
+  }
+}
+bus_pins dl0_in [dict get $slices 0] dl_in 0
+bus_pins dl0_out [dict get $slices 3] dl_out $die_width
+bus_pins dl1_in [dict get $slices 4] dl_in 0
+bus_pins dl1_out [dict get $slices 7] dl_out $die_width
+
+# OTHER PINS
+set middle [expr {$die_width / 2}]
+set clock_pins {clk axil_clk rst_n s_axil_aresetn}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(res_|s_axil_|scan_)} $name] && $name ni $clock_pins} {
+    lappend south_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $clock_pins -region bottom:[expr {$middle - 10}]-[expr {$middle + 10}]
+set_io_pin_constraint -pin_names {s_axis_pilot_*} -region top:*
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# POWER GRID
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# pdngen counts the M7 offset from the core's west edge to the strap's centre. It puts the VDD strap
+# at slice-local x = vdd_strap_offset and the VSS strap at vss_strap_offset.
+set m7_offset [expr {fmod($west_margin - $core_inset + $vdd_strap_offset, $strap_pitch)}]
+set m7_spacing [expr {$vss_strap_offset - $vdd_strap_offset - $strap_width}]
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+  -offset $m5_strap_offset
+add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch \
+  -offset $m6_strap_offset
+add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $m7_spacing -pitch $strap_pitch \
+  -offset $m7_offset -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default V6 arrays break the deck's cut spacing, so the M6 to M7 vias get their own pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -name slices -macro -cells pcc_slice -voltage_domains CORE \
+  -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+
+# SCAN FLOPS
+source flow/common/scan_swap.tcl
+
+# TIE CELLS
+repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
+repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
+
+# REPORTS
+report_design_area > $out/reports/2_floorplan.txt
+
+write_db $out/2_floorplan.odb

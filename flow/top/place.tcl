@@ -1,0 +1,64 @@
+source flow/common/asap7.tcl
+source $::env(SETTINGS)
+set out $::env(OUT_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# DESIGN
+source flow/common/read_libs.tcl
+read_liberty $::env(SLICE_LIB)
+read_db $out/2_floorplan.odb
+source constraints/pcc_top.func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use [get_lib_cells $dont_use_cells]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# The slice views give their pins no slew limit, so repair holds every net to the cells' own.
+set_max_transition $max_slew_ps [current_design]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# REPAIR
+# Port buffering and repair leave a net under case analysis alone, so scan_en is freed while they
+# run and gets its own buffer tree. Timing repair sees functional mode again.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+global_connect
+
+# DETAILED PLACEMENT
+# Repair puts buffers on the Steiner points of long nets, many of them over a slice, and
+# legalization then moves them to the nearest row. A second repair mends the nets that broke.
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING AT SS
+estimate_parasitics -placement
+set timing $out/reports/3_place_timing.txt
+report_worst_slack -max > $timing
+report_tns >> $timing
+report_worst_slack -min >> $timing
+report_check_types -max_slew -max_capacitance -violators >> $timing
+report_checks -path_delay max -group_path_count 5 -format end >> $timing
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $timing
+report_cell_usage -file $out/reports/3_place_cells.txt
+
+write_db $out/3_place.odb
+
+# PICTURE
+set picture {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Detailed view" visible true
+  gui::fit
+}
+gui::show "$picture; save_image -resolution 0.25 $out/3_place.png" false

@@ -1,0 +1,41 @@
+# SYNTHESIS
+set clock_period_ps 941
+set synth_vts {R L}
+set flop_vt R
+set synth_args {-noabc}
+set prefix_adder kogge-stone
+set abc_script flow/common/abc_delay.script
+
+# FLOORPLAN
+set core_inset 1.08
+set west_margin 10.8                    ;# bus input buffers
+set east_margin 10.8                    ;# bus output buffers
+set north_strip 10.8                    ;# pilot port registers
+set spine 21.6                          ;# sequencer, readout, lower-row pilot registers
+set south_strip 10.8                    ;# results, registers, crossings, clock and reset pins
+set min_channel 1.2                     ;# keeps every channel within 12 um
+set slice_halo 1.08
+
+# POWER GRID
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set strap_pitch 10.8                    ;# M7 straps over the slices
+set strap_width 0.544
+set vdd_strap_offset 2.7                ;# slice-local centre
+set vss_strap_offset 8.1
+
+# PLACEMENT
+set place_density 0.6
+set max_slew_ps 320                     ;# the kit's own limit
+set setup_margin 0
+set max_utilization 95                  ;# cells, taps and slices over the core
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7

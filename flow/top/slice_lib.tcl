@@ -1,0 +1,38 @@
+source flow/common/asap7.tcl
+read_db $::env(SLICE_ODB)
+
+# LIBERTY
+set corner [string toupper $::env(CORNER)]
+set flavors {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavor] && $flavor ni $flavors} {
+    lappend flavors $flavor
+  }
+}
+foreach flavor $flavors {
+  foreach group {AO_%FVT_%C_nldm_211120.lib.gz INVBUF_%FVT_%C_nldm_220122.lib.gz OA_%FVT_%C_nldm_211120.lib.gz
+                 SIMPLE_%FVT_%C_nldm_211120.lib.gz SEQ_%FVT_%C_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list %F $flavor %C $corner] $group]
+  }
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+
+# CONSTRAINTS
+set ::writing_views 1
+source constraints/pcc_slice.func.sdc
+# The view serves both modes at the top, so scan_en is left free here.
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+
+# CLOCK TREE
+# The placed slice has no clock tree, and a clock gate driving hundreds of registers would put
+# nanoseconds into every arc. A tree is built in this session only, so the arcs carry a plausible
+# insertion delay. Nothing is written back to the database.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name pcc_slice_$::env(CORNER) -cell_name pcc_slice $::env(SLICE_LIB)
