@@ -218,6 +218,17 @@ Besides the engines' gates, the sample store gates each buffer and beat, and
 the seed unit gates its steppers. Every gate takes ``scan_en`` on its test
 enable.
 
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice input is launched by a register, in the top or in the neighbouring
+slice on the bus, and every slice output is captured by one. Each boundary
+path is therefore split at the slice pin, and each side gets half the clk
+period. In func mode the slice's input and output delays are at most 0.47 ns,
+with a minimum of 0, counted from the mean clock arrival at the slice's own
+registers. Inputs are driven by BUFx4_ASAP7_75t_R and outputs see 5 fF. In
+shift mode both budgets are 30% of the 10 ns period, as at the top.
+
 Top timing
 ----------
 
