@@ -1,26 +1,82 @@
 {
   "top": "pcc_top",
-  "files": ["rtl/common/pcc_pkg.sv", "rtl/common/pcc_bank.sv", "rtl/common/pcc_clock_gate.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/common/pcc_pkg.sv",
+    "rtl/common/pcc_bank.sv",
+    "rtl/common/pcc_clock_gate.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "axil_clk", "period_ns": 1.882352, "target_ns": 1.882352}
+    {
+      "port": "clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 1.882352,
+      "target_ns": 1.882352
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "s_axil_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pcc_tb",
-    "files": ["tb/pcc_tb.sv"],
+    "files": [
+      "tb/pcc_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/nearfield.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=symbols",
+      "+test=window",
+      "+test=ties",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=resets +seed=3",
+      "+test=crossing_resets +seed=5",
+      "+test=engines",
+      "+test=random +seed=11",
+      "+test=case"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pcc_model.py",
-  "macros": ["fakeregfile_128x64", "pcc_slice"],
+  "macros": [
+    "fakeregfile_128x64",
+    "pcc_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/pcc_top.func.sdc", "constraints/pcc_top.shift.sdc"]},
-  "goal": {"figure": "bench_search_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pcc_top.func.sdc",
+      "constraints/pcc_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
