@@ -9,7 +9,7 @@ ci: ci-function ci-early ci-floorplan
 
 # The slice's timing view stands in the top's macro list, so it is written first.
 ci-function: pcc_slice-views
-	signoff run signoff/pcc_top.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/pcc_top.function
+	signoff run signoff/pcc_top.toml --only $(CI_CHECKS),mutants -j $(NUM_CORES) --out $(CI_OUT)/pcc_top.function
 	signoff run signoff/pcc_slice.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out $(CI_OUT)/pcc_slice.function
 
 ci-early: ci-place pcc_top-place

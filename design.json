@@ -35,26 +35,28 @@
   "bench": {
     "top": "pcc_tb",
     "files": [
+      "tb/pcc_tb_model.sv",
       "tb/pcc_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases/nearfield.hex"
     ],
-    "seconds": 40,
+    "seconds": 20,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=symbols",
-      "+test=window",
-      "+test=ties",
-      "+test=framing",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=resets +seed=3",
-      "+test=crossing_resets +seed=5",
-      "+test=engines",
-      "+test=random +seed=11",
-      "+test=case"
+      "+test=symbols +seed=1",
+      "+test=window +seed=2",
+      "+test=ties +seed=3",
+      "+test=framing +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=registers +seed=6",
+      "+test=resets +seed=7",
+      "+test=crossing_resets +seed=8",
+      "+test=case",
+      "+test=random +seed=9",
+      "+test=engines +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -46,3 +46,4 @@ bank macro has only a typical view, so slack on its pins is an estimate.
 Records:
 
 - ``m1_place.rst``: first placement of both levels at full size.
+- ``mutants_1.rst``: first mutant run of the bench.

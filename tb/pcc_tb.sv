@@ -665,7 +665,7 @@ module pcc_tb;
     end
   endtask
 
-  // REGISTER HELPERS
+  // REGISTER ACCESS
   task automatic read_status(output logic [31:0] status);
     logic [1:0] response;
     axil_read(STATUS, status, response);
@@ -725,7 +725,7 @@ module pcc_tb;
   endfunction
 
   // Low address bits vary, since the slave ignores them
-  function automatic void issue_coefficients(bit changed_only);
+  function automatic void queue_coefficients(bit changed_only);
     for (int address = 0; address < COEF_ADDRESSES; address++) begin
       int s, r, w;
       w = address >> 6;
@@ -737,7 +737,7 @@ module pcc_tb;
   endfunction
 
   task automatic write_coefficients(bit changed_only = 1'b0);
-    issue_coefficients(changed_only);
+    queue_coefficients(changed_only);
     note($sformatf("%0d coefficient writes", write_requests.size()));
     wait_axil(40000);
   endtask
@@ -1136,28 +1136,35 @@ module pcc_tb;
     check_status(1'b1, 1'b0);
   endtask
 
-  // Each slice and ring in turn wins with two antennas in phase, while the pair cancels on the
-  // other rings (their antenna step is half a turn), so the result word shows that engine's sums
+  // Each slice and ring in turn wins the search. Three pairs of antennas are in phase on that ring,
+  // with an odd rotation index at every angle, and each pair cancels on the other rings, whose
+  // antenna step is half a turn. The result word then shows that engine's scaled sums.
   task automatic test_engines();
     plan_random();
     for (int address = 0; address < COEF_ADDRESSES; address++)
       if (!((address >> 6) inside {0, 3, 6})) plan[(address >> 3) % SLICES][address % RINGS][address >> 6] = '0;
     for (int engine = 0; engine < SLICES * RINGS; engine++) begin
-      int s, r, first, second, i, q;
+      int s, r;
       s = engine % SLICES;
       r = (engine / SLICES + 3 * s) % RINGS;
-      for (int ring = 0; ring < RINGS; ring++) plan[s][ring][1] = ring == r ? 32'h0 : 32'h8000_0000;
+      for (int ring = 0; ring < RINGS; ring++) plan[s][ring][1] = 32'h8000_0000;
+      plan[s][r][0] = 32'h2000_0000 + 32'(random_range(-(1 << 27), 1 << 27));
+      plan[s][r][1] = '0;
+      plan[s][r][3] = 32'h4000_0000;
+      plan[s][r][6] = '0;
       if (engine > 0) go_idle();
       write_coefficients(engine > 0);
       if (engine == 0) start_searches(1);
       else set_enable(1'b1);
-      first = random_range(0, ANTENNAS - 2);
-      second = first + 1 + 2 * random_range(0, (ANTENNAS - 2 - first) / 2);
-      i = random_range(0, 1) == 1 ? random_range(64, 511) : -random_range(64, 512);
-      q = random_range(-512, 511);
       vector_plan = '0;
-      set_sample(ANTENNAS * s + first, i, q);
-      set_sample(ANTENNAS * s + second, i, q);
+      for (int pair = 0; pair < 3; pair++) begin
+        int first, i, q;
+        first = 10 * pair + random_range(0, 4);
+        i = random_range(0, 1) == 1 ? random_range(64, 511) : -random_range(64, 512);
+        q = random_range(-512, 511);
+        set_sample(ANTENNAS * s + first, i, q);
+        set_sample(ANTENNAS * s + first + 1 + 2 * random_range(0, 2), i, q);
+      end
       void'(queue_vector());
       wait_drained();
       if (taken[taken.size() - 1][9:7] != 3'(r))
