@@ -403,6 +403,11 @@ x = 2.7 + 10.8i um and VSS at x = 8.1 + 10.8i um, so each slice is placed with
 its origin on the 10.8 um grid. The slice's analysis is fed at exactly those
 crossings.
 
+The top's analysis counts every slice instance with the power of the slice's
+own analysed run, 24 mW of banks included, drawn through the M7 to M6
+crossings. The top's analysis must fail where a slice's power is missing, so
+the top is never judged on its own 16,000 cells alone.
+
 Revisions
 ---------
 
