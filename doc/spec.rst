@@ -85,8 +85,11 @@ phase of antenna n, ring r and angle a is therefore
 A near-field codebook is a quadratic in the antenna index and in the sine of
 the angle, so nine words describe one ring exactly up to rounding. The rounding
 of the highest-order words is multiplied by about 465 along the antennas and
-8,001 along the angles. At 32 bits the worst phase error of such a codebook is
-0.1 degree (1.4 at 28 bits, 22 at 24).
+8,001 along the angles. The reference model's codebook study
+(``--phase-error``, rings at the Rayleigh distance over 8 - r) gives a worst
+stepping error against the second-order expansion of 0.010 degree at 32 bits,
+0.050 at 28 and 42.9 at 24. The expansion itself is 1.08 degrees from the
+exact near-field phase for these rings, whatever the width.
 
 Rotator
 ~~~~~~~
