@@ -14,7 +14,8 @@ clock tree, routing, GDS and the full `signoff run` have not been done yet.
 ## Targets and results
 
 Figures come from commit a238cbe (run m1-place-1 in `runs/runs.rst`) unless a
-row names another source. Slack is at SS with placement parasitics and ideal
+row names another source. The CI run of commit 3693f3d, from a fresh clone in
+26 minutes, gave the same placement figures. Slack is at SS with placement parasitics and ideal
 clocks. Figures that rest on the bank macro's typical-only view are
 estimates.
 
