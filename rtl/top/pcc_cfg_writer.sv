@@ -1,4 +1,4 @@
-// Clock-domain end of the register write crossing: coefficient writes and STATUS clears.
+// Clock-domain end of the register write crossing for coefficient writes and STATUS clears.
 module pcc_cfg_writer
   import pcc_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Pilot stream input: framing, search and buffer bookkeeping, and beat routing to the slices.
+// Pilot stream input with framing, search and buffer bookkeeping and beat routing.
 module pcc_pilot_input
   import pcc_pkg::*;
 (

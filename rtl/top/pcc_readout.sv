@@ -26,10 +26,10 @@ module pcc_readout
   input  logic                            res_ready
 );
 
-  localparam int COLUMNS    = SLICES / 2;
-  localparam int TAG_STAGES = 9;                        // request at edge 0, magnitude at edge 9
-  localparam int PIECE_BITS = 8;                        // square split into three pieces
-  localparam int TOP_BITS   = TOTAL_BITS - 2 * PIECE_BITS;
+  localparam int COLUMNS      = SLICES / 2;
+  localparam int TAG_STAGES   = 9;                      // request at edge 0, magnitude at edge 9
+  localparam int PIECE_BITS   = 8;
+  localparam int TOP_BITS     = TOTAL_BITS - 2 * PIECE_BITS;
   localparam int PRODUCT_BITS = 2 * (PIECE_BITS + 1);
 
   typedef struct packed {
@@ -73,14 +73,14 @@ module pcc_readout
   // SUMS AND SQUARES (EDGES 5 TO 9)
   logic [MAG_BITS-1:0] square [2];
 
-  // A total splits into a signed top piece and two unsigned pieces (t, m, l), and its
-  // square is t*t << 32 + t*m << 25 + (m*m << 16) + t*l << 17 + m*l << 9 + l*l
+  // A total is cut into a signed top piece and two unsigned bytes. Their six products are
+  // registered at edge 7 and shifted into place at edge 8, so no stage holds a 25-bit multiplier.
   for (genvar c = 0; c < 2; c++) begin : g_component
-    logic signed [ACC_BITS:0]     column_sum [COLUMNS];
-    logic signed [TOTAL_BITS-1:0] total;
-    logic signed [TOP_BITS-1:0]   top_piece;
-    logic signed [PIECE_BITS:0]   middle_piece;             // zero extended
-    logic signed [PIECE_BITS:0]   low_piece;                // zero extended
+    logic signed [ACC_BITS:0]       column_sum [COLUMNS];
+    logic signed [TOTAL_BITS-1:0]   total;
+    logic signed [TOP_BITS-1:0]     top_piece;
+    logic signed [PIECE_BITS:0]     middle_piece;           // zero extended
+    logic signed [PIECE_BITS:0]     low_piece;              // zero extended
     logic signed [PRODUCT_BITS-1:0] top_top;
     logic signed [PRODUCT_BITS-1:0] top_middle;
     logic signed [PRODUCT_BITS-1:0] top_low;
@@ -204,8 +204,7 @@ module pcc_readout
 
   always_ff @(posedge clk) begin
     if (format_valid) begin
-      res_data <= {magnitude_length, mantissa, search_count,
-                   best_ring, best_angle};
+      res_data <= {magnitude_length, mantissa, search_count, best_ring, best_angle};
     end
   end
 

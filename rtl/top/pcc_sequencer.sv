@@ -54,9 +54,9 @@ module pcc_sequencer
 
   readout_state_t readout_state;
 
-  logic [1:0]  ready;             // per buffer
-  logic [1:0]  first;
-  logic [1:0]  last;
+  logic [1:0]  buffer_ready;      // vector loaded, symbol not started
+  logic [1:0]  buffer_first;
+  logic [1:0]  buffer_last;
   logic        read_buf;
   logic [10:0] timer;
   logic        readout_pending;
@@ -69,15 +69,16 @@ module pcc_sequencer
   logic symbol_start;
   logic readout_start;
 
+  // The next search may start while its predecessor's last window request is on the pins
   assign readout_active = readout_pending
                           || (readout_state != READOUT_IDLE && !(rdo_window && rdo_last));
-  assign symbol_start   = ready[read_buf] && timer >= NEXT_STEP && !readout_active;
+  assign symbol_start   = buffer_ready[read_buf] && timer >= NEXT_STEP && !readout_active;
   assign readout_start  = readout_pending && timer >= READOUT_STEP && result_free;
 
   // SYMBOLS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready           <= '0;
+      buffer_ready    <= '0;
       read_buf        <= 1'b0;
       timer           <= QUIET_STEP;
       readout_pending <= 1'b0;
@@ -85,13 +86,13 @@ module pcc_sequencer
       buffer_release  <= 1'b0;
     end else begin
       if (vector_done) begin
-        ready[vector_buf] <= 1'b1;
+        buffer_ready[vector_buf] <= 1'b1;
       end
       if (symbol_start) begin
-        ready[read_buf] <= 1'b0;
+        buffer_ready[read_buf] <= 1'b0;
         read_buf        <= !read_buf;
         timer           <= '0;
-        readout_pending <= last[read_buf];
+        readout_pending <= buffer_last[read_buf];
       end else begin
         if (timer != QUIET_STEP) begin
           timer <= timer + 1'b1;
@@ -107,10 +108,10 @@ module pcc_sequencer
 
   always_ff @(posedge clk) begin
     if (vector_done) begin
-      first[vector_buf] <= vector_first;
-      last[vector_buf]  <= vector_last;
+      buffer_first[vector_buf] <= vector_first;
+      buffer_last[vector_buf]  <= vector_last;
     end
-    ctl_first <= first[read_buf];
+    ctl_first <= buffer_first[read_buf];
     ctl_buf   <= read_buf;
   end
 

@@ -230,7 +230,7 @@ module pcc_top
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     localparam int ROW = s / ROW_SLICES;
 
-    // Bus runs west to east through each row
+    // Downlink bus, west to east in each row
     if (s == 0) begin : g_bus_row0
       assign dl_west[s] = dl0_in;
     end else if (s == ROW_SLICES) begin : g_bus_row1
@@ -239,7 +239,7 @@ module pcc_top
       assign dl_west[s] = dl_east[s-1];
     end
 
-    // The slice's four chains in series form one top chain
+    // Slice scan chains in series
     assign slice_scan_in[s] = {slice_scan_out[s][2:0], scan_in[s]};
     assign scan_out[s]      = slice_scan_out[s][3];
 
