@@ -35,7 +35,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(SLICE_DIR)/pcc_slice.lef flow
 	  flow/top/floorplan.tcl
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(SLICE_DIR)/pcc_slice_ss.lib constraints/pcc_top.func.sdc \
-    flow/top/place.tcl $(TOP_COMMON)
+    flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_COMMON)
 	SLICE_LIB=$(SLICE_DIR)/pcc_slice_ss.lib QT_QPA_PLATFORM=offscreen $(TOP_ENV) \
 	  $(OPENROAD) -log $(TOP_DIR)/logs/3_place.log flow/top/place.tcl
 

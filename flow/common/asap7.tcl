@@ -14,9 +14,22 @@ foreach vt {R L SL} {
     $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib]
+  dict set ff_libs $vt [list \
+    $lib_dir/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}VT_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib]
+  dict set tt_libs $vt [list \
+    $lib_dir/asap7sc7p5t_AO_${vt}VT_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_TT_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}VT_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib]
 }
 
-# Small drives and the x1p5 family crowd the pins, and DFFHQx4 has no scan twin.
+# The platform's list (small drives, scan flops and clock gates), DFFHQx4, which has no scan twin,
+# and the flops that no SDFH can replace (falling edge, asynchronous set and reset)
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
   DFFHQx4_* DFFLQ* DFFASRHQN*

@@ -1,12 +1,19 @@
-# Scan chains run from scan_in[i] through SI and QN to scan_out[i]. Flops already on a chain stay where
-# they are, and a flop with an open SI joins the shortest chain of its clock. On a fresh database that is
-# every flop, stitched by location. SDFH has only QN, so every stage inverts.
+# Scan chains run from scan_in[i] through SI and QN to scan_out[i]. A hardened block on the way passes the
+# chain from its scan_in[k] to its scan_out[k], and the chain's own flops follow the last block. Flops
+# already on a chain stay where they are, and a flop with an open SI joins the shortest chain of its clock.
+# On a fresh database that is every flop, stitched by location. SDFH has only QN, so every stage inverts.
 set block [ord::get_db_block]
 
-# The next flop of a chain, also behind buffers and inverters that repair put on the net
+# The next stage of a chain, also behind buffers and inverters that repair put on the net: a flop, or the
+# scan output of a hardened block that the net enters.
 proc chain_next {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> k]} {
+      return [list block [$inst findITerm "scan_out\[$k\]"]]
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -53,20 +60,32 @@ foreach clock [all_clocks] {
 }
 
 # EXISTING CHAINS
+# A chain that passes a block takes the block's clock, named in the settings.
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} { lappend ports $index }
 }
 set ports [lsort -integer $ports]
 set chains {}
+set heads {}
+set chain_clock {}
 set on_chain {}
 foreach index $ports {
   set chain {}
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  while {[set flop [chain_next $net]] ne ""} {
-    lappend chain $flop
-    dict set on_chain $flop 1
-    set net [[$flop findITerm QN] getNet]
+  dict set heads $index $net
+  while {[set next [chain_next $net]] ne ""} {
+    lassign $next kind object
+    if {$kind eq "block"} {
+      set net [$object getNet]
+      set chain {}
+      dict set heads $index $net
+      dict set chain_clock $index $scan_block_clock
+      continue
+    }
+    lappend chain $object
+    dict set on_chain $object 1
+    set net [[$object findITerm QN] getNet]
   }
   dict set chains $index $chain
 }
@@ -80,27 +99,38 @@ foreach inst [$block getInsts] {
 }
 
 if {[dict size $on_chain] == 0} {
-  # Chains are shared among the clocks by flop count, then each clock's flops are cut into strips of
-  # equal count from west to east.
+  # Chains that pass a block keep the block's clock. The other chains are shared among the remaining
+  # clocks by flop count. Each clock's flops are cut into strips of equal count from west to east.
   set band [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+  set free_ports [lmap index $ports { expr {[dict exists $chain_clock $index] ? [continue] : $index} }]
   set total 0
-  dict for {clock flops} $fresh { incr total [llength $flops] }
+  dict for {clock flops} $fresh {
+    if {$clock ni [dict values $chain_clock]} { incr total [llength $flops] }
+  }
   set next 0
-  set clocks [dict keys $fresh]
-  foreach clock $clocks {
+  set free_clocks [lmap clock [dict keys $fresh] { expr {$clock in [dict values $chain_clock] ? [continue] : $clock} }]
+  foreach clock [dict keys $fresh] {
     set flops [dict get $fresh $clock]
-    if {$clock eq [lindex $clocks end]} {
-      set count [expr {[llength $ports] - $next}]
+    if {$clock in [dict values $chain_clock]} {
+      set indices [lmap index $ports { expr {[dict exists $chain_clock $index]
+                                             && [dict get $chain_clock $index] eq $clock ? $index : [continue]} }]
     } else {
-      set count [expr {max(1, round([llength $ports] * [llength $flops] / double($total)))}]
+      if {$clock eq [lindex $free_clocks end]} {
+        set count [expr {[llength $free_ports] - $next}]
+      } else {
+        set count [expr {max(1, round([llength $free_ports] * [llength $flops] / double($total)))}]
+      }
+      set indices [lrange $free_ports $next [expr {$next + $count - 1}]]
+      incr next $count
     }
+    if {[llength $indices] == 0} { error "scan stitch: no chain is left for the [llength $flops] flops of clock '$clock'" }
+    set count [llength $indices]
     set flops [lsort -real -index 1 [lmap flop $flops { list $flop [lindex [location $flop] 0] }]]
     for {set k 0} {$k < $count} {incr k} {
       set from [expr {$k * [llength $flops] / $count}]
       set to [expr {($k + 1) * [llength $flops] / $count - 1}]
       set strip [lmap entry [lrange $flops $from $to] { lindex $entry 0 }]
-      dict set chains [lindex $ports $next] [strip_order $strip $band]
-      incr next
+      dict set chains [lindex $indices $k] [strip_order $strip $band]
     }
   }
 } else {
@@ -110,6 +140,7 @@ if {[dict size $on_chain] == 0} {
       set best ""
       dict for {index chain} $chains {
         set head [lindex $chain 0]
+        if {[dict exists $chain_clock $index] && [dict get $chain_clock $index] ne $clock} continue
         if {[dict exists $clock_of $head] && [dict get $clock_of $head] ne $clock} continue
         if {$best eq "" || [llength $chain] < [llength [dict get $chains $best]]} { set best $index }
       }
@@ -121,14 +152,16 @@ if {[dict size $on_chain] == 0} {
 # CONNECTIONS
 set stitched 0
 dict for {index chain} $chains {
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous [dict get $heads $index]
   foreach flop $chain {
     set si [$flop findITerm SI]
     if {[$si getNet] eq "NULL"} {
       $si connect $previous
       incr stitched
     }
-    set previous [[$flop findITerm QN] getNet]
+    set qn [$flop findITerm QN]
+    if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create $block "[$flop getName]_scan"] }
+    set previous [$qn getNet]
   }
 
   # The tail drives scan_out, or the port buffer in front of it, in place of the RTL's tie or the old tail.

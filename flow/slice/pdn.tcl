@@ -32,4 +32,27 @@ pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+# The top feeds the slice only where its M7 straps, 0.544 um wide at a pitch of 10.8 um, cross the
+# M6 straps: VDD at x = 2.7 + 10.8 i and VSS at x = 8.1 + 10.8 i. Every M6 strap must pass wholly
+# under at least one strap of its net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set straps [open $out/reports/2_pdn_m6.txt w]
+puts $straps "net y_um x_from_um x_to_um crossings"
+foreach net {VDD VSS} offset {2.7 8.1} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} continue
+      set x0 [expr {[$wire xMin] / double($dbu)}]
+      set x1 [expr {[$wire xMax] / double($dbu)}]
+      set first [expr {int(ceil(($x0 + 0.272 - $offset) / 10.8))}]
+      set last [expr {int(floor(($x1 - 0.272 - $offset) / 10.8))}]
+      set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
+      puts $straps [format "%s %.3f %.3f %.3f %d" $net $y $x0 $x1 [expr {$last - $first + 1}]]
+      if {$last < $first} { error "the $net M6 strap at y = $y um meets no M7 strap of the top" }
+    }
+  }
+}
+close $straps
+
 write_db $out/2_pdn.odb

@@ -16,24 +16,31 @@ set ::env(MAX_ROUTING_LAYER) $max_routing_layer
 source $platform_dir/fastroute.tcl
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left $place_padding -pad_right $place_padding
+# The placer keeps none of its own repair buffers. They join no fence, and with them kept the engines'
+# cells packed against the fence edges, so legalization added half again to the wire length.
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+  -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
 
-# REPAIR
+# ELECTRICAL REPAIR
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-global_connect
 
 # LEGALIZATION
 source flow/slice/fences.tcl
 join_fences
 detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+join_fences
+detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 
 write_db $out/3_place.odb

@@ -1,25 +1,41 @@
 # SYNTHESIS
+# Flops and clock gates are RVT, logic RVT and LVT. Repair may swap cells to SLVT, of which the
+# specification allows 25%, and the placement report gives the share.
 set synth_vts {R L}
 set flop_vt R
 set synth_args {-noabc}
 set abc_script flow/common/abc_delay.script
 
 # FLOORPLAN
+# The die is W x 2W. Synthesis gives 9,990 um2 of cells with 14,786 flops, and the swap to SDFH adds
+# 0.073 um2 a flop, so 11,068 um2 of cells, 2,247 um2 of banks and 120 um2 of taps. The core of a
+# 131.76 x 263.52 um die, 1.08 um short at north and south, is 34,437 um2: 39.1% at synthesis, and
+# 41.7 to 46.8% after 8 to 24% of growth in the cells. W is a multiple of 2.16 um, which keeps the
+# outline on the sites, the rows and the M1 to M5 tracks.
 set die_width 131.76
 set die_height 263.52
 set core_margin 1.08
+
+# Banks of a column stand 12.96 um apart from 34.56 um up, which leaves 55.7 um at the north end for
+# the sample store and 34.6 um at the south end for the readout and control.
 set bank_bottom 34.56
 set bank_gap 12.96
 set bank_halo 2.0
+
+# About five BUFx2 for each of the 60 live bank inputs take 26 um2, which a 2.16 um strip along the
+# 33.6 um pin field holds at 36%. A fence of 27 x 46.56 um holds its engine's 664 um2 at 53%.
 set hold_strip 2.16
 set fence_width 27.0
 set fence_type EXCLUSIVE
+
 set bus_bottom 2.0
 set bus_top 261.5
 set pin_left 12.52
 set pin_right 119.24
 
 # POWER GRID
+# M6 pairs start at y = 1.593 um (VSS) and 1.977 um (VDD) and repeat every 5.4 um, each across the
+# whole width.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
@@ -33,5 +49,25 @@ set m6_strap_offset 0.513
 set max_routing_layer M6
 set place_density 0.6
 set place_padding 1
-set setup_margin 0
+# Repair leaves 20 ps of setup slack for the clock tree and routing.
+set setup_margin 20
 set max_utilization 70
+
+# CLOCK TREE
+# Clock pins may see 60 ps of slew at TT, so leaves drive small clusters.
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_setup_margin 10
+# Hold inside the slice reads a few picoseconds worse in flat timing than alone.
+set hold_margin 10
+set max_hold_buffer_percent 30
+
+# ROUTING
+set global_route_adjustment 0.25
+set detailed_route_end_iteration 64
+
+# FINISH
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -7,13 +7,19 @@ SLICE_ENV = OUT_DIR=$(SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC
 SLICE_COMMON = flow/common/asap7.tcl flow/common/read_libs.tcl $(SLICE_SETTINGS)
 
 .PHONY: pcc_slice-synth pcc_slice-floorplan pcc_slice-pdn pcc_slice-place ci-place clean-pcc_slice
+.PHONY: pcc_slice-cts pcc_slice-grt pcc_slice-route pcc_slice-final pcc_slice-gds
 
 pcc_slice-synth: $(SLICE_DIR)/1_synth.v
 pcc_slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
 pcc_slice-pdn: $(SLICE_DIR)/2_pdn.odb
 pcc_slice-place: $(SLICE_DIR)/3_place.odb
+pcc_slice-cts: $(SLICE_DIR)/4_cts.odb
+pcc_slice-grt: $(SLICE_DIR)/5_1_grt.odb
+pcc_slice-route: $(SLICE_DIR)/5_2_route.odb
+pcc_slice-final: $(SLICE_DIR)/6_final.odb
+pcc_slice-gds: $(SLICE_DIR)/6_final.gds
 
-$(SLICE_DIR)/1_synth.v: $(SLICE_RTL) flow/slice/synth.tcl $(SLICE_COMMON)
+$(SLICE_DIR)/1_synth.v: $(SLICE_RTL) flow/slice/synth.tcl flow/common/abc_delay.script $(SLICE_COMMON)
 	@mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports
 	RTL_FILES="$(SLICE_RTL)" $(SLICE_ENV) $(YOSYS) -l $(SLICE_DIR)/logs/1_synth.log -c flow/slice/synth.tcl
 
@@ -25,10 +31,27 @@ $(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/2_floorplan.odb flow/slice/pdn.tcl $(SLICE_
 	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/2_pdn.log flow/slice/pdn.tcl
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) flow/slice/place.tcl flow/slice/fences.tcl \
-    flow/common/scan_stitch.tcl flow/common/vt_share.tcl flow/common/layout_image.py $(SLICE_COMMON)
+    flow/common/scan_stitch.tcl flow/common/vt_share.tcl flow/common/write_boxes.tcl \
+    flow/common/layout_image.py $(SLICE_COMMON)
 	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/3_place.log flow/slice/place.tcl
 	klayout -b -r flow/common/layout_image.py -rd boxes=$(SLICE_DIR)/reports/3_place_boxes.txt \
 	  -rd image=$(SLICE_DIR)/3_place.png
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/slice/cts.tcl flow/slice/fences.tcl flow/common/read_corners.tcl \
+    flow/common/clock_sinks.tcl flow/common/clock_report.tcl $(SLICE_COMMON)
+	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/4_cts.log flow/slice/cts.tcl
+
+$(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/4_cts.odb flow/slice/grt.tcl $(SLICE_COMMON)
+	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_1_grt.log flow/slice/grt.tcl
+
+$(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_1_grt.odb flow/slice/droute.tcl $(SLICE_COMMON)
+	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_2_route.log flow/slice/droute.tcl
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_2_route.odb flow/slice/final.tcl flow/common/vt_share.tcl $(SLICE_COMMON)
+	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log flow/slice/final.tcl
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/common/gds.mk
+	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(SLICE_DIR) GDS_DESIGN=pcc_slice
 
 # CI
 ci-place: $(SLICE_DIR)/3_place.odb

@@ -17,6 +17,9 @@ set_max_transition $max_slew_ps [current_design]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+source flow/common/scan_stitch.tcl
+
 # REPAIR
 # Port buffering and repair leave a net under case analysis alone, so scan_en is freed while they
 # run and gets its own buffer tree. Timing repair sees functional mode again.

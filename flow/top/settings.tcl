@@ -32,6 +32,7 @@ set vss_strap_offset 8.1
 
 # PLACEMENT
 set place_density 0.6
+set scan_block_clock clk                ;# the slices' chains
 set max_slew_ps 320                     ;# the kit's own limit
 set setup_margin 0
 set max_utilization 95                  ;# cells, taps and slices over the core
