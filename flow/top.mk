@@ -2,12 +2,13 @@ TOP_DIR ?= build/pcc_top
 TOP_SETTINGS ?= flow/top/settings.tcl
 TOP_RTL = rtl/common/pcc_pkg.sv rtl/common/pcc_bank.sv rtl/common/pcc_clock_gate.sv \
   $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_ENV = OUT_DIR=$(TOP_DIR) SETTINGS=$(TOP_SETTINGS)
+TOP_ENV = OUT_DIR=$(TOP_DIR) SETTINGS=$(TOP_SETTINGS) SDC_FILE=constraints/pcc_top.func.sdc
 TOP_COMMON = flow/common/asap7.tcl flow/common/read_libs.tcl $(TOP_SETTINGS)
 SLICE_VIEWS = $(SLICE_DIR)/pcc_slice.lef $(SLICE_DIR)/pcc_slice_ss.lib $(SLICE_DIR)/pcc_slice_tt.lib \
   $(SLICE_DIR)/pcc_slice_ff.lib
 
 .PHONY: pcc_top-synth pcc_slice-views pcc_top-floorplan pcc_top-place clean-pcc_top
+.PHONY: pcc_top-cts pcc_top-grt pcc_top-route pcc_top-final pcc_top-gds
 .PHONY: floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-fails
 
 pcc_top-synth: $(TOP_DIR)/1_synth.v
@@ -21,10 +22,14 @@ $(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/top/synth.tcl flow/common/abc_delay.script
 
 # SLICE VIEWS
 # Each Liberty view is written in a session of its own corner.
-$(SLICE_DIR)/pcc_slice.lef: $(SLICE_DIR)/3_place.odb flow/top/slice_lef.tcl
+# Sign-off takes the views of the routed slice. CI, which stops at placement, takes them from the placed
+# slice with a tree built in the view's own session.
+SLICE_VIEW_ODB ?= $(SLICE_DIR)/6_final.odb
+
+$(SLICE_DIR)/pcc_slice.lef: $(SLICE_VIEW_ODB) flow/top/slice_lef.tcl
 	SLICE_ODB=$< SLICE_LEF=$@ $(OPENROAD) -log $(SLICE_DIR)/logs/pcc_slice_lef.log flow/top/slice_lef.tcl
 
-$(SLICE_DIR)/pcc_slice_%.lib: $(SLICE_DIR)/3_place.odb flow/top/slice_lib.tcl constraints/pcc_slice.func.sdc
+$(SLICE_DIR)/pcc_slice_%.lib: $(SLICE_VIEW_ODB) flow/top/slice_lib.tcl constraints/pcc_slice.func.sdc
 	SLICE_ODB=$< CORNER=$* SLICE_LIB=$@ $(OPENROAD) -log $(SLICE_DIR)/logs/pcc_slice_$*_lib.log \
 	  flow/top/slice_lib.tcl
 
@@ -38,6 +43,34 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(SLICE_DIR)/pcc_slice_ss.lib
     flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_COMMON)
 	SLICE_LIB=$(SLICE_DIR)/pcc_slice_ss.lib QT_QPA_PLATFORM=offscreen $(TOP_ENV) \
 	  $(OPENROAD) -log $(TOP_DIR)/logs/3_place.log flow/top/place.tcl
+
+# CLOCK TREE, ROUTE AND GDS
+TOP_STAGE = flow/common/load_stage.tcl flow/common/read_corners.tcl constraints/pcc_top.func.sdc $(TOP_COMMON) \
+  $(SLICE_DIR)/pcc_slice_ss.lib $(SLICE_DIR)/pcc_slice_ff.lib
+TOP_STAGE_ENV = $(TOP_ENV) BLOCK_LIB_SLOW=$(SLICE_DIR)/pcc_slice_ss.lib BLOCK_LIB_FAST=$(SLICE_DIR)/pcc_slice_ff.lib
+
+pcc_top-cts: $(TOP_DIR)/4_cts.odb
+pcc_top-grt: $(TOP_DIR)/5_1_grt.odb
+pcc_top-route: $(TOP_DIR)/5_2_route.odb
+pcc_top-final: $(TOP_DIR)/6_final.odb
+pcc_top-gds: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/common/cts.tcl flow/common/clock_sinks.tcl \
+    flow/common/clock_report.tcl $(TOP_STAGE)
+	STAGE_INPUT=3_place.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/4_cts.log flow/common/cts.tcl
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/common/grt.tcl $(TOP_STAGE)
+	STAGE_INPUT=4_cts.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_1_grt.log flow/common/grt.tcl
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/common/droute.tcl $(TOP_STAGE)
+	STAGE_INPUT=5_1_grt.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_2_route.log flow/common/droute.tcl
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
+	STAGE_INPUT=5_2_route.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/pcc_slice.lef flow/common/gds.mk
+	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(TOP_DIR) GDS_DESIGN=pcc_top GDS_EXTRA=$(SLICE_DIR)/6_final.gds \
+	  GDS_EXTRA_LEFS=$(SLICE_DIR)/pcc_slice.lef
 
 # FLOORPLAN AND SCAN CHECK
 CHECK = openroad -no_init -no_splash -exit flow/check/floorplan.tcl

@@ -1,5 +1,6 @@
-# Register-file clock pins leave the tree builder's macro tree and hang on the register tree's nearest
-# leaf, so the banks are clocked with their own registers and not 100 ps or more ahead of them.
+# Macro clock pins leave the tree builder's macro tree. A register file hangs on the register tree's
+# nearest leaf, so a bank is clocked with its own registers and not 100 ps or more ahead of them. A
+# hardened block, whose own tree brings its insertion delay, hangs on the root net.
 proc detach_macro_clocks {masters pins} {
   set block [ord::get_db_block]
   set detached {}
@@ -33,32 +34,61 @@ proc ungated_leaf {net root} {
   return 0
 }
 
-proc attach_macro_clocks {detached} {
+proc attach_macro_clocks {detached mode} {
   set block [ord::get_db_block]
+  if {$mode eq "root"} {
+    foreach entry $detached {
+      lassign $entry iterm root
+      $iterm connect [$block findNet $root]
+    }
+    puts "clock sinks: [llength $detached] macro clock pins attached to their root nets"
+    return
+  }
+
+  # Each register file gets a buffer of its own beside its clock pins, so that the leaf does not carry
+  # the pins' 50 fF.
   set leaves {}
   foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *DFF* $master] && ![string match SDF* $master]} continue
     set ck [$inst findITerm CLK]
-    if {$ck eq "NULL" || [$ck getNet] eq "NULL" || ![string match *DFF* [[$inst getMaster] getName]]
-        && ![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[$ck getNet] eq "NULL"} continue
     lappend leaves [list $inst [$ck getNet]]
   }
+  set macros {}
   foreach entry $detached {
     lassign $entry iterm root
-    lassign [[$iterm getInst] getLocation] mx my
+    dict lappend macros [$iterm getInst] $iterm
+    dict set roots [$iterm getInst] $root
+  }
+  set buffer_master [[ord::get_db] findMaster $::macro_clock_buffer]
+  dict for {macro iterms} $macros {
+    set root [dict get $roots $macro]
+    set box [[lindex $iterms 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 1e18
     foreach leaf $leaves {
       lassign $leaf inst net
       if {[$net getName] eq $root || ![ungated_leaf $net $root]} continue
       lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $mx) + abs($y - $my)}]
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
       if {$distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
     if {$best eq ""} { set best [$block findNet $root] }
-    $iterm connect $best
+    set name "[$macro getName]_clkbuf"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    set net [odb::dbNet_create $block "[$macro getName]_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms { $iterm connect $net }
   }
-  puts "clock sinks: [llength $detached] macro clock pins attached to leaf nets"
+  puts "clock sinks: [dict size $macros] macros attached to leaf nets through their own buffers"
 }

@@ -53,6 +53,9 @@ set place_padding 1
 set setup_margin 20
 set max_utilization 70
 
+# LEVEL
+set level_procedures flow/slice/fences.tcl
+
 # CLOCK TREE
 # Clock pins may see 60 ps of slew at TT, so leaves drive small clusters.
 set cts_root_buffer BUFx12f_ASAP7_75t_R
@@ -60,6 +63,10 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_setup_margin 10
+set tree_detached_masters fakeregfile_128x64
+set tree_detached_pins {rclk wclk}
+set tree_attach leaf
+set macro_clock_buffer BUFx4_ASAP7_75t_R
 # Hold inside the slice reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
 set max_hold_buffer_percent 30

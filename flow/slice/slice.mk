@@ -37,18 +37,20 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) flow/slice/place.t
 	klayout -b -r flow/common/layout_image.py -rd boxes=$(SLICE_DIR)/reports/3_place_boxes.txt \
 	  -rd image=$(SLICE_DIR)/3_place.png
 
-$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/slice/cts.tcl flow/slice/fences.tcl flow/common/read_corners.tcl \
-    flow/common/clock_sinks.tcl flow/common/clock_report.tcl $(SLICE_COMMON)
-	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/4_cts.log flow/slice/cts.tcl
+SLICE_STAGE = flow/common/load_stage.tcl flow/common/read_corners.tcl flow/slice/fences.tcl $(SLICE_COMMON)
 
-$(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/4_cts.odb flow/slice/grt.tcl $(SLICE_COMMON)
-	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_1_grt.log flow/slice/grt.tcl
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/common/cts.tcl flow/common/clock_sinks.tcl \
+    flow/common/clock_report.tcl $(SLICE_STAGE)
+	STAGE_INPUT=3_place.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/4_cts.log flow/common/cts.tcl
 
-$(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_1_grt.odb flow/slice/droute.tcl $(SLICE_COMMON)
-	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_2_route.log flow/slice/droute.tcl
+$(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/4_cts.odb flow/common/grt.tcl $(SLICE_STAGE)
+	STAGE_INPUT=4_cts.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_1_grt.log flow/common/grt.tcl
 
-$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_2_route.odb flow/slice/final.tcl flow/common/vt_share.tcl $(SLICE_COMMON)
-	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log flow/slice/final.tcl
+$(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_1_grt.odb flow/common/droute.tcl $(SLICE_STAGE)
+	STAGE_INPUT=5_1_grt.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_2_route.log flow/common/droute.tcl
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_2_route.odb flow/common/final.tcl flow/common/vt_share.tcl $(SLICE_STAGE)
+	STAGE_INPUT=5_2_route.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log flow/common/final.tcl
 
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/common/gds.mk
 	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(SLICE_DIR) GDS_DESIGN=pcc_slice

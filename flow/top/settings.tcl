@@ -40,3 +40,25 @@ set max_utilization 95                  ;# cells, taps and slices over the core
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set global_route_adjustment 0.25
+set detailed_route_end_iteration 64
+
+# LEVEL
+set level_procedures ""
+
+# CLOCK TREE
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_setup_margin 10
+set tree_detached_masters pcc_slice
+set tree_detached_pins clk
+set tree_attach root
+set macro_clock_buffer BUFx4_ASAP7_75t_R
+set hold_margin 10
+set max_hold_buffer_percent 30
+
+# FINISH
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

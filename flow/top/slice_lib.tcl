@@ -18,21 +18,31 @@ foreach flavor $flavors {
 foreach lib $macro_libs {
   read_liberty $lib
 }
-
-# CONSTRAINTS
-set ::writing_views 1
-source constraints/pcc_slice.func.sdc
-# The view serves both modes at the top, so scan_en is left free here.
-unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 
 # CLOCK TREE
-# The placed slice has no clock tree, and a clock gate driving hundreds of registers would put
-# nanoseconds into every arc. A tree is built in this session only, so the arcs carry a plausible
-# insertion delay. Nothing is written back to the database.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-estimate_parasitics -placement
+# A routed slice brings its tree, and its wires are extracted. A placed slice has none, and a clock gate
+# driving hundreds of registers would put nanoseconds into every arc, so a tree is built in this session
+# only and nothing is written back.
+# The view is written without a driver on the clock, since write_timing_model adds its delay to every arc.
+set ::writing_views 1
+set routed [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {!$routed} {
+  source constraints/pcc_slice.func.sdc
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+source constraints/pcc_slice.func.sdc
 set_propagated_clock [all_clocks]
+# The view serves both modes at the top, so scan_en is left free here.
+unset_case_analysis [get_ports scan_en]
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name pcc_slice_$::env(CORNER) -cell_name pcc_slice $::env(SLICE_LIB)

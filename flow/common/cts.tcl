@@ -1,0 +1,46 @@
+source flow/common/load_stage.tcl
+read_sdc $::env(SDC_FILE)
+source flow/common/clock_sinks.tcl
+source flow/common/clock_report.tcl
+
+# CLOCK TREE
+set detached [detach_macro_clocks $tree_detached_masters $tree_detached_pins]
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+attach_macro_clocks $detached $tree_attach
+join_fences
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_insertion $reports/4_cts_clock_before_repair.txt
+
+# TIMING REPAIR
+free_scan_enable
+repair_design
+hold_scan_enable
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
+free_scan_enable
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+  -max_buffer_percent $max_hold_buffer_percent
+hold_scan_enable
+join_fences
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+write_db $out/4_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_insertion $reports/4_cts_clock.txt
+timing_report $reports/4_cts_timing.txt
+tee -quiet -file $reports/4_cts_area.txt {report_design_area}
+tee -quiet -append -file $reports/4_cts_area.txt {report_cell_usage}

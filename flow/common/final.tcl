@@ -1,0 +1,24 @@
+source flow/common/load_stage.tcl
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+
+# REPORTS
+# Extracted parasitics give the flow's last word on timing before sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/common/clock_report.tcl
+report_clock_insertion $reports/6_final_clock.txt
+timing_report $reports/6_final_timing.txt
+tee -quiet -file $reports/6_final_area.txt {report_design_area}
+tee -quiet -append -file $reports/6_final_area.txt {report_cell_usage}
+source flow/common/vt_share.tcl
+tee -quiet -file $reports/6_final_vt.txt {report_vt_share}

@@ -1,0 +1,36 @@
+source flow/common/load_stage.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# REPAIR
+# Repair after the route sees real wire lengths, so slew, setup and hold are mended once more.
+estimate_parasitics -global_routing
+free_scan_enable
+repair_design
+hold_scan_enable
+repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
+free_scan_enable
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+  -max_buffer_percent $max_hold_buffer_percent
+hold_scan_enable
+global_route -start_incremental
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 20
+global_connect
+check_placement -verbose
+
+write_db $out/5_1_grt.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+timing_report $reports/5_1_grt_timing.txt
+tee -quiet -file $reports/5_1_grt_area.txt {report_design_area}
