@@ -40,11 +40,16 @@ Pilot stream
 ~~~~~~~~~~~~
 
 AXI4-Stream rules apply. ``tready`` may depend on nothing but internal state.
-It is low while ``rst_n`` is in effect, while no buffer is free, while the
-top is idle or disabled between searches, and during the first cycle after
-``rst_n`` ends. A beat offered while ``tready`` is low is not taken and must
-be held. Framing and the dropping of bad vectors are given in the
-specification.
+It is low:
+
+- while ``rst_n`` is in effect, and during the first cycle after it ends.
+- while no buffer is free.
+- while the top is idle or disabled between searches.
+- for one cycle after a beat with ``tlast``, or a beat in position 31 of its
+  vector, is accepted.
+
+A beat offered while ``tready`` is low is not taken and must be held. Framing
+and the dropping of bad vectors are given in the specification.
 
 Results
 ~~~~~~~
@@ -107,7 +112,8 @@ STATUS
 ==========  ===========  ================================================================
 Bit         Name         Description
 ==========  ===========  ================================================================
-0           idle         1 when enable is 0 and no search has started that has not ended
+0           idle         1 when enable and ``tready`` are 0 and no search has started that
+                         has not ended
 1           frame_error  sticky, set when a vector is dropped, cleared by writing 1
 2           overflow     0 in the base design, the gathered ring overflow flag in revision B
 ==========  ===========  ================================================================

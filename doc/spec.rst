@@ -43,6 +43,12 @@ Each slice double-buffers its 32 samples. A vector is written into the buffer
 that the next symbol will read, while the other buffer is processed. The
 pilot stream is held (``tready`` low) while no buffer is free.
 
+The top registers the stream at its port, and the deframer works on each beat
+one cycle after it is accepted. ``tready`` is decided before the deframer has
+seen the beat just accepted, so it is low for one cycle after every accepted
+beat that carries ``tlast`` or stands in position 31. A vector of 32 beats
+therefore takes at least 33 cycles, well within the 1,024 cycles of a symbol.
+
 Batches and the phase recurrence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -166,6 +172,11 @@ first beat was accepted completes with the coefficients it started with, its
 remaining beats are accepted and its result is delivered. Then ``tready``
 stays low and STATUS.idle is set. A vector accepted into a buffer always
 belongs to a search that has started, so no accepted data is discarded.
+
+A first beat can still be accepted in the cycle in which enable clears, since
+``tready`` was decided a cycle earlier. Its search opens one cycle later, when
+the deframer sees the beat. To avoid an idle indication in that cycle, idle is
+set only while ``tready`` is low.
 
 Coefficient and SYMBOLS writes are performed only while enable is 0 and idle
 is 1. At other times they are answered with SLVERR and have no effect.
@@ -389,8 +400,12 @@ Top
   The west and east margins hold the bus port buffers.
 - The spine holds the sequencer and readout. The first adder level adds each
   column's pair (S0 + S4 and so on) beside that column.
-- A north strip holds the pilot port registers. The lower row's pilots are
-  registered again in the spine and cross the lower slices on M7.
+- A north strip holds the pilot port registers and the deframer. Each slice
+  has its own pilot register set, loaded only with that slice's beats, so
+  every set can be placed beside its slice. The upper row's sets stand in the
+  north strip above their slices. The lower row's pilots cross the upper
+  slices on M7 to a second set for each slice in the spine, and cross the
+  lower slices on M7 to their pins.
 - A south strip holds the result and AXI4-Lite registers, the crossing
   registers and the clock and reset pins.
 - The top routes to M7 and has its supply straps on M7 over the slices.

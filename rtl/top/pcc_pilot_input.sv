@@ -2,38 +2,60 @@
 module pcc_pilot_input
   import pcc_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic                              clk,
+  input  logic                              rst_n,
 
   // PILOT STREAM
-  input  logic [BEAT_BITS-1:0]      s_axis_pilot_tdata,
-  input  logic                      s_axis_pilot_tvalid,
-  input  logic                      s_axis_pilot_tlast,
-  output logic                      s_axis_pilot_tready,
+  input  logic [BEAT_BITS-1:0]              s_axis_pilot_tdata,
+  input  logic                              s_axis_pilot_tvalid,
+  input  logic                              s_axis_pilot_tlast,
+  output logic                              s_axis_pilot_tready,
 
   // REGISTERS
-  input  logic                      enable,
-  input  logic [6:0]                symbols,        // S - 1
-  input  logic                      frame_error_clear,
-  output logic                      frame_error,
+  input  logic                              enable,
+  input  logic [6:0]                        symbols,           // S - 1
+  input  logic                              frame_error_clear,
+  output logic                              frame_error,
 
   // SEQUENCER
-  input  logic                      buffer_release,
-  output logic                      search_start,
-  output logic                      vector_done,
-  output logic                      vector_buf,
-  output logic                      vector_first,
-  output logic                      vector_last,
+  input  logic                              buffer_release,
+  output logic                              search_start,
+  output logic                              vector_done,
+  output logic                              vector_buf,
+  output logic                              vector_first,
+  output logic                              vector_last,
 
   // SLICE PILOTS
-  output logic [SLICES-1:0]         pil_valid,
-  output logic [1:0]                pil_buf,        // per row
-  output logic [1:0][1:0]           pil_beat,       // per row
-  output logic [1:0][BEAT_BITS-1:0] pil_data        // per row
+  output logic [SLICES-1:0]                 pil_valid,
+  output logic [SLICES-1:0]                 pil_buf,
+  output logic [SLICES-1:0][1:0]            pil_beat,
+  output logic [SLICES-1:0][BEAT_BITS-1:0]  pil_data
 );
 
   localparam int ROW_SLICES = SLICES / 2;
 
+  // PORT REGISTERS
+  logic                 accept;
+  logic                 in_valid;
+  logic                 in_last;
+  logic [BEAT_BITS-1:0] in_data;
+
+  assign accept = s_axis_pilot_tvalid && s_axis_pilot_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_last <= s_axis_pilot_tlast;
+    in_data <= s_axis_pilot_tdata;
+  end
+
+  // DEFRAMER STATE
   logic [4:0] beat_count;
   logic       dropping;         // discarding up to the next tlast
   logic [1:0] buffers_used;
@@ -43,7 +65,6 @@ module pcc_pilot_input
   logic       first_pending;
 
   // FRAMING
-  logic accept;
   logic vector_beat;
   logic last_position;
   logic new_vector;
@@ -51,14 +72,13 @@ module pcc_pilot_input
   logic late_end;
   logic dropped;
 
-  assign accept        = s_axis_pilot_tvalid && s_axis_pilot_tready;
-  assign vector_beat   = accept && !dropping;
+  assign vector_beat   = in_valid && !dropping;
   assign last_position = beat_count == 5'(BEATS - 1);
   assign new_vector    = vector_beat && beat_count == '0;
   assign search_start  = new_vector && !search_open;
-  assign good_end      = vector_beat && last_position && s_axis_pilot_tlast;
-  assign late_end      = vector_beat && last_position && !s_axis_pilot_tlast;
-  assign dropped       = vector_beat && (last_position != s_axis_pilot_tlast);
+  assign good_end      = vector_beat && last_position && in_last;
+  assign late_end      = vector_beat && last_position && !in_last;
+  assign dropped       = vector_beat && (last_position != in_last);
 
   // NEXT STATE
   logic [4:0] beat_count_next;
@@ -71,17 +91,24 @@ module pcc_pilot_input
   always_comb begin
     beat_count_next = beat_count;
     if (vector_beat) begin
-      beat_count_next = s_axis_pilot_tlast ? '0 : beat_count + 1'b1;
+      beat_count_next = in_last ? '0 : beat_count + 1'b1;
     end
 
-    dropping_next     = dropping ? !(accept && s_axis_pilot_tlast) : late_end;
+    dropping_next     = dropping ? !(in_valid && in_last) : late_end;
     buffers_used_next = buffers_used + 2'(new_vector) - 2'(dropped) - 2'(buffer_release);
     search_open_next  = search_start || (search_open && !(good_end && vectors_left == 8'd1));
-
-    // tready is a register, so it is decided one beat ahead from the state after this cycle
     vector_start_next = !dropping_next && beat_count_next == '0;
-    tready_next       = !vector_start_next
-                        || (buffers_used_next != 2'd2 && (search_open_next || enable));
+  end
+
+  // The deframer sees a beat one cycle after the port takes it. A beat taken now that may end its
+  // vector therefore drops tready for one cycle, and the port signals enter only the last mux.
+  always_comb begin
+    if (accept) begin
+      tready_next = !s_axis_pilot_tlast && beat_count_next != 5'(BEATS - 1);
+    end else begin
+      tready_next = !vector_start_next
+                    || (buffers_used_next != 2'd2 && (search_open_next || enable));
+    end
   end
 
   // DEFRAMER
@@ -123,38 +150,54 @@ module pcc_pilot_input
     vector_last  <= vectors_left == 8'd1;
   end
 
-  // NORTH STRIP AND SPINE
-  logic [SLICES-1:0]     north_valid;
-  logic [1:0]            north_beat;
-  logic                  north_buf;
-  logic [BEAT_BITS-1:0]  north_data;
-  logic [ROW_SLICES-1:0] spine_valid;
-  logic [1:0]            spine_beat;
-  logic                  spine_buf;
-  logic [BEAT_BITS-1:0]  spine_data;
+  // SLICE REGISTERS
+  // Every slice has its own set, loaded only with its own beats, so each set can sit beside its
+  // slice and synthesis cannot merge the copies. The lower row takes a second set in the spine.
+  logic [SLICES-1:0]                      slice_beat;
+  logic [SLICES-1:0]                      north_valid;
+  logic [SLICES-1:0]                      north_buf;
+  logic [SLICES-1:0][1:0]                 north_beat;
+  logic [SLICES-1:0][BEAT_BITS-1:0]       north_data;
+  logic [ROW_SLICES-1:0]                  spine_valid;
+  logic [ROW_SLICES-1:0]                  spine_buf;
+  logic [ROW_SLICES-1:0][1:0]             spine_beat;
+  logic [ROW_SLICES-1:0][BEAT_BITS-1:0]   spine_data;
+
+  assign slice_beat = vector_beat ? SLICES'(1) << beat_count[4:2] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       north_valid <= '0;
       spine_valid <= '0;
     end else begin
-      north_valid <= vector_beat ? SLICES'(1) << beat_count[4:2] : '0;
+      north_valid <= slice_beat;
       spine_valid <= north_valid[SLICES-1:ROW_SLICES];
     end
   end
 
-  always_ff @(posedge clk) begin
-    north_beat <= beat_count[1:0];
-    north_buf  <= load_buf;
-    north_data <= s_axis_pilot_tdata;
-    spine_beat <= north_beat;
-    spine_buf  <= north_buf;
-    spine_data <= north_data;
+  for (genvar s = 0; s < SLICES; s++) begin : g_north
+    always_ff @(posedge clk) begin
+      if (slice_beat[s]) begin
+        north_buf[s]  <= load_buf;
+        north_beat[s] <= beat_count[1:0];
+        north_data[s] <= in_data;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < ROW_SLICES; s++) begin : g_spine
+    always_ff @(posedge clk) begin
+      if (north_valid[s+ROW_SLICES]) begin
+        spine_buf[s]  <= north_buf[s+ROW_SLICES];
+        spine_beat[s] <= north_beat[s+ROW_SLICES];
+        spine_data[s] <= north_data[s+ROW_SLICES];
+      end
+    end
   end
 
   assign pil_valid = {spine_valid, north_valid[ROW_SLICES-1:0]};
-  assign pil_buf   = {spine_buf, north_buf};
-  assign pil_beat  = {spine_beat, north_beat};
-  assign pil_data  = {spine_data, north_data};
+  assign pil_buf   = {spine_buf, north_buf[ROW_SLICES-1:0]};
+  assign pil_beat  = {spine_beat, north_beat[ROW_SLICES-1:0]};
+  assign pil_data  = {spine_data, north_data[ROW_SLICES-1:0]};
 
 endmodule

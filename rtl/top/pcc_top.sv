@@ -124,16 +124,16 @@ module pcc_top
   );
 
   // PILOT INPUT
-  logic                      buffer_release;
-  logic                      search_start;
-  logic                      vector_done;
-  logic                      vector_buf;
-  logic                      vector_first;
-  logic                      vector_last;
-  logic [SLICES-1:0]         pil_valid;
-  logic [1:0]                pil_buf;
-  logic [1:0][1:0]           pil_beat;
-  logic [1:0][BEAT_BITS-1:0] pil_data;
+  logic                             buffer_release;
+  logic                             search_start;
+  logic                             vector_done;
+  logic                             vector_buf;
+  logic                             vector_first;
+  logic                             vector_last;
+  logic [SLICES-1:0]                pil_valid;
+  logic [SLICES-1:0]                pil_buf;
+  logic [SLICES-1:0][1:0]           pil_beat;
+  logic [SLICES-1:0][BEAT_BITS-1:0] pil_data;
 
   pcc_pilot_input u_pilot_input (
     .clk                (clk),
@@ -172,11 +172,16 @@ module pcc_top
   logic       far_done;
   logic [6:0] window_start;
   logic       search_end;
+  logic       search_enable;
+
+  // A beat taken while tready is high opens its search one cycle later, so idle also waits for
+  // tready to fall.
+  assign search_enable = enable || s_axis_pilot_tready;
 
   pcc_sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (rst_n_q),
-    .enable        (enable),
+    .enable        (search_enable),
     .search_start  (search_start),
     .vector_done   (vector_done),
     .vector_buf    (vector_buf),
@@ -228,8 +233,6 @@ module pcc_top
   logic [SLICES-1:0][3:0]         slice_scan_out;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    localparam int ROW = s / ROW_SLICES;
-
     // Downlink bus, west to east in each row
     if (s == 0) begin : g_bus_row0
       assign dl_west[s] = dl0_in;
@@ -247,9 +250,9 @@ module pcc_top
       .clk      (clk),
       .rst_n    (rst_n_q),
       .pil_valid(pil_valid[s]),
-      .pil_buf  (pil_buf[ROW]),
-      .pil_beat (pil_beat[ROW]),
-      .pil_data (pil_data[ROW]),
+      .pil_buf  (pil_buf[s]),
+      .pil_beat (pil_beat[s]),
+      .pil_data (pil_data[s]),
       .ctl_start(ctl_start),
       .ctl_first(ctl_first),
       .ctl_buf  (ctl_buf),
