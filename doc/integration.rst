@@ -27,7 +27,9 @@ Clocks and resets
   least 8 ``clk`` cycles and ``s_axil_aresetn`` for at least 4 ``axil_clk``
   cycles. Either may be applied alone.
 - In shift mode both clocks run at 100 MHz from the tester with ``scan_en``
-  high. The top has eight chains, ``scan_in[i]`` to ``scan_out[i]``.
+  high. The top has eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
+  0 to 6 shift on ``clk`` and chain 7 on ``axil_clk``. Chain 6 crosses two
+  slices and is the longest.
 
 Port timing
 -----------

@@ -32,8 +32,8 @@ Port                           Dir    Clock        Description
 ``dl1_in[511:0]``              in     clk          downlink bus, lower row, west
 ``dl1_out[511:0]``             out    clk          ``dl1_in`` four cycles later, east
 ``scan_en``                    in                  scan shift enable, 0 in functional mode
-``scan_in[7:0]``               in                  scan chain inputs
-``scan_out[7:0]``              out                 scan chain outputs
+``scan_in[7:0]``               in                  scan chain inputs, chain 7 on axil_clk
+``scan_out[7:0]``              out                 scan chain outputs, chain 7 on axil_clk
 =============================  =====  ===========  ===========================================
 
 Pilot stream

@@ -363,9 +363,23 @@ shift      both clocks at 100 MHz from the tester, ``scan_en`` = 1
 
 Every flop is a scan flop (ASAP7 SDFH), put in after synthesis by the
 project's own database script. The slice has four chains and the top eight.
-Chains do not mix clocks. Clock gates take ``scan_en`` on their test enable.
-The scan ports stand in the RTL, and the RTL drives the slice's ``scan_out``
-low.
+Chains do not mix clocks, and one of the top's chains is kept for its
+axil_clk flops. The layout flow stitches the top's own clk flops behind the slice
+chains.
+
+=======  =========  ================================================================
+Chain    Clock      From ``scan_in[i]`` to ``scan_out[i]``
+=======  =========  ================================================================
+0 to 5   clk        the four chains of slice i in series, then top clk flops
+6        clk        the four chains of slice 6, the four of slice 7, then top clk flops
+7        axil_clk   the top's axil_clk flops only
+=======  =========  ================================================================
+
+Chain 6 crosses two slices, so it is about twice as long as chains 0 to 5 and
+sets the number of shift cycles. Clock gates take ``scan_en`` on their test
+enable. The scan ports stand in the RTL. The RTL drives the slice's
+``scan_out`` low and the top's ``scan_out[7]`` low, and leaves ``scan_in[7]``
+unread, until the layout flow stitches the chains.
 
 Floorplan
 ---------

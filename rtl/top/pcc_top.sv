@@ -242,10 +242,6 @@ module pcc_top
       assign dl_west[s] = dl_east[s-1];
     end
 
-    // Slice scan chains in series
-    assign slice_scan_in[s] = {slice_scan_out[s][2:0], scan_in[s]};
-    assign scan_out[s]      = slice_scan_out[s][3];
-
     pcc_slice u_slice (
       .clk      (clk),
       .rst_n    (rst_n_q),
@@ -273,5 +269,28 @@ module pcc_top
 
   assign dl0_out = dl_east[ROW_SLICES-1];
   assign dl1_out = dl_east[SLICES-1];
+
+  // SCAN CHAINS
+  // Chains never mix clocks, so scan_in[7] and scan_out[7] are kept for the axil_clk flops, which the
+  // layout flow stitches there. Chain 6 runs through slices 6 and 7 instead. Each slice's own four
+  // chains are joined in series.
+  for (genvar s = 0; s < SLICES; s++) begin : g_scan
+    logic chain_head;
+
+    if (s == SLICES - 1) begin : g_joined
+      assign chain_head = slice_scan_out[s-1][3];
+    end else begin : g_own
+      assign chain_head = scan_in[s];
+    end
+
+    assign slice_scan_in[s] = {slice_scan_out[s][2:0], chain_head};
+  end
+
+  for (genvar s = 0; s < SLICES - 2; s++) begin : g_scan_out
+    assign scan_out[s] = slice_scan_out[s][3];
+  end
+
+  assign scan_out[SLICES-2] = slice_scan_out[SLICES-1][3];
+  assign scan_out[SLICES-1] = 1'b0;
 
 endmodule
