@@ -257,16 +257,20 @@ Edge     Event
 2        bank samples the address
 3        slice launches ``rdo_data``
 4        top captures the readout, one register per slice
-5, 6     adder tree of eight, 25-bit I and Q
-7, 8     squares, two stages
-9        sum of squares
-10       compare and running maximum
-11       window start, first window request launched
+5        sum of each column's pair of slices (S0 + S4 and so on)
+6        sums of the west and east pairs of columns
+7        total of eight, 25-bit I and Q
+8, 9     squares, two stages
+10       sum of squares
+11       compare and running maximum
+12       window start, first window request launched
 =======  ============================================================
 
-The loop from the last far-pass request to the first window request is 11
-cycles and must never exceed 16. The running-maximum update takes one cycle.
-An assertion in the top checks the 16-cycle bound on every search.
+Every adder stage has two inputs. No stage carries a wide add together with
+a wire across the spine. The loop from the last far-pass request to the first
+window request is 12 cycles and must never exceed 16. The running-maximum
+update takes one cycle. An assertion in the top checks the 16-cycle bound on
+every search.
 
 Throughput
 ~~~~~~~~~~
@@ -277,12 +281,12 @@ Interval                                      Cycles
 Symbol                                        1,024
 Last engine read to far-pass start            about 4
 Far pass                                      128
-Loop                                          11
+Loop                                          12
 Window                                        40
 Next search start after last window request   about 1
 ============================================  =============
 
-A one-symbol search therefore repeats every 1,208 cycles or so. The bench
+A one-symbol search therefore repeats every 1,209 cycles or so. The bench
 prints ``FIGURE search_cycles N``, the longest interval between consecutive
 results of back-to-back one-symbol searches with pilots offered without gaps
 and results taken at once. The limit is 1,280. B of 3 would give about 1,600
@@ -413,7 +417,8 @@ Top
   register stage in each, so ``dl0_out`` is ``dl0_in`` four cycles later.
   The west and east margins hold the bus port buffers.
 - The spine holds the sequencer and readout. The first adder level adds each
-  column's pair (S0 + S4 and so on) beside that column.
+  column's pair (S0 + S4 and so on) beside that column, the second adds the
+  west and east pairs of columns, and the total is formed at the centre.
 - A north strip holds the pilot port registers and the deframer. Each slice
   has its own pilot register set, loaded only with that slice's beats, so
   every set can be placed beside its slice. The upper row's sets stand in the

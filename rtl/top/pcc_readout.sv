@@ -27,7 +27,7 @@ module pcc_readout
 );
 
   localparam int COLUMNS      = SLICES / 2;
-  localparam int TAG_STAGES   = 9;                      // request at edge 0, magnitude at edge 9
+  localparam int TAG_STAGES   = 10;                     // request at edge 0, magnitude at edge 10
   localparam int PIECE_BITS   = 8;
   localparam int TOP_BITS     = TOTAL_BITS - 2 * PIECE_BITS;
   localparam int PRODUCT_BITS = 2 * (PIECE_BITS + 1);
@@ -70,13 +70,16 @@ module pcc_readout
     end
   end
 
-  // SUMS AND SQUARES (EDGES 5 TO 9)
+  // SUMS AND SQUARES (EDGES 5 TO 10)
   logic [MAG_BITS-1:0] square [2];
 
+  // The eight slices are added in three two-input stages, so no stage carries a four-input add
+  // across the spine. The west and east halves are summed at edge 6 beside their columns.
   // A total is cut into a signed top piece and two unsigned bytes. Their six products are
-  // registered at edge 7 and shifted into place at edge 8, so no stage holds a 25-bit multiplier.
+  // registered at edge 8 and shifted into place at edge 9, so no stage holds a 25-bit multiplier.
   for (genvar c = 0; c < 2; c++) begin : g_component
     logic signed [ACC_BITS:0]       column_sum [COLUMNS];
+    logic signed [ACC_BITS+1:0]     half_sum [2];           // west and east columns
     logic signed [TOTAL_BITS-1:0]   total;
     logic signed [TOP_BITS-1:0]     top_piece;
     logic signed [PIECE_BITS:0]     middle_piece;           // zero extended
@@ -97,8 +100,11 @@ module pcc_readout
         column_sum[column] <= slice_sum[c][column] + slice_sum[c][column+COLUMNS];
       end
 
-      total <= TOTAL_BITS'(column_sum[0]) + TOTAL_BITS'(column_sum[1])
-               + TOTAL_BITS'(column_sum[2]) + TOTAL_BITS'(column_sum[3]);
+      for (int half = 0; half < 2; half++) begin
+        half_sum[half] <= (ACC_BITS+2)'(column_sum[2*half]) + (ACC_BITS+2)'(column_sum[2*half+1]);
+      end
+
+      total <= TOTAL_BITS'(half_sum[0]) + TOTAL_BITS'(half_sum[1]);
 
       top_top       <= top_piece * top_piece;
       top_middle    <= top_piece * middle_piece;
@@ -122,7 +128,7 @@ module pcc_readout
     magnitude <= square[0] + square[1];
   end
 
-  // COMPARE (EDGE 10)
+  // COMPARE (EDGE 11)
   logic [MAG_BITS-1:0] best_magnitude;
   logic [6:0]          best_angle;
   logic [2:0]          best_ring;
@@ -163,7 +169,7 @@ module pcc_readout
     end
   end
 
-  // RESULT FORMAT (EDGES 11 AND 12)
+  // RESULT FORMAT (EDGES 12 AND 13)
   function automatic logic [5:0] bit_length(input logic [MAG_BITS-1:0] value);
     bit_length = '0;
     for (int i = 0; i < MAG_BITS; i++) begin
