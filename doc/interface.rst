@@ -45,8 +45,7 @@ It is low:
 - while ``rst_n`` is in effect, and during the first cycle after it ends.
 - while no buffer is free.
 - while the top is idle or disabled between searches.
-- for one cycle after a beat with ``tlast``, or a beat in position 31 of its
-  vector, is accepted.
+- for one cycle after a beat with ``tlast`` is accepted.
 
 A beat offered while ``tready`` is low is not taken and must be held. Framing
 and the dropping of bad vectors are given in the specification.

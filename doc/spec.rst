@@ -46,8 +46,8 @@ pilot stream is held (``tready`` low) while no buffer is free.
 The top registers the stream at its port, and the deframer works on each beat
 one cycle after it is accepted. ``tready`` is decided before the deframer has
 seen the beat just accepted, so it is low for one cycle after every accepted
-beat that carries ``tlast`` or stands in position 31. A vector of 32 beats
-therefore takes at least 33 cycles, well within the 1,024 cycles of a symbol.
+beat that carries ``tlast``. A vector of 32 beats therefore takes at least 33
+cycles, well within the 1,024 cycles of a symbol.
 
 Batches and the phase recurrence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

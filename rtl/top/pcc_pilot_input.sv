@@ -100,11 +100,12 @@ module pcc_pilot_input
     vector_start_next = !dropping_next && beat_count_next == '0;
   end
 
-  // The deframer sees a beat one cycle after the port takes it. A beat taken now that may end its
-  // vector therefore drops tready for one cycle, and the port signals enter only the last mux.
+  // The deframer sees a beat one cycle after the port takes it, so a beat taken now with tlast
+  // drops tready for one cycle and the port signals enter only the last mux. Beat 31 without tlast
+  // needs no such cycle, since the deframer drops every beat after it up to the next tlast.
   always_comb begin
     if (accept) begin
-      tready_next = !s_axis_pilot_tlast && beat_count_next != 5'(BEATS - 1);
+      tready_next = !s_axis_pilot_tlast;
     end else begin
       tready_next = !vector_start_next
                     || (buffers_used_next != 2'd2 && (search_open_next || enable));
