@@ -32,19 +32,23 @@ Port                           Dir    Clock        Description
 ``dl1_in[511:0]``              in     clk          downlink bus, lower row, west
 ``dl1_out[511:0]``             out    clk          ``dl1_in`` four cycles later, east
 ``scan_en``                    in                  scan shift enable, 0 in functional mode
-``scan_in[7:0]``               in                  scan chain inputs
-``scan_out[7:0]``              out                 scan chain outputs
+``scan_in[7:0]``               in                  scan chain inputs, chain 7 on axil_clk
+``scan_out[7:0]``              out                 scan chain outputs, chain 7 on axil_clk
 =============================  =====  ===========  ===========================================
 
 Pilot stream
 ~~~~~~~~~~~~
 
 AXI4-Stream rules apply. ``tready`` may depend on nothing but internal state.
-It is low while ``rst_n`` is in effect, while no buffer is free, while the
-top is idle or disabled between searches, and during the first cycle after
-``rst_n`` ends. A beat offered while ``tready`` is low is not taken and must
-be held. Framing and the dropping of bad vectors are given in the
-specification.
+It is low:
+
+- while ``rst_n`` is in effect, and during the first cycle after it ends.
+- while no buffer is free.
+- while the top is idle or disabled between searches.
+- for one cycle after a beat with ``tlast`` is accepted.
+
+A beat offered while ``tready`` is low is not taken and must be held. Framing
+and the dropping of bad vectors are given in the specification.
 
 Results
 ~~~~~~~
@@ -107,7 +111,8 @@ STATUS
 ==========  ===========  ================================================================
 Bit         Name         Description
 ==========  ===========  ================================================================
-0           idle         1 when enable is 0 and no search has started that has not ended
+0           idle         1 when enable and ``tready`` are 0 and no search has started that
+                         has not ended
 1           frame_error  sticky, set when a vector is dropped, cleared by writing 1
 2           overflow     0 in the base design, the gathered ring overflow flag in revision B
 ==========  ===========  ================================================================

@@ -43,6 +43,12 @@ Each slice double-buffers its 32 samples. A vector is written into the buffer
 that the next symbol will read, while the other buffer is processed. The
 pilot stream is held (``tready`` low) while no buffer is free.
 
+The top registers the stream at its port, and the deframer works on each beat
+one cycle after it is accepted. ``tready`` is decided before the deframer has
+seen the beat just accepted, so it is low for one cycle after every accepted
+beat that carries ``tlast``. A vector of 32 beats therefore takes at least 33
+cycles, well within the 1,024 cycles of a symbol.
+
 Batches and the phase recurrence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -167,6 +173,11 @@ remaining beats are accepted and its result is delivered. Then ``tready``
 stays low and STATUS.idle is set. A vector accepted into a buffer always
 belongs to a search that has started, so no accepted data is discarded.
 
+A first beat can still be accepted in the cycle in which enable clears, since
+``tready`` was decided a cycle earlier. Its search opens one cycle later, when
+the deframer sees the beat. To avoid an idle indication in that cycle, idle is
+set only while ``tready`` is low.
+
 Coefficient and SYMBOLS writes are performed only while enable is 0 and idle
 is 1. At other times they are answered with SLVERR and have no effect.
 
@@ -246,16 +257,20 @@ Edge     Event
 2        bank samples the address
 3        slice launches ``rdo_data``
 4        top captures the readout, one register per slice
-5, 6     adder tree of eight, 25-bit I and Q
-7, 8     squares, two stages
-9        sum of squares
-10       compare and running maximum
-11       window start, first window request launched
+5        sum of each column's pair of slices (S0 + S4 and so on)
+6        sums of the west and east pairs of columns
+7        total of eight, 25-bit I and Q
+8, 9     squares, two stages
+10       sum of squares
+11       compare and running maximum
+12       window start, first window request launched
 =======  ============================================================
 
-The loop from the last far-pass request to the first window request is 11
-cycles and must never exceed 16. The running-maximum update takes one cycle.
-An assertion in the top checks the 16-cycle bound on every search.
+Every adder stage has two inputs. No stage carries a wide add together with
+a wire across the spine. The loop from the last far-pass request to the first
+window request is 12 cycles and must never exceed 16. The running-maximum
+update takes one cycle. An assertion in the top checks the 16-cycle bound on
+every search.
 
 Throughput
 ~~~~~~~~~~
@@ -266,12 +281,12 @@ Interval                                      Cycles
 Symbol                                        1,024
 Last engine read to far-pass start            about 4
 Far pass                                      128
-Loop                                          11
+Loop                                          12
 Window                                        40
 Next search start after last window request   about 1
 ============================================  =============
 
-A one-symbol search therefore repeats every 1,208 cycles or so. The bench
+A one-symbol search therefore repeats every 1,209 cycles or so. The bench
 prints ``FIGURE search_cycles N``, the longest interval between consecutive
 results of back-to-back one-symbol searches with pilots offered without gaps
 and results taken at once. The limit is 1,280. B of 3 would give about 1,600
@@ -352,9 +367,23 @@ shift      both clocks at 100 MHz from the tester, ``scan_en`` = 1
 
 Every flop is a scan flop (ASAP7 SDFH), put in after synthesis by the
 project's own database script. The slice has four chains and the top eight.
-Chains do not mix clocks. Clock gates take ``scan_en`` on their test enable.
-The scan ports stand in the RTL, and the RTL drives the slice's ``scan_out``
-low.
+Chains do not mix clocks, and one of the top's chains is kept for its
+axil_clk flops. The layout flow stitches the top's own clk flops behind the slice
+chains.
+
+=======  =========  ================================================================
+Chain    Clock      From ``scan_in[i]`` to ``scan_out[i]``
+=======  =========  ================================================================
+0 to 5   clk        the four chains of slice i in series, then top clk flops
+6        clk        the four chains of slice 6, the four of slice 7, then top clk flops
+7        axil_clk   the top's axil_clk flops only
+=======  =========  ================================================================
+
+Chain 6 crosses two slices, so it is about twice as long as chains 0 to 5 and
+sets the number of shift cycles. Clock gates take ``scan_en`` on their test
+enable. The scan ports stand in the RTL. The RTL drives the slice's
+``scan_out`` low and the top's ``scan_out[7]`` low, and leaves ``scan_in[7]``
+unread, until the layout flow stitches the chains.
 
 Floorplan
 ---------
@@ -388,9 +417,14 @@ Top
   register stage in each, so ``dl0_out`` is ``dl0_in`` four cycles later.
   The west and east margins hold the bus port buffers.
 - The spine holds the sequencer and readout. The first adder level adds each
-  column's pair (S0 + S4 and so on) beside that column.
-- A north strip holds the pilot port registers. The lower row's pilots are
-  registered again in the spine and cross the lower slices on M7.
+  column's pair (S0 + S4 and so on) beside that column, the second adds the
+  west and east pairs of columns, and the total is formed at the centre.
+- A north strip holds the pilot port registers and the deframer. Each slice
+  has its own pilot register set, loaded only with that slice's beats, so
+  every set can be placed beside its slice. The upper row's sets stand in the
+  north strip above their slices. The lower row's pilots cross the upper
+  slices on M7 to a second set for each slice in the spine, and cross the
+  lower slices on M7 to their pins.
 - A south strip holds the result and AXI4-Lite registers, the crossing
   registers and the clock and reset pins.
 - The top routes to M7 and has its supply straps on M7 over the slices.
