@@ -44,11 +44,21 @@ set_output_delay {*}$clk_outside -max 380 [get_ports {dl0_out[*] dl1_out[*]}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {dl0_out[*] dl1_out[*]}]
 
 # RESET AND SCAN
+# Chains 0 to 6 hold clk flops and chain 7 the axil_clk flops.
 set clk_budget [expr {0.5 * $clk_period}]
-set_input_delay {*}$clk_outside -max $clk_budget [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay {*}$clk_outside -max $clk_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+set clk_scan_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                                scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                                 scan_out[6]}]
+set_input_delay {*}$clk_outside -max $clk_budget $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max $clk_budget $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set axil_budget [expr {0.5 * $axil_period}]
+set_input_delay {*}$axil_outside -max $axil_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$axil_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axil_outside -max $axil_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$axil_outside -min 0 [get_ports {scan_out[7]}]
 
 # REGISTER SLAVE
 set axil_inputs [get_ports {s_axil_aresetn s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]

@@ -31,4 +31,4 @@ lib = { slow = "build/pcc_slice/pcc_slice_ss.lib", typical = "build/pcc_slice/pc
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped to scan flops and stitched ahead of the slices' chains on the placed database"
+reason = "the top's own flops are swapped to scan flops on the floorplan and stitched on the placed database, clk flops behind the slices' chains and axil_clk flops on chain 7"

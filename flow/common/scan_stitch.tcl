@@ -133,6 +133,19 @@ if {[dict size $on_chain] == 0} {
       dict set chains [lindex $indices $k] [strip_order $strip $band]
     }
   }
+
+  # The flop nearest scan_out ends the chain, so that the functional path to the port stays short.
+  dict for {index chain} $chains {
+    if {[llength $chain] < 2} continue
+    set box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest [lindex [lsort -real -index 1 [lmap flop $chain {
+      lassign [location $flop] x y
+      list $flop [expr {abs($x - $px) + abs($y - $py)}]
+    }]] 0 0]
+    dict set chains $index [concat [lsearch -all -inline -not -exact $chain $nearest] [list $nearest]]
+  }
 } else {
   # An ECO appends each new flop to the shortest chain of its clock.
   dict for {clock flops} $fresh {

@@ -63,8 +63,10 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_setup_margin 10
-set tree_detached_masters fakeregfile_128x64
-set tree_detached_pins {rclk wclk}
+# The banks stay on the tree builder's macro tree, which clocks them about 200 ps ahead of their
+# registers. Their 50 ps hold then needs no buffers, and their setup has the time to spare.
+set tree_detached_masters {}
+set tree_detached_pins {}
 set tree_attach leaf
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 # Hold inside the slice reads a few picoseconds worse in flat timing than alone.

@@ -91,7 +91,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_io_pin_constraint -pin_names $clock_pins -region bottom:[expr {$middle - 10}]-[expr {$middle + 10}]
-set_io_pin_constraint -pin_names {s_axis_pilot_*} -region top:*
+# The pilot pins gather at the middle of the north edge, so no port register is more than half the
+# die's width from any slice's pilot registers.
+set_io_pin_constraint -pin_names {s_axis_pilot_*} -region top:[expr {$middle - $pilot_pin_span / 2}]-[expr {$middle + $pilot_pin_span / 2}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

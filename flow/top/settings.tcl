@@ -15,6 +15,7 @@ set spine 21.6                          ;# sequencer, readout, lower-row pilot r
 set south_strip 10.8                    ;# results, registers, crossings, clock and reset pins
 set min_channel 1.2                     ;# keeps every channel within 12 um
 set slice_halo 1.08
+set pilot_pin_span 80                   ;# 163 pilot pins at two M5 tracks
 
 # POWER GRID
 set m5_strap_width 0.12

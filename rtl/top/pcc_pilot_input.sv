@@ -164,21 +164,27 @@ module pcc_pilot_input
   logic [ROW_SLICES-1:0][1:0]             spine_beat;
   logic [ROW_SLICES-1:0][BEAT_BITS-1:0]   spine_data;
 
-  assign slice_beat = vector_beat ? SLICES'(1) << beat_count[4:2] : '0;
+  logic [SLICES-1:0]                      slice_select;   // one-hot beat_count[4:2]
+
+  assign slice_beat = vector_beat ? slice_select : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      north_valid <= '0;
-      spine_valid <= '0;
+      slice_select <= SLICES'(1);
+      north_valid  <= '0;
+      spine_valid  <= '0;
     end else begin
-      north_valid <= slice_beat;
-      spine_valid <= north_valid[SLICES-1:ROW_SLICES];
+      slice_select <= SLICES'(1) << beat_count_next[4:2];
+      north_valid  <= slice_beat;
+      spine_valid  <= north_valid[SLICES-1:ROW_SLICES];
     end
   end
 
+  // A set loads whenever the beat counter points at its slice, valid beat or not, so its wide enable
+  // comes straight from a register. The slice takes the data only with pil_valid.
   for (genvar s = 0; s < SLICES; s++) begin : g_north
     always_ff @(posedge clk) begin
-      if (slice_beat[s]) begin
+      if (slice_select[s]) begin
         north_buf[s]  <= load_buf;
         north_beat[s] <= beat_count[1:0];
         north_data[s] <= in_data;
