@@ -316,9 +316,12 @@ module pcc_tb;
     return beat_index == 0 && !skipping && search_symbols == 0;
   endfunction
 
+  longint      drop_cycle = -1;     // clk edge that took the beat dropping the last bad vector
+
   function automatic void drop_vector();
     vectors_dropped++;
     frame_error_model = 1'b1;
+    drop_cycle = cycle;
   endfunction
 
   // A search starts on its first accepted beat, even when that beat's vector is dropped
@@ -459,6 +462,8 @@ module pcc_tb;
   bit          r_held = 1'b0;
   logic [1:0]  held_bresp = '0;
   logic [33:0] held_read = '0;
+  longint      status_taken_cycle = -1;      // edges of the last STATUS write's handshake and response
+  longint      status_answered_cycle = -1;
 
   function automatic bit is_coef(logic [11:0] address);
     return address[11:2] < COEF_ADDRESSES;
@@ -523,6 +528,7 @@ module pcc_tb;
       end else begin
         request_t write;
         write = writes.pop_front();
+        if (write.address[11:2] == STATUS[11:2]) status_answered_cycle = cycle;
         check_response(write, bresp);
         apply_write(write, bresp);
       end
@@ -561,6 +567,7 @@ module pcc_tb;
     end else begin
       if (write_busy && awvalid && awready && wvalid && wready) begin
         if (!rst_n && crosses(current_write.address)) current_write.response = EXPECT_EITHER;
+        if (current_write.address[11:2] == STATUS[11:2]) status_taken_cycle = cycle;
         writes.push_back(current_write);
         write_busy = 1'b0;
       end
@@ -1134,6 +1141,99 @@ module pcc_tb;
     check_status(1'b1, 1'b1);
     clear_frame_error();
     check_status(1'b1, 1'b0);
+
+    test_status_writes();
+  endtask
+
+  // STATUS against frame_error as it rises: writes of other bits, reads in a row, and clears
+  // that meet a drop
+  task automatic test_status_writes();
+    int          tickets [24];
+    logic [31:0] status;
+    bit          seen;
+    int          zones [3];
+    longint      last_cleared;             // latest drop against its clear that left the bit clear
+    longint      first_kept;               // earliest one that left it set
+
+    // writes of other bits, with frame_error clear and set
+    gap_percent = 0;
+    ready_percent = 100;
+    start_searches(1);
+    axil_write(STATUS, 32'h2, EXPECT_OKAY);
+    axil_write(STATUS, 32'h5, EXPECT_OKAY);
+    wait_axil();
+    check_status(1'b0, 1'b0);
+    make_random(300);
+    void'(queue_vector(EARLY, random_range(8, BEATS - 2)));
+    queue_random_vectors(1, 300);
+    foreach (tickets[i]) tickets[i] = axil_read_request(STATUS);
+
+    // old or new value in each read, never back
+    seen = 1'b0;
+    foreach (tickets[i]) begin
+      while (read_results.size() <= tickets[i]) @(negedge clk);
+      status = read_results[tickets[i]][31:0];
+      if (read_results[tickets[i]][33:32] !== OKAY || status[31:2] !== '0 || status[0] !== 1'b0)
+        fail($sformatf("STATUS read %0d in a row gave %09h", i, read_results[tickets[i]]));
+      if (seen && !status[1]) fail("STATUS.frame_error read 1 and then 0 with no clear");
+      if (i == 0 && status[1]) fail("STATUS.frame_error read 1 before the drop");
+      seen |= status[1];
+    end
+    if (!seen) fail("STATUS reads in a row ended before frame_error rose");
+    wait_drained();
+    check_status(1'b0, 1'b1);
+    for (int i = 0; i < 8; i++) axil_write(STATUS, random32() & ~32'h2, EXPECT_OKAY);
+    axil_write(STATUS, 32'h1, EXPECT_OKAY);
+    axil_write(STATUS, 32'h4, EXPECT_OKAY);
+    wait_axil();
+    check_status(1'b0, 1'b1);
+    clear_frame_error();
+    check_status(1'b0, 1'b0);
+
+    // A clear taken well after the drop wins, and a drop after the response stays. In between
+    // either is allowed, but a later drop must never lose where an earlier one stayed.
+    zones = '{0, 0, 0};
+    last_cleared = -1000;
+    first_kept = 1000;
+    for (int lead = -12; lead <= 12; lead++) begin
+      int zone;
+      if (lead > -12 && lead < -2) continue;
+
+      // Odd leads start half an axil_clk cycle later, so the drop meets both edges of the crossing
+      align_axil();
+      wait_cycles(lead & 1);
+      make_random(300);
+      void'(queue_vector(EARLY, BEATS - 2));
+      queue_random_vectors(1, 300);
+      if (lead > 0) begin
+        while (beat_index < BEATS - 2 - lead) @(negedge clk);
+      end else begin
+        int dropped;
+        dropped = vectors_dropped;
+        while (vectors_dropped == dropped) @(negedge clk);
+        wait_cycles(-lead);
+      end
+      axil_write(STATUS, 32'h2, EXPECT_OKAY);
+      wait_axil();
+      wait_drained();
+      read_status(status);
+      zone = drop_cycle + 8 < status_taken_cycle ? 0 : (drop_cycle > status_answered_cycle ? 2 : 1);
+      zones[zone]++;
+      note($sformatf("clear %0d beats ahead: drop at %0d, write taken %0d, answered %0d, frame_error %0d",
+                     lead, drop_cycle, status_taken_cycle, status_answered_cycle, status[1]));
+      if (zone == 0 && status[1]) fail($sformatf("STATUS clear taken %0d cycles after a drop left frame_error set",
+                                                 status_taken_cycle - drop_cycle));
+      if (zone == 2 && !status[1]) fail("a drop after the STATUS clear's response left frame_error clear");
+      if (status[1] && drop_cycle - status_taken_cycle < first_kept) first_kept = drop_cycle - status_taken_cycle;
+      if (!status[1] && drop_cycle - status_taken_cycle > last_cleared) last_cleared = drop_cycle - status_taken_cycle;
+      clear_frame_error();
+    end
+    if (last_cleared >= first_kept)
+      fail($sformatf("a drop %0d cycles after a clear was taken stayed, one %0d cycles after was cleared",
+                     first_kept, last_cleared));
+    if (zones[0] == 0 || zones[1] == 0 || zones[2] == 0)
+      fail($sformatf("STATUS clears against drops: %0d before, %0d together, %0d after", zones[0], zones[1], zones[2]));
+    check_status(1'b0, 1'b0);
   endtask
 
   // Each slice and ring in turn wins the search. Three pairs of antennas are in phase on that ring,
@@ -1438,6 +1538,43 @@ module pcc_tb;
     start_searches(1);
     queue_random_vectors(2);
     wait_drained();
+
+    // s_axil_aresetn alone in the middle of a symbol, the write crossing left on one or two
+    // coefficient writes or on a STATUS clear: the search keeps its coefficients, S and frame_error
+    clear_frame_error();
+    for (int round = 0; round < 3; round++) begin
+      int started;
+      go_idle();
+      aresetn_hold = 4;
+      wait_released();
+      axil_write(SYMBOLS, 32'h1, EXPECT_OKAY);
+      for (int i = 0; i < (round == 2 ? 0 : round + 1); i++) begin
+        int s, r, w;
+        s = random_range(0, 7);
+        r = random_range(0, 7);
+        w = random_range(0, 8);
+        plan[s][r][w] = random32();
+        axil_write(coef_address(s, r, w), plan[s][r][w], EXPECT_OKAY);
+      end
+      if (round == 2) axil_write(STATUS, 32'h2, EXPECT_OKAY);
+      wait_axil();
+      set_enable(1'b1);
+      started = searches_started;
+      if (round == 2) begin
+        make_random(512);
+        void'(queue_vector(EARLY, random_range(0, BEATS - 2)));
+      end
+      queue_random_vectors(2);
+      while (searches_started == started || search_vectors == 0) @(negedge clk);
+      wait_cycles(random_range(100, 700));
+      aresetn_hold = 4;
+      wait_released();
+      wait_drained();
+      wait_idle();
+      check_status(1'b1, round == 2);
+      check_read(CTRL, 32'h0);
+      check_read(SYMBOLS, 32'h0);
+    end
   endtask
 
   // A read offered in the first cycle after a minimum s_axil_aresetn, which must read 0
