@@ -1152,6 +1152,7 @@ module pcc_tb;
     logic [31:0] status;
     bit          seen;
     int          zones [3];
+    int          leads [16] = '{-12, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
     longint      last_cleared;             // latest drop against its clear that left the bit clear
     longint      first_kept;               // earliest one that left it set
 
@@ -1195,9 +1196,9 @@ module pcc_tb;
     zones = '{0, 0, 0};
     last_cleared = -1000;
     first_kept = 1000;
-    for (int lead = -12; lead <= 12; lead++) begin
-      int zone;
-      if (lead > -12 && lead < -2) continue;
+    foreach (leads[l]) begin
+      int lead, zone;
+      lead = leads[l];
 
       // Odd leads start half an axil_clk cycle later, so the drop meets both edges of the crossing
       align_axil();
@@ -1217,6 +1218,8 @@ module pcc_tb;
       wait_axil();
       wait_drained();
       read_status(status);
+
+      // A drop reaches frame_error within a few cycles of its beat, so a clear taken 8 cycles later must win
       zone = drop_cycle + 8 < status_taken_cycle ? 0 : (drop_cycle > status_answered_cycle ? 2 : 1);
       zones[zone]++;
       note($sformatf("clear %0d beats ahead: drop at %0d, write taken %0d, answered %0d, frame_error %0d",
@@ -1539,8 +1542,10 @@ module pcc_tb;
     queue_random_vectors(2);
     wait_drained();
 
-    // s_axil_aresetn alone in the middle of a symbol, the write crossing left on one or two
-    // coefficient writes or on a STATUS clear: the search keeps its coefficients, S and frame_error
+    // s_axil_aresetn alone in the middle of a symbol: the search keeps its coefficients, S and
+    // frame_error. One and two coefficient writes after the reset leave the write toggles in both
+    // states, so a last write replayed by the next reset shows in one round. The third round ends
+    // the crossing on a STATUS clear instead.
     clear_frame_error();
     for (int round = 0; round < 3; round++) begin
       int started;
@@ -1565,6 +1570,8 @@ module pcc_tb;
         void'(queue_vector(EARLY, random_range(0, BEATS - 2)));
       end
       queue_random_vectors(2);
+
+      // some way into the first symbol
       while (searches_started == started || search_vectors == 0) @(negedge clk);
       wait_cycles(random_range(100, 700));
       aresetn_hold = 4;
