@@ -25,9 +25,13 @@ global_placement -timing_driven -routability_driven -keep_resize_below_overflow 
 source flow/common/scan_stitch.tcl
 
 # ELECTRICAL REPAIR
+# Port buffering and repair leave a net under case analysis alone, so scan_en is freed while they run
+# and gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION
 source flow/slice/fences.tcl

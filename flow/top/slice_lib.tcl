@@ -26,8 +26,10 @@ source $platform_dir/setRC.tcl
 # only and nothing is written back.
 # The view is written without a driver on the clock, since write_timing_model adds its delay to every arc.
 set ::writing_views 1
-set routed [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
-if {!$routed} {
+set block [ord::get_db_block]
+set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+set routed [expr {[[$block findNet clk] getWire] ne "NULL"}]
+if {!$tree} {
   source constraints/pcc_slice.func.sdc
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
