@@ -13,6 +13,7 @@ module pcc_tb;
   localparam int EXPECT_OKAY   = 0;
   localparam int EXPECT_SLVERR = 1;
   localparam int EXPECT_EITHER = 2;
+  localparam int EXPECT_STATED = 3;     // either, and the response says whether it was performed
 
   localparam int GOOD    = 0;
   localparam int EARLY   = 1;      // tlast before beat 31
@@ -273,6 +274,14 @@ module pcc_tb;
     return vector_queue.size() > 0 || vector_active;
   endfunction
 
+  bit     tvalid_before = 1'b0;
+  longint offer_cycle = -1;             // clk edge that first sampled the latest rise of tvalid
+
+  always @(posedge clk) begin
+    if (pilot_tvalid && !tvalid_before) offer_cycle = cycle;
+    tvalid_before = pilot_tvalid;
+  end
+
   always @(posedge clk) begin
     if (pilot_tvalid && pilot_tready) begin
       beat_number++;
@@ -317,6 +326,8 @@ module pcc_tb;
   endfunction
 
   longint      drop_cycle = -1;     // clk edge that took the beat dropping the last bad vector
+  longint      search_start_cycle = -1;
+  longint      result_cycle = -1;   // clk edge that delivered the latest result
 
   function automatic void drop_vector();
     vectors_dropped++;
@@ -329,6 +340,7 @@ module pcc_tb;
     if (!all_known()) fail("bench: a search starts before every coefficient is known");
     if (stale) build_index();
     clear_banks();
+    search_start_cycle = cycle;
     search_symbols = symbols_model;
     search_vectors = 0;
     searches_started++;
@@ -415,6 +427,7 @@ module pcc_tb;
       end
       taken.push_back(res_data);
       results_taken++;
+      result_cycle = cycle;
       note($sformatf("result %08h: angle %0d ring %0d count %0d E %0d", res_data, res_data[6:0],
                      res_data[9:7], res_data[15:10], res_data[31:26]));
       if (measuring) begin
@@ -442,7 +455,13 @@ module pcc_tb;
     int          response;          // expected, for writes
     int          lead;              // axil_clk cycles the address leads the data
     bit          after_reset;       // offered only once both resets are released
+    longint      taken;             // clk edge of the handshake
   } request_t;
+
+  typedef struct {
+    request_t    write;
+    logic [1:0]  response;
+  } answer_t;
 
   request_t    write_requests [$];
   request_t    read_requests [$];
@@ -464,6 +483,10 @@ module pcc_tb;
   logic [33:0] held_read = '0;
   longint      status_taken_cycle = -1;      // edges of the last STATUS write's handshake and response
   longint      status_answered_cycle = -1;
+  longint      ctrl_taken_cycle = -1;
+  longint      read_taken [int];             // clk edge of each read's handshake, by ticket
+  bit          keep_answers = 1'b0;
+  answer_t     answers [$];
 
   function automatic bit is_coef(logic [11:0] address);
     return address[11:2] < COEF_ADDRESSES;
@@ -531,6 +554,7 @@ module pcc_tb;
         if (write.address[11:2] == STATUS[11:2]) status_answered_cycle = cycle;
         check_response(write, bresp);
         apply_write(write, bresp);
+        if (keep_answers) answers.push_back('{write, bresp});
       end
     end
     if (rvalid && rready && read_state != 2) fail("read response with no read outstanding");
@@ -568,11 +592,15 @@ module pcc_tb;
       if (write_busy && awvalid && awready && wvalid && wready) begin
         if (!rst_n && crosses(current_write.address)) current_write.response = EXPECT_EITHER;
         if (current_write.address[11:2] == STATUS[11:2]) status_taken_cycle = cycle;
+        if (current_write.address[11:2] == CTRL[11:2]) ctrl_taken_cycle = cycle;
+        current_write.taken = cycle;
         writes.push_back(current_write);
         write_busy = 1'b0;
       end
-      if (read_state == 1 && arvalid && arready) read_state = 2;
-      else if (read_state == 2 && rvalid && rready) begin
+      if (read_state == 1 && arvalid && arready) begin
+        read_taken[read_results.size()] = cycle;
+        read_state = 2;
+      end else if (read_state == 2 && rvalid && rready) begin
         read_results.push_back({rresp, rdata});
         read_state = 0;
       end
@@ -629,11 +657,11 @@ module pcc_tb;
 
   function automatic void axil_write(logic [11:0] address, logic [31:0] data, int response,
                                      logic [3:0] strobe = 4'hF, bit after_reset = 1'b0);
-    write_requests.push_back('{address, data, strobe, response, aw_lead, after_reset});
+    write_requests.push_back('{address, data, strobe, response, aw_lead, after_reset, -1});
   endfunction
 
   function automatic int axil_read_request(logic [11:0] address, bit after_reset = 1'b0);
-    read_requests.push_back('{address, 32'h0, 4'h0, EXPECT_OKAY, 0, after_reset});
+    read_requests.push_back('{address, 32'h0, 4'h0, EXPECT_OKAY, 0, after_reset, -1});
     return reads_requested++;
   endfunction
 
@@ -1440,6 +1468,171 @@ module pcc_tb;
       wait_drained();
     end
     gap_percent = 0;
+
+    test_enable_clear();
+  endtask
+
+  // ENABLE CLEARED AROUND A FIRST BEAT
+  // A lead counts clk edges from the handshake of the CTRL write that clears enable to the edge
+  // that first offers beat 0 of a new search. Each lead runs with the STATUS reads in each of the
+  // three axil_clk phases that back-to-back reads can take.
+  localparam int LEAD_FIRST  = -2;
+  localparam int LEAD_LAST   = 3;
+  localparam int READ_PHASES = 3;
+
+  bit status_polling = 1'b0;
+
+  always @(negedge clk)
+    if (status_polling && read_requests.size() == 0) void'(axil_read_request(STATUS));
+
+  task automatic test_enable_clear();
+    bit taken_at [LEAD_LAST - LEAD_FIRST + 1][READ_PHASES];
+    int taken_rounds;
+
+    gap_percent = 0;
+    ready_percent = 100;
+    bready_percent = 100;
+    rready_percent = 100;
+    taken_rounds = 0;
+    for (int lead = LEAD_FIRST; lead <= LEAD_LAST; lead++) begin
+      for (int phase = 0; phase < READ_PHASES; phase++) begin
+        enable_clear_round(lead, phase, taken_at[lead - LEAD_FIRST][phase]);
+        taken_rounds += int'(taken_at[lead - LEAD_FIRST][phase]);
+      end
+    end
+
+    // The sweep must cross from beats taken to beats held, and never back
+    if (taken_rounds == 0 || taken_rounds == (LEAD_LAST - LEAD_FIRST + 1) * READ_PHASES)
+      fail($sformatf("enable clear sweep: %0d of its rounds took the first beat at once", taken_rounds));
+    for (int lead = LEAD_FIRST + 1; lead <= LEAD_LAST; lead++)
+      for (int phase = 0; phase < READ_PHASES; phase++)
+        if (taken_at[lead - LEAD_FIRST][phase] && !taken_at[lead - LEAD_FIRST - 1][phase])
+          fail($sformatf("first beat %0d edges after the CTRL clear was taken, one a cycle earlier was held",
+                         lead));
+  endtask
+
+  // One round: enable cleared, coefficients and S rewritten until the writes are performed, STATUS
+  // read back to back all along
+  task automatic enable_clear_round(int lead, int phase, output bit taken_at_once);
+    int          started, first_ticket, last_ticket, outstanding, symbols_after, slice;
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic [11:0] retry_addresses [$];
+    logic [31:0] retry_values [$];
+    longint      start, first_okay;
+    bit          rest_queued;
+    string       round;
+
+    round = $sformatf("lead %0d phase %0d", lead, phase);
+    symbols_after = symbols_model == 1 ? 2 : 1;
+
+    // new far-ring P0 on three slices, and a new S
+    slice = random_range(0, SLICES - 1);
+    for (int i = 0; i < 3; i++) begin
+      slice = (slice + 1 + random_range(0, 1)) % SLICES;
+      plan[slice][FAR_RING][0] = random32();
+      addresses.push_back(coef_address(slice, FAR_RING, 0));
+      values.push_back(plan[slice][FAR_RING][0]);
+    end
+    addresses.push_back(SYMBOLS);
+    values.push_back(32'(symbols_after - 1));
+
+    // clear enable, offer the first beat and start the reads at their planned edges. A write queued
+    // here is taken on the fifth clk edge and a queued vector is offered on the second, so the vector
+    // waits 3 + lead cycles.
+    started = searches_started;
+    rest_queued = 1'b0;
+    answers.delete();
+    keep_answers = 1'b1;
+    make_random(400);
+    align_axil();
+    axil_write(CTRL, 32'h0, EXPECT_OKAY);
+    foreach (addresses[i]) axil_write(addresses[i], values[i], EXPECT_STATED);
+    for (int step = 0; step <= 3 + lead || step <= 2 * phase; step++) begin
+      if (step == 3 + lead) void'(queue_vector());
+      if (step == 2 * phase) begin
+        first_ticket = axil_read_request(STATUS);
+        status_polling = 1'b1;
+      end
+      @(negedge clk);
+    end
+
+    // refused writes are sent again until every one is performed
+    start = cycle;
+    first_okay = -1;
+    outstanding = addresses.size() + 1;
+    forever begin
+      if (searches_started != started && !rest_queued) begin
+        queue_random_vectors(search_symbols - 1);
+        rest_queued = 1'b1;
+      end
+      if (answers.size() == outstanding) begin
+        retry_addresses.delete();
+        retry_values.delete();
+        foreach (answers[i]) begin
+          if (answers[i].write.address == CTRL) continue;
+          if (answers[i].response != OKAY) begin
+            retry_addresses.push_back(answers[i].write.address);
+            retry_values.push_back(answers[i].write.data);
+          end else if (first_okay < 0 || answers[i].write.taken < first_okay) begin
+            first_okay = answers[i].write.taken;
+          end
+        end
+        answers.delete();
+        if (retry_addresses.size() == 0) break;
+        foreach (retry_addresses[i]) axil_write(retry_addresses[i], retry_values[i], EXPECT_STATED);
+        outstanding = retry_addresses.size();
+      end
+      if (cycle - start > 20000) begin
+        fail($sformatf("enable clear, %s: coefficient and SYMBOLS writes never performed", round));
+        break;
+      end
+      @(negedge clk);
+    end
+    keep_answers = 1'b0;
+    status_polling = 1'b0;
+    taken_at_once = searches_started != started;
+    if (taken_at_once) wait_drained();
+    wait_axil();
+    last_ticket = reads_requested - 1;
+    if (offer_cycle - ctrl_taken_cycle != lead)
+      fail($sformatf("bench: %s offered the first beat %0d edges after the CTRL clear", round,
+                     offer_cycle - ctrl_taken_cycle));
+    if (taken_at_once && search_start_cycle > ctrl_taken_cycle + 1)
+      fail($sformatf("enable clear, %s: first beat taken %0d edges after the CTRL clear", round,
+                     search_start_cycle - ctrl_taken_cycle));
+
+    // idle stays 0 from the first beat to the result, and reads 1 from the first write performed
+    for (int ticket = first_ticket; ticket <= last_ticket; ticket++) begin
+      logic [33:0] status;
+      longint      edge_taken;
+      status = read_results[ticket];
+      edge_taken = read_taken[ticket];
+      if (status[33:32] !== OKAY || status[31:2] !== '0)
+        fail($sformatf("enable clear, %s: STATUS read at %0d gave %09h", round, edge_taken, status));
+      else if (taken_at_once && edge_taken >= search_start_cycle && edge_taken <= result_cycle && status[0])
+        fail($sformatf("enable clear, %s: STATUS.idle read 1 at %0d, first beat taken at %0d, result at %0d",
+                       round, edge_taken, search_start_cycle, result_cycle));
+      else if (first_okay >= 0 && edge_taken >= first_okay && !status[0])
+        fail($sformatf("enable clear, %s: STATUS.idle read 0 at %0d after a write performed at %0d",
+                       round, edge_taken, first_okay));
+    end
+    if (taken_at_once && first_okay >= 0 && first_okay <= result_cycle)
+      fail($sformatf("enable clear, %s: write performed at %0d, before the result at %0d", round,
+                     first_okay, result_cycle));
+    check_status(1'b1, frame_error_model);
+    note($sformatf("enable clear, %s: CTRL at %0d, beat offered at %0d and %0s, first write performed at %0d",
+                   round, ctrl_taken_cycle, offer_cycle, taken_at_once ? "taken" : "held", first_okay));
+
+    // A held beat opens its search with the new coefficients and S
+    set_enable(1'b1);
+    if (!taken_at_once) begin
+      start = cycle;
+      while (searches_started == started && cycle - start < 100) @(negedge clk);
+      if (searches_started == started) fail($sformatf("enable clear, %s: held beat not taken after enable", round));
+      else queue_random_vectors(search_symbols - 1);
+    end
+    wait_drained();
   endtask
 
   task automatic test_resets();
