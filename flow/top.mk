@@ -47,6 +47,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(SLICE_DIR)/pcc_slice_ss.lib
 # CLOCK TREE, ROUTE AND GDS
 TOP_STAGE = flow/common/load_stage.tcl flow/common/read_corners.tcl constraints/pcc_top.func.sdc $(TOP_COMMON) \
   $(SLICE_DIR)/pcc_slice_ss.lib $(SLICE_DIR)/pcc_slice_ff.lib
+SLICE_CLOCK_REPORT ?= $(SLICE_DIR)/reports/6_final_clock.txt
 TOP_STAGE_ENV = $(TOP_ENV) BLOCK_LIB_SLOW=$(SLICE_DIR)/pcc_slice_ss.lib BLOCK_LIB_FAST=$(SLICE_DIR)/pcc_slice_ff.lib
 
 pcc_top-cts: $(TOP_DIR)/4_cts.odb
@@ -56,8 +57,9 @@ pcc_top-final: $(TOP_DIR)/6_final.odb
 pcc_top-gds: $(TOP_DIR)/6_final.gds
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/common/cts.tcl flow/common/clock_sinks.tcl \
-    flow/common/clock_report.tcl $(TOP_STAGE)
-	STAGE_INPUT=3_place.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/4_cts.log flow/common/cts.tcl
+    flow/common/clock_report.tcl $(SLICE_CLOCK_REPORT) $(TOP_STAGE)
+	STAGE_INPUT=3_place.odb BLOCK_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) $(TOP_STAGE_ENV) $(OPENROAD) \
+	  -log $(TOP_DIR)/logs/4_cts.log flow/common/cts.tcl
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/common/grt.tcl $(TOP_STAGE)
 	STAGE_INPUT=4_cts.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_1_grt.log flow/common/grt.tcl

@@ -92,3 +92,65 @@ proc attach_macro_clocks {detached mode} {
   }
   puts "clock sinks: [dict size $macros] macros attached to leaf nets through their own buffers"
 }
+
+# The net that a clock port drives, behind its port buffer
+proc clock_root_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set sinks [$net getITerms]
+  if {[llength $sinks] == 1 && [string match BUF* [[[lindex $sinks 0] getInst] getMaster] getName]]} {
+    set net [[[lindex $sinks 0] getInst] findITerm Y]
+    set net [$net getNet]
+  }
+  return $net
+}
+
+proc mean_register_arrival {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock} continue
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The clock's own tree is pushed back by a chain of buffers ahead of its root until the mean arrival at
+# its registers (SS, late) reaches the target. Hardened blocks stay on the root net ahead of the chain.
+proc delay_tree_to {clock port target} {
+  set block [ord::get_db_block]
+  set root [clock_root_net $port]
+  set master [[ord::get_db] findMaster $::tree_delay_buffer]
+  set chain 0
+  set mean [mean_register_arrival $clock]
+  puts [format "clock delay: %s mean %.1f ps, target %.1f ps" $clock $mean $target]
+  while {$mean < $target - $::tree_delay_step / 2 && $chain < $::tree_delay_limit} {
+    set sinks {}
+    foreach iterm [$root getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      lappend sinks $iterm
+    }
+    set buffer [odb::dbInst_create $block $master "${clock}_delay_$chain"]
+    set driver [$root getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+    } else {
+      set box [[[$block findBTerm $port] getBBox]]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${clock}_delayed_$chain"]
+    $net setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    set root $net
+    incr chain
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock]
+  }
+  puts [format "clock delay: %s mean %.1f ps after %d buffers" $clock $mean $chain]
+}

@@ -19,6 +19,25 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# BLOCK INSERTION
+# A hardened block's registers see its root net's arrival plus the block's own mean insertion from its
+# clock report. The level's own trees are pushed back to that target.
+if {[info exists ::env(BLOCK_CLOCK_REPORT)]} {
+  set block_mean ""
+  set report [open $::env(BLOCK_CLOCK_REPORT)]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^clk\s+slow\s+\d+\s+\S+\s+(\S+)} $line -> block_mean]} break
+  }
+  close $report
+  if {$block_mean eq ""} { error "no slow-corner mean for clk in $::env(BLOCK_CLOCK_REPORT)" }
+  set pin_arrival [get_property [lindex [get_pins -of_objects [get_cells $tree_block_instances] \
+    -filter "direction==input && name==clk"] 0] arrival_max_rise]
+  set target [expr {$pin_arrival + $block_mean}]
+  foreach {clock port} $tree_delayed_clocks { delay_tree_to $clock $port $target }
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_insertion $reports/4_cts_clock_before_repair.txt
 
 # TIMING REPAIR

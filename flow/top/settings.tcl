@@ -57,6 +57,13 @@ set tree_detached_masters pcc_slice
 set tree_detached_pins clk
 set tree_attach root
 set macro_clock_buffer BUFx4_ASAP7_75t_R
+# The top's trees are delayed to the slices' insertion, clk at its registers and axil_clk at the
+# crossing registers alike.
+set tree_block_instances {g_slice*}
+set tree_delayed_clocks {clk clk axil_clk axil_clk}
+set tree_delay_buffer BUFx4_ASAP7_75t_R
+set tree_delay_step 20
+set tree_delay_limit 20
 set hold_margin 10
 set max_hold_buffer_percent 30
 
