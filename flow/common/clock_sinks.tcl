@@ -97,7 +97,7 @@ proc attach_macro_clocks {detached mode} {
 proc clock_root_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set sinks [$net getITerms]
-  if {[llength $sinks] == 1 && [string match BUF* [[[lindex $sinks 0] getInst] getMaster] getName]]} {
+  if {[llength $sinks] == 1 && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
     set net [[[lindex $sinks 0] getInst] findITerm Y]
     set net [$net getNet]
   }
