@@ -14,5 +14,6 @@ include flow/slice/slice.mk
 -include flow/top.mk
 -include ci.mk
 -include signoff.mk
+-include flow/check/targets.mk
 
 clean: clean-pcc_slice
