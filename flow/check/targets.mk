@@ -6,6 +6,7 @@ PLACED_DIR = $(FLAT_DIR)/placed
 BAD_DIR = $(FLAT_DIR)/bad
 
 .PHONY: flat-timing flat-timing-placed flat-timing-fails
+.PHONY: targets-check targets-check-placed targets-check-fails targets-check-fails-channel targets-check-fails-ir
 
 # FLAT TIMING
 # One session for each mode and corner, as in sign-off. Each prints one summary line, and the paths
@@ -79,3 +80,39 @@ flat-timing-fails: $(PLACED_DIR)/pcc_slice/parasitics/flat.spef $(PLACED_DIR)/pc
 	  echo "flat timing passed an unknown cell"; exit 1; fi
 	grep 'module BUFx2_UNKNOWN not found' $(BAD_DIR)/unknown.log | head -n 1
 	grep 'FAIL  pcc_top does not link' $(BAD_DIR)/unknown.log
+
+# TARGET FIGURES
+TARGET_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_DIR)/pcc_slice.lef
+TARGETS = python3 flow/check/targets.py --lef $(TARGET_LEFS)
+TARGETS_SLICE ?= $(SIGNOFF_DIR)/pcc_slice
+TARGETS_TOP ?= $(SIGNOFF_DIR)/pcc_top
+
+targets-check:
+	$(TARGETS) --slice $(TARGETS_SLICE) --top $(TARGETS_TOP)
+
+targets-check-placed: $(PLACED_DIR)/pcc_slice/parasitics/estimated.spef $(PLACED_DIR)/pcc_top/parasitics/estimated.spef
+	$(TARGETS) --slice $(PLACED_DIR)/pcc_slice --top $(PLACED_DIR)/pcc_top
+
+# The check must fail on a copy of the top with S1 moved 6 um east, and on copies of the reports with
+# the slice's VDD drop raised to 2.5%.
+targets-check-fails: targets-check-fails-channel targets-check-fails-ir
+
+targets-check-fails-channel:
+	@mkdir -p $(BAD_DIR)/channel/layout
+	awk '$$2 == "g_slice\\[1\\].u_slice" && $$3 == "pcc_slice" { $$7 += 6000 } 1' \
+	  $(TARGETS_TOP)/layout/final.def > $(BAD_DIR)/channel/layout/final.def
+	if $(TARGETS) --slice $(TARGETS_SLICE) --top $(BAD_DIR)/channel > $(BAD_DIR)/channel.txt; then \
+	  echo "target check passed a wide channel"; exit 1; fi
+	grep -E '^FAIL  channel width +top +[0-9.]+ to [0-9.]+ um' $(BAD_DIR)/channel.txt
+
+targets-check-fails-ir:
+	@mkdir -p $(BAD_DIR)/ir
+	python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
+	  item = next(item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VDD"); \
+	  item["text"] = re.sub(r"^[\d.eE+-]+ %", "2.5 %", item["text"]); json.dump(report, open(sys.argv[2], "w"))' \
+	  $(TARGETS_SLICE)/report.json $(BAD_DIR)/ir/report.json
+	if $(TARGETS) --slice $(BAD_DIR)/ir --top $(TARGETS_TOP) > $(BAD_DIR)/ir.txt; then \
+	  echo "target check passed a raised drop"; exit 1; fi
+	grep -E '^FAIL  IR drop VDD +both +2\.50 \+' $(BAD_DIR)/ir.txt
