@@ -95,8 +95,8 @@ targets-check:
 targets-check-placed: $(PLACED_DIR)/pcc_slice/parasitics/estimated.spef $(PLACED_DIR)/pcc_top/parasitics/estimated.spef
 	$(TARGETS) --slice $(PLACED_DIR)/pcc_slice --top $(PLACED_DIR)/pcc_top
 
-# The check must fail on a copy of the top with S1 moved 6 um east, and on copies of the reports with
-# the slice's VDD drop raised to 2.5%.
+# The check must fail on a copy of the top with S1 moved 6 um east, and on a copy of the slice report with
+# its VDD drop raised to 3.1%, which no top drop can bring within the sum.
 targets-check-fails: targets-check-fails-channel targets-check-fails-ir
 
 targets-check-fails-channel:
@@ -111,8 +111,8 @@ targets-check-fails-ir:
 	@mkdir -p $(BAD_DIR)/ir
 	python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
 	  item = next(item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VDD"); \
-	  item["text"] = re.sub(r"^[\d.eE+-]+ %", "2.5 %", item["text"]); json.dump(report, open(sys.argv[2], "w"))' \
+	  item["text"] = re.sub(r"^[\d.eE+-]+ %", "3.1 %", item["text"]); json.dump(report, open(sys.argv[2], "w"))' \
 	  $(TARGETS_SLICE)/report.json $(BAD_DIR)/ir/report.json
 	if $(TARGETS) --slice $(BAD_DIR)/ir --top $(TARGETS_TOP) > $(BAD_DIR)/ir.txt; then \
 	  echo "target check passed a raised drop"; exit 1; fi
-	grep -E '^FAIL  IR drop VDD +both +2\.50 \+' $(BAD_DIR)/ir.txt
+	grep -E '^FAIL  IR drop VDD +both +3\.10 \+' $(BAD_DIR)/ir.txt
