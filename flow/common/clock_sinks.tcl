@@ -107,7 +107,7 @@ proc clock_root_net {port} {
 proc mean_register_arrival {clock} {
   set times {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     lappend times [get_property $pin arrival_max_rise]
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]

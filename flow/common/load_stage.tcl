@@ -14,6 +14,7 @@ read_db $out/$::env(STAGE_INPUT)
 source $platform_dir/setRC.tcl
 # The platform's clock wire estimate is M1-like. The tree runs on M5 and above, so it is estimated as M5.
 set_wire_rc -clock -layer M5
+if {[info exists signal_wire_layers]} { set_wire_rc -signal -layers $signal_wire_layers }
 set_dont_use [get_lib_cells $dont_use_cells]
 set_routing_layers -clock M4-$max_routing_layer
 set_routing_layers -signal M2-$max_routing_layer

@@ -74,7 +74,9 @@ set hold_margin 10
 set max_hold_buffer_percent 30
 
 # ROUTING
-set global_route_adjustment 0.25
+# The first route overflowed by one or two tracks in 81 gcells where engines 2 and 3 meet between
+# their banks. A 0.2 derate gives those tracks back; the detailed router still has every track.
+set global_route_adjustment 0.2
 set detailed_route_end_iteration 64
 
 # FINISH

@@ -9,6 +9,9 @@ read_liberty $::env(SLICE_LIB)
 read_db $out/2_floorplan.odb
 source constraints/pcc_top.func.sdc
 source $platform_dir/setRC.tcl
+# The top's cells stand in strips and channels between the slices, whose blockages reach M6, so its
+# long nets run on M4 to M7. Their estimate takes those layers' average, not the platform's M2-like one.
+set_wire_rc -signal -layers $signal_wire_layers
 set_dont_use [get_lib_cells $dont_use_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # The slice views give their pins no slew limit, so repair holds every net to the cells' own.

@@ -32,6 +32,7 @@ set vdd_strap_offset 2.7                ;# slice-local centre
 set vss_strap_offset 8.1
 
 # PLACEMENT
+set signal_wire_layers {M4 M5 M6 M7}
 set place_density 0.6
 set scan_block_clock clk                ;# the slices' chains
 set max_slew_ps 320                     ;# the kit's own limit
