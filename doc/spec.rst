@@ -315,6 +315,23 @@ Transfers between the clocks:
 - CTRL.enable and SYMBOLS, held levels read by the clk side.
 - STATUS.idle and STATUS.frame_error, held levels read by the axil_clk side.
 
+Clock trees
+~~~~~~~~~~~
+
+The slice's tree is built by the layout flow from its clock port. The banks
+stay on the tree builder's macro tree, which clocks them with their own
+registers, so their 50 ps hold needs few buffers. The slice's registers see a
+mean insertion delay of 455 ps at SS and 220 ps at FF, read from the slice's
+clock report after the tree.
+
+The top's ``clk`` tree reaches the slices' clock pins first, on the macro
+tree, 300 to 380 ps after the port at SS. The slices' registers then follow
+at the pin arrival plus their own mean insertion, which is the target for
+the top's own registers. Where the top's register tree comes out earlier, a
+chain of buffers ahead of its root pushes it back to the target. The
+``axil_clk`` tree is pushed back to the same target, so the crossing registers
+of both clocks are clocked together and the crossings need no hold buffers.
+
 Resets
 ------
 

@@ -1,6 +1,5 @@
-# Macro clock pins leave the tree builder's macro tree. A register file hangs on the register tree's
-# nearest leaf, so a bank is clocked with its own registers and not 100 ps or more ahead of them. A
-# hardened block, whose own tree brings its insertion delay, hangs on the root net.
+# Macro clock pins can leave the tree builder's macro tree, to hang on the register tree's nearest leaf
+# through a buffer of their own, or on the root net.
 proc detach_macro_clocks {masters pins} {
   set block [ord::get_db_block]
   set detached {}
@@ -115,42 +114,43 @@ proc mean_register_arrival {clock} {
 
 # The clock's own tree is pushed back by a chain of buffers ahead of its root until the mean arrival at
 # its registers (SS, late) reaches the target. Hardened blocks stay on the root net ahead of the chain.
+# The first buffer measures the step, and the rest of the chain goes in at once.
 proc delay_tree_to {clock port target} {
   set block [ord::get_db_block]
   set root [clock_root_net $port]
   set master [[ord::get_db] findMaster $::tree_delay_buffer]
   set chain 0
   set mean [mean_register_arrival $clock]
+  set step $::tree_delay_step
   puts [format "clock delay: %s mean %.1f ps, target %.1f ps" $clock $mean $target]
-  while {$mean < $target - $::tree_delay_step / 2 && $chain < $::tree_delay_limit} {
-    set sinks {}
-    foreach iterm [$root getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-      lappend sinks $iterm
-    }
-    set buffer [odb::dbInst_create $block $master "${clock}_delay_$chain"]
-    set driver [$root getFirstOutput]
-    if {$driver ne "NULL"} {
+  while {$mean < $target - $step / 2 && $chain < $::tree_delay_limit} {
+    set count [expr {$chain == 0 ? 1 : max(1, int(round(($target - $mean) / $step)))}]
+    for {set k 0} {$k < $count && $chain < $::tree_delay_limit} {incr k} {
+      set sinks {}
+      foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lappend sinks $iterm
+      }
+      set buffer [odb::dbInst_create $block $master "${clock}_delay_$chain"]
+      set driver [$root getFirstOutput]
       lassign [[$driver getInst] getLocation] x y
-    } else {
-      set box [[[$block findBTerm $port] getBBox]]
-      set x [$box xMin]
-      set y [$box yMin]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "${clock}_delayed_$chain"]
+      $net setSigType CLOCK
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm Y] connect $net
+      set root $net
+      incr chain
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${clock}_delayed_$chain"]
-    $net setSigType CLOCK
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm Y] connect $net
-    set root $net
-    incr chain
     estimate_parasitics -placement
+    set previous $mean
     set mean [mean_register_arrival $clock]
+    if {$chain == 1} { set step [expr {max(5.0, $mean - $previous)}] }
   }
   puts [format "clock delay: %s mean %.1f ps after %d buffers" $clock $mean $chain]
 }

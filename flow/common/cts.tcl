@@ -31,9 +31,10 @@ if {[info exists ::env(BLOCK_CLOCK_REPORT)]} {
   }
   close $report
   if {$block_mean eq ""} { error "no slow-corner mean for clk in $::env(BLOCK_CLOCK_REPORT)" }
-  set pin_arrival [get_property [lindex [get_pins -of_objects [get_cells $tree_block_instances] \
-    -filter "direction==input && name==clk"] 0] arrival_max_rise]
-  set target [expr {$pin_arrival + $block_mean}]
+  set arrivals [lmap pin [get_pins -of_objects [get_cells $tree_block_instances] -filter "name==clk"] {
+    get_property $pin arrival_max_rise
+  }]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $block_mean}]
   foreach {clock port} $tree_delayed_clocks { delay_tree_to $clock $port $target }
   detailed_placement
   estimate_parasitics -placement

@@ -72,6 +72,7 @@ set macro_clock_buffer BUFx4_ASAP7_75t_R
 # Hold inside the slice reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
 set max_hold_buffer_percent 30
+set eco_hold_margin 5
 
 # ROUTING
 # The first route overflowed by one or two tracks in 81 gcells where engines 2 and 3 meet between

@@ -56,6 +56,46 @@ dict for {index inst} $slices {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
+# PILOT REGISTER REGIONS
+# Each slice's pilot registers stand over its own column: in the north strip, and for the lower row a
+# second set in the spine. The lower row's beats then cross the upper slices on M7 spread over four
+# columns, where the placer alone packed them into one band beside the pilot pins.
+proc pilot_region {name x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  return [odb::dbGroup_create $region $name]
+}
+
+set strip_bottom [expr {$upper_y + $slice_height + $slice_halo}]
+set spine_bottom [expr {$lower_y + $slice_height + $slice_halo}]
+set spine_top [expr {$upper_y - $slice_halo}]
+for {set s 0} {$s < 8} {incr s} {
+  set x0 [expr {$west_margin + ($s % 4) * $column_pitch}]
+  set x1 [expr {$x0 + $slice_width}]
+  dict set pilot_groups north $s [pilot_region pilot_north_$s $x0 $strip_bottom $x1 [expr {$die_height - $core_inset}]]
+  if {$s >= 4} {
+    dict set pilot_groups spine $s [pilot_region pilot_spine_$s $x0 $spine_bottom $x1 $spine_top]
+  }
+}
+
+# Sets are numbered by slice, and the spine's from the first lower slice. The database keeps the
+# netlist's escaped brackets.
+set widths {data 160 beat 2 buf 1 valid 1}
+set grouped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pilot_input\.(north|spine)_(data|beat|buf|valid)\\?\[(\d+)\\?\]} [$inst getName] -> stage field index]} {
+    continue
+  }
+  set s [expr {$index / [dict get $widths $field] + ($stage eq "spine" ? 4 : 0)}]
+  [dict get $pilot_groups $stage $s] addInst $inst
+  incr grouped
+}
+puts "pilot regions: $grouped cells"
+
 # TAPS
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \

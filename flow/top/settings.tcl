@@ -54,8 +54,10 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_setup_margin 10
-set tree_detached_masters pcc_slice
-set tree_detached_pins clk
+# The slices stay on the tree builder's macro tree, which reaches their pins 300 to 380 ps after the
+# port. Their own trees add 455 ps on average at SS.
+set tree_detached_masters {}
+set tree_detached_pins {}
 set tree_attach root
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 # The top's trees are delayed to the slices' insertion, clk at its registers and axil_clk at the
@@ -64,9 +66,10 @@ set tree_block_instances {g_slice*}
 set tree_delayed_clocks {clk clk axil_clk axil_clk}
 set tree_delay_buffer BUFx4_ASAP7_75t_R
 set tree_delay_step 20
-set tree_delay_limit 20
+set tree_delay_limit 40
 set hold_margin 10
 set max_hold_buffer_percent 30
+set eco_hold_margin 5
 
 # FINISH
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R

@@ -1,0 +1,52 @@
+source flow/common/load_stage.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# TIMING ON THE ROUTED DATABASE
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+timing_report $reports/5_3_eco_before.txt
+
+# REPAIR
+# New and resized cells alone move in legalization, and every net whose pins changed or moved loses its
+# wires, so the router touches only those.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]] }
+global_route -start_incremental
+free_scan_enable
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
+  -max_buffer_percent $max_hold_buffer_percent
+hold_scan_enable
+repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buffer_removal
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+join_fences
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: wires of $touched nets removed"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $detailed_route_end_iteration -verbose 1
+global_connect
+
+write_db $out/5_3_eco.odb
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+timing_report $reports/5_3_eco_timing.txt
