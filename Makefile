@@ -13,5 +13,6 @@ all: pcc_slice-place
 include flow/slice/slice.mk
 -include flow/top.mk
 -include ci.mk
+-include flow/check/checks.mk
 
 clean: clean-pcc_slice
