@@ -49,7 +49,8 @@ scan-check-slice: $(CELL_MODELS)
 # slice's table gives them.
 scan-check-top: scan-check-slice
 	$(call scan_shift,$(CHECK_DIR)/pcc_top,$(TOP_DB),SLICE_LIB=$(SLICE_LIB_VIEW) \
-	  SLICE_CHAINS=$(CHECK_DIR)/pcc_slice/chains.txt,-DPCC_TOP $(CHECK_DIR)/pcc_slice/netlist.v)
+	  SLICE_CHAINS=$(CHECK_DIR)/pcc_slice/chains.txt,-DPCC_TOP --hierarchical tb/gate/scan_top.vlt \
+	  $(CHECK_DIR)/pcc_slice/netlist.v)
 
 # The check must fail on a copy of the slice with one scan input cut, and on a netlist in which one
 # flop's scan enable is tied low behind the trace's back.

@@ -89,7 +89,7 @@ foreach index [lsort -integer $ports] {
     if {$kind eq "block"} {
       set inst [$object getInst]
       regexp {\[(\d+)\]} [[$object getMTerm] getName] -> slice_chain
-      set name "[$inst getName]/$slice_chain"
+      set name "[string map {\\ {}} [$inst getName]]/$slice_chain"
       if {[dict exists $used $name]} { set status loop; break }
       dict set used $name 1
       lassign [dict get $block_chains $slice_chain] count steps
@@ -122,13 +122,21 @@ foreach index [lsort -integer $ports] {
 }
 
 # COVERAGE
+set missing {}
 foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]] && ![dict exists $used $inst]} {
+    lappend missing [$inst getName]
+  }
   if {[[$inst getMaster] getName] ne "pcc_slice"} continue
   dict for {slice_chain entry} $block_chains {
-    if {![dict exists $used "[$inst getName]/$slice_chain"]} {
-      puts "chain [$inst getName]/$slice_chain is on no chain of this level"
+    set name "[string map {\\ {}} [$inst getName]]/$slice_chain"
+    if {![dict exists $used $name]} {
+      puts "chain $name is on no chain of this level"
     }
   }
+}
+if {[llength $missing]} {
+  puts "[llength $missing] flops of this level are on no chain, first [lindex $missing 0]"
 }
 puts $table "flops $on_chains $level_flops"
 close $table
