@@ -5,8 +5,10 @@
     always_latch if (!CLK) enable_latch = ENA | SE; \
     assign GCLK = CLK & enable_latch; \
 `ifdef PCC_ENABLE_CHECK \
+    reg reported = 1'b0; \
     always @(posedge CLK) if (reset_tb.checking && (ENA | SE) !== 1'b0 && (ENA | SE) !== 1'b1) begin \
-      $display("FAIL clock enable unknown at %m, ENA %b SE %b at %0t", ENA, SE, $realtime); \
+      if (!reported) $display("FAIL clock enable unknown at %m (ENA %b, SE %b)", ENA, SE); \
+      reported = 1'b1; \
       reset_tb.failures = reset_tb.failures + 1; \
     end \
 `endif \
