@@ -116,12 +116,12 @@ reset-check-fails: $(CELL_MODELS)
 	if $(MAKE) --no-print-directory reset-check-slice CHECK_DIR=$(CHECK_DIR)/broken/no_reset \
 	    CELL_MODELS=$(CELL_MODELS) RESET_ARGS=+no_reset > $(CHECK_DIR)/broken/no_reset.txt 2>&1; then \
 	  echo "reset check passed a slice that was never reset"; exit 1; fi
-	grep -E '^FAIL clock enable unknown' $(CHECK_DIR)/broken/no_reset.txt | head -3
+	grep -m 3 -E '^FAIL clock enable unknown' $(CHECK_DIR)/broken/no_reset.txt
 	CELL_MODELS=$(CELL_MODELS) NETLIST=$(TOP_NETLIST) TOP=pcc_top PORT=s_axis_pilot_tready \
 	  BAD_NETLIST=$(CHECK_DIR)/broken/tready_cut.v $(YOSYS) -c flow/check/cut_reset.tcl
 	if $(MAKE) --no-print-directory reset-check-top CHECK_DIR=$(CHECK_DIR)/broken/tready_cut \
 	    CELL_MODELS=$(CELL_MODELS) TOP_NETLIST=$(CHECK_DIR)/broken/tready_cut.v \
 	    > $(CHECK_DIR)/broken/tready_cut.txt 2>&1; then \
 	  echo "reset check passed a top whose tready flop is never reset"; exit 1; fi
-	grep -E '^FAIL s_axis_pilot_tready is' $(CHECK_DIR)/broken/tready_cut.txt | head -3
+	grep -m 3 -E '^FAIL s_axis_pilot_tready is' $(CHECK_DIR)/broken/tready_cut.txt
 	@echo "reset check fails as it must on both broken inputs"
