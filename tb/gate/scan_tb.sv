@@ -84,7 +84,6 @@ module scan_tb;
   // CHAIN TABLE
   int    flops [CHAINS];
   int    inversions [CHAINS];
-  int    ends [CHAINS];
   string status [CHAINS];
   int    on_chains = -1;
   int    level_flops = -1;
@@ -106,7 +105,6 @@ module scan_tb;
           && index >= 0 && index < CHAINS) begin
         flops[index]      = count;
         inversions[index] = steps;
-        ends[index]       = port;
         status[index]     = state;
       end else if (word == "flops" && $fscanf(file, "%d %d", count, steps) == 2) begin
         on_chains   = count;
