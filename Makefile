@@ -15,5 +15,6 @@ include flow/slice/slice.mk
 -include ci.mk
 -include signoff.mk
 -include flow/check/targets.mk
+-include flow/check/checks.mk
 
 clean: clean-pcc_slice
