@@ -10,3 +10,9 @@ signoff-slice: $(SLICE_DIR)/6_final.gds
 
 signoff-top: signoff-slice $(TOP_DIR)/6_final.gds
 	signoff run signoff/pcc_top.toml -j $(NUM_CORES)
+
+# The project's own checks run on the routed databases and on the command's outputs.
+signoff-checks: signoff-top
+	$(MAKE) -k scan-check SLICE_DB=$(SLICE_DIR)/6_final.odb TOP_DB=$(TOP_DIR)/6_final.odb
+	$(MAKE) -k reset-check reset-check-routed
+	$(MAKE) -k flat-timing targets-check
