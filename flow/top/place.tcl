@@ -19,6 +19,9 @@ set_max_transition $max_slew_ps [current_design]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl

@@ -1,0 +1,111 @@
+Clock trees, routing and the top's floorplan fixes
+===================================================
+
+These runs took both levels from placement through the clock tree and
+routing. Each was made in the work tree with 8 threads for the slice and 4 to
+6 for the top, from the commits named. Slack is at SS with the corner's own
+parasitics, 5% OCV and 28 ps of setup uncertainty, hold at FF with 8 ps.
+
+Slice placement
+---------------
+
+The placer now keeps none of its own repair buffers, and timing repair runs
+after a first legalization with 20 ps of margin (commit e10b852). The placed
+slice reads WNS +22.2 ps and TNS 0, against -25.8 ps in run m1-place-1, at
+40.3% utilization and 0.1% SLVT. Port buffering and repair now run with
+``scan_en`` free, since the placed slice had left it unbuffered and its view
+showed 17.6 pF on the pin, which stopped the top's repair:
+
+::
+
+    [ERROR RSZ-0090] Max transition time from SDC is 320.000ps. Best achievable
+    transition time is 22561.496ps with a load of 17663.83fF
+
+Slice clock tree
+----------------
+
+The first tree took the banks' clock pins off the tree builder's macro tree
+and hung each bank on the nearest ungated leaf through a buffer of its own.
+The banks' pins carry 25 fF each, and the bank clocks came out 150 ps after
+their registers:
+
+::
+
+    454.5 ^ clkbuf_leaf_86_clk_regs/Y (BUFx8_ASAP7_75t_R)
+    602.2 ^ g_ring_engine[7].u_ring_engine/u_bank.u_macro_clkbuf/Y (BUFx4_ASAP7_75t_R)
+    -152.1   slack (VIOLATED)     hold at wdata_in, FF
+
+Hold repair then put chains of buffers on the shared starts of the
+read-modify-write path, and setup fell to -239 ps. The banks now stay on the
+macro tree, whose latency balancing clocks them with their registers (commit
+24e8ae0). The same run repaired setup with ``scan_en`` free, which timed the
+scan enable at the functional period (-1.9 ns on every SE pin). Setup repair
+now holds ``scan_en`` at 0, and electrical and hold repair free it.
+
+After the tree (fresh session on 4_cts.odb):
+
+==========================  =================
+Figure                      Value
+==========================  =================
+Setup WNS at SS             +11.0 ps
+Hold WNS at FF              -1.7 ps (in the stage)
+Mean insertion, SS          455 ps (spread 71)
+Mean insertion, FF          220 ps (spread 48)
+Hold buffers                7,624
+Cell area                   14,873 um2 (43%)
+==========================  =================
+
+Slice global route
+------------------
+
+The first global route with a derate of 0.25 did not converge within 30
+extra iterations. A diagnostic route with congestion allowed left 81 gcells
+over by one or two tracks, all where engines 2 and 3 meet between their
+banks in the west column:
+
+::
+
+    violation type: Horizontal congestion
+      comment: capacity:20 usage:21 overflow:1
+      bbox = (15.9600, 168.1500) - (16.5300, 168.7200)
+
+With a derate of 0.2 the route converged to no overflow after 17 extra
+iterations, at 29% use of the M2 to M6 tracks.
+
+Top placement
+-------------
+
+With per-slice pilot registers and the pilot pins gathered at the middle of
+the north edge, the placed top first read -279 ps. The worst path crossed
+half the die from ``in_data`` to a lower slice's first pilot register through
+wire buffers of 140 to 190 ps each. The platform's wire estimate is an average
+close to M2's, while the top's long nets can run only on M7 over the slices
+and on M4 to M6 in the strips. With the estimate taken from M4 to M7 the
+placed top reads WNS -56.5 ps and TNS -129 ps. The worst paths are now the
+readout's squares stage, a pure logic path of 16 levels.
+
+Top clock tree
+--------------
+
+Hanging the slices' clock pins unbuffered on the root net put them 1.1 ns
+after the port. On the tree builder's macro tree they arrive 300 to 380 ps
+after the port, and with their own 455 ps the slices' registers sit at a mean
+of 795 ps. The top's register tree comes out at 849 ps, so it needs no delay.
+The ``axil_clk`` tree, at 110 ps, is pushed back by 19 buffers to 791 ps, so
+the crossing registers of both clocks are clocked together at SS. At FF the
+chain of buffers speeds up more than the wire-heavy clk tree (358 ps against
+480 ps), which left hold misses of 56 to 70 ps at the clk end of the
+crossings after the tree.
+
+Top global route
+----------------
+
+The first global route did not converge within 45 extra iterations. A
+diagnostic route with congestion allowed showed 11,078 gcells over capacity,
+most of them in one band of M7 over S2 beside the pilot pins, where the
+placer had packed the lower row's pilot registers. M7 is the only layer over
+a slice, and it runs north to south. Each slice's pilot registers are now put
+over its own column, in the north strip and for the lower row also in the
+spine. Regions for the sets made the global placer diverge (GPL-0305), so the
+registers are placed on rows in the floorplan and locked through global
+placement only.
