@@ -36,9 +36,12 @@ coverage has not run yet says so in the last column.
      - Slice flops clocked about 85 ps after the top's would need thousands
        of hold buffers on top-to-slice paths at FF.
      - minor
-     - The top's clk tree targets the slice's insertion delay from its
-       Liberty view, and axil_clk is built to the same target.
-     - Flat timing script at FF and the hold-buffer count (not run yet).
+     - The top's clk tree targets the slices' insertion delay (pin
+       arrival plus the slice's own mean), and axil_clk is built to the same
+       target.
+     - Flat timing script (``make flat-timing``) at FF and the hold-buffer
+       count. The tree targets are met after the top's clock tree (run record
+       m2_layout). Flat timing has run on the placed levels only.
    * - R4
      - ``rst_n`` alone clears one end of a toggle crossing and replays the
        last coefficient write, or acknowledges a write without doing it.

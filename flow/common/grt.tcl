@@ -5,7 +5,8 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $grt_iterations {*}$grt_congestion \
+  -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # REPAIR
 # Repair after the route sees real wire lengths, so slew, setup and hold are mended once more.
@@ -24,7 +25,7 @@ repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buf
 global_route -start_incremental
 join_fences
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+global_route -end_incremental {*}$grt_congestion -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20

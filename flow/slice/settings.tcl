@@ -78,6 +78,8 @@ set eco_hold_margin 5
 # The first route overflowed by one or two tracks in 81 gcells where engines 2 and 3 meet between
 # their banks. A 0.2 derate gives those tracks back; the detailed router still has every track.
 set global_route_adjustment 0.2
+set grt_iterations 100
+set grt_congestion {}
 set detailed_route_end_iteration 64
 
 # FINISH

@@ -8,30 +8,34 @@ It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 
 ![Placed top, eight slices around the spine](runs/pcc_top_place_m1.png)
 
-The design is **not signed off**. Both levels are placed at full size. The
-clock tree, routing, GDS and the full `signoff run` have not been done yet.
+The design is **not signed off**. Both levels are placed at full size within
+5% of the period, and the slice has a clock tree and a global route. Detailed
+routing, GDS and the full `signoff run` have not been completed at either
+level.
 
 ## Targets and results
 
-Figures come from commit a238cbe (run m1-place-1 in `runs/runs.rst`) unless a
-row names another source. The CI run of commit 3693f3d, from a fresh clone in
-26 minutes, gave the same placement figures. Slack is at SS with placement parasitics and ideal
-clocks. Figures that rest on the bank macro's typical-only view are
-estimates.
+Figures come from commit 0f04b55 and the runs in `runs/m2_layout.rst`, made
+in the work tree, unless a row names another source. Placed slack is at SS
+with placement parasitics and ideal clocks; after the tree it is at SS with
+propagated clocks and estimated wires. Figures that rest on the bank macro's
+typical-only view are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock | 0.941176 ns | constrained at 0.941176 ns | SDC |
-| Slice setup WNS at SS, placed | within 5% of the period (-47 ps) | -25.8 ps (estimate) | m1-place-1 |
-| Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -175.1 ps | m1-place-1 |
-| Hold at SS and FF | 0 ps or better, 8 ps uncertainty | not measured | |
-| Search interval, one-symbol searches | 1,280 cycles at most | 1,206 cycles | bench, `test=workload` |
-| Readout loop | 16 cycles at most | within 16 on every search of every bench run (11 planned) | assertion in `pcc_sequencer` |
+| Slice setup WNS at SS, placed | within 5% of the period (-47 ps) | +22.2 ps (estimate) | m2_layout, slice placement |
+| Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -45.3 ps, TNS -198 ps | m2_layout, top placement |
+| Slice setup WNS at SS, clock tree | 0 ps or better | +11.0 ps (estimate) | m2_layout, slice clock tree |
+| Hold at SS and FF | 0 ps or better, 8 ps uncertainty | slice -1.7 ps after the tree; not signed off | m2_layout |
+| Search interval, one-symbol searches | 1,280 cycles at most | 1,207 cycles | bench, `test=workload` |
+| Readout loop | 16 cycles at most | within 16 on every search of every bench run (12 planned) | assertion in `pcc_sequencer` |
 | Slice cells | 56,000 planned, 84,000 at most | 72,659 at synthesis | m1-place-1 |
-| Slice utilization | 46% | 39% placed | m1-place-1 |
+| Slice utilization | 46% | 40% placed, 43% after the tree | m2_layout |
 | Inter-slice channels | 12 um at most | 8.64 um | floorplan check |
-| SLVT share | 25% of cells at most | slice 0%, top 1.3% of its own cells | m1-place-1 |
+| SLVT share | 25% of cells at most | slice 0.1% placed | m2_layout |
 | Static IR drop | 3% per rail (2.0% slice, 1.0% top) | not measured | |
+| Coverage | 90% of lines and branches | top 100% / 99.4%, slice 100% / 100% | `signoff run --only coverage` |
 | Setup, hold, DRC, LVS sign-off | SIGNOFF PASS | not run | |
 
 ## What is closed and open
@@ -39,18 +43,32 @@ estimates.
 Closed:
 - The specification, the interface and the review table in `doc/`.
 - The RTL of both levels, the reference model and the testbench. All twelve
-  bench runs pass on the RTL in 18 s (`signoff run --only bench` at both
-  levels).
+  bench runs pass on the RTL, and mutants run in CI.
 - Constraints for both levels in both modes. `signoff run --early` passes on
   the placed slice and the placed top.
-- The flow through placement at both levels, with scan flops and clock gates.
+- The flow through placement at both levels, with scan flops, clock gates and
+  scan chains (the top's own flops behind the slices' chains, one clock per
+  chain), within 5% of the period at SS.
+- The flow stages from the clock tree to GDS at both levels, and the
+  project's own checks: scan shift (`make scan-check`), four-state reset
+  (`make reset-check`), flat timing (`make flat-timing`) and target figures
+  (`make targets-check`), each with a target that shows it failing on a bad
+  input.
 
 Open:
-- Top timing at placement: the pilot input, the lower row's pilot spine and
-  the func-mode path from the slices' last scan flops to `scan_out`.
-- Scan stitching at the top, the clock trees, routing, GDS, the slice's final
-  views, IR drop and the full sign-off at both levels.
-- Coverage and RTL freeze, then the two ECO revisions.
+- Detailed routing of the slice is slow to converge (about 50,000 markers
+  after three passes), so no routed database, GDS or slice views from the
+  routed slice exist yet. The top's global route leaves gcells under its M7
+  straps with no vertical track, and its detailed routing has not run.
+- The full `signoff run` at both levels in both modes, and with it the
+  `signoff/pending` rows. The project's own checks have run only on the
+  placed and clock-tree databases.
+- After the top's tree the crossings miss hold at FF by up to 70 ps before
+  repair, because the axil_clk delay chain speeds up more at FF than the clk
+  tree.
+- IR drop at both levels, and the readout-loop figure, which the bench does
+  not print (the target script reports it as not measured).
+- RTL freeze, and then the two ECO revisions.
 
 ## Building
 
@@ -65,7 +83,11 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make pcc_slice-place` | slice synthesis, floorplan, power grid and placement |
 | `make pcc_slice-views` | slice LEF and Liberty views for the top |
 | `make pcc_top-place` | top synthesis, floorplan and placement |
+| `make pcc_slice-gds`, `make pcc_top-gds` | clock tree, global and detailed route, ECO, fill and GDS of a level |
 | `make floorplan-check` | own check of both placed levels against the floorplan and scan targets |
+| `make scan-check`, `make reset-check` | own scan shift and four-state reset simulations |
+| `make flat-timing`, `make targets-check` | own flat timing across the hierarchy and target figures, from the sign-off outputs |
+| `make signoff` | every level to GDS, `signoff run` on both, then the own checks (hours, outside CI) |
 
 The test command is `make ci` (`.ci/run` calls it). Build output goes to
 `build/`.
