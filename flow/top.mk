@@ -68,10 +68,15 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/common/droute.tcl $(TOP_ST
 	STAGE_INPUT=5_1_grt.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_2_route.log flow/common/droute.tcl
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/common/eco.tcl $(TOP_STAGE)
-	STAGE_INPUT=5_2_route.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_3_eco.log flow/common/eco.tcl
+	STAGE_INPUT=5_2_route.odb ECO_STAGE=5_3_eco ECO_SDC=constraints/pcc_top.func.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
+	  -log $(TOP_DIR)/logs/5_3_eco.log flow/common/eco.tcl
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
-	STAGE_INPUT=5_3_eco.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
+$(TOP_DIR)/5_4_eco_shift.odb: $(TOP_DIR)/5_3_eco.odb flow/common/eco.tcl constraints/pcc_top.shift.sdc $(TOP_STAGE)
+	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_eco_shift ECO_SDC=constraints/pcc_top.shift.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
+	  -log $(TOP_DIR)/logs/5_4_eco_shift.log flow/common/eco.tcl
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_eco_shift.odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
+	STAGE_INPUT=5_4_eco_shift.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/pcc_slice.lef flow/common/gds.mk
 	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(TOP_DIR) GDS_DESIGN=pcc_top GDS_EXTRA=$(SLICE_DIR)/6_final.gds \

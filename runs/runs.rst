@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean checkout. Slack is at the SS
-corner with placement parasitics, 5% OCV and 28 ps of setup uncertainty, and
-ideal clocks. Hold, overflow and DRC wait for the clock tree and routing. The
+Rows m1 are runs of the flow from a clean checkout, rows m2 runs in the work
+tree from the commit named. Slack is at the SS corner with 5% OCV and 28 ps of
+setup uncertainty: with placement parasitics and ideal clocks at placement,
+with estimated wires and the built tree after the clock tree, and with global
+route parasitics at global route. Hold is at FF with 8 ps of uncertainty. The
 bank macro has only a typical view, so slack on its pins is an estimate.
 
 .. list-table::
@@ -42,8 +44,86 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - not run
      - 1,414 (own cells at synthesis)
      - 86% with the slices
+   * - m2-slice-place
+     - e10b852
+     - pcc_slice
+     - placement
+     - +22.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,496
+     - 40%
+   * - m2-slice-cts
+     - 24e8ae0
+     - pcc_slice
+     - clock tree
+     - +11.0
+     - 0
+     - -1.7 (FF)
+     - not run
+     - not run
+     - 14,873
+     - 43%
+   * - m2-slice-grt
+     - b4094de
+     - pcc_slice
+     - global route
+     - -81.0
+     - -1,980
+     - -68.8 (FF, SI pins)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - m2-slice-drt
+     - b4094de
+     - pcc_slice
+     - detailed route (running)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 49,987 markers after pass 2
+     - not recorded
+     - not recorded
+   * - m2-top-place
+     - 0f04b55
+     - pcc_top
+     - placement
+     - -45.3
+     - -198
+     - +14.2
+     - not run
+     - not run
+     - not recorded
+     - 86.6% with the slices
+   * - m2-top-cts
+     - 0f04b55
+     - pcc_top
+     - clock tree
+     - -21.1 (earlier placement)
+     - -79
+     - -76.1 (FF)
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - m2-top-grt
+     - e238c6f
+     - pcc_top
+     - global route (stopped)
+     - not measured
+     - not measured
+     - not measured
+     - about 11,000 gcells
+     - not run
+     - not recorded
+     - not recorded
 
 Records:
 
 - ``m1_place.rst``: first placement of both levels at full size.
 - ``mutants_1.rst``: first mutant run of the bench.
+- ``m2_layout.rst``: clock trees, routing and the top's floorplan fixes.

@@ -1,11 +1,12 @@
 source flow/common/load_stage.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(ECO_SDC)
+set stage $::env(ECO_STAGE)
 set_propagated_clock [all_clocks]
 
 # TIMING ON THE ROUTED DATABASE
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-timing_report $reports/5_3_eco_before.txt
+timing_report $reports/${stage}_before.txt
 
 # REPAIR
 # New and resized cells alone move in legalization, and every net whose pins changed or moved loses its
@@ -14,10 +15,12 @@ set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]] }
 global_route -start_incremental
-free_scan_enable
+# The shift pass holds scan_en at 1 by its SDC, and repairs hold on the scan inputs, which the flow's
+# functional repairs leave open.
+if {$stage ne "5_4_eco_shift"} { free_scan_enable }
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
   -max_buffer_percent $max_hold_buffer_percent
-hold_scan_enable
+if {$stage ne "5_4_eco_shift"} { hold_scan_enable }
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buffer_removal
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED }
@@ -41,12 +44,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: wires of $touched nets removed"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $detailed_route_end_iteration -verbose 1
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $detailed_route_end_iteration -verbose 1
 global_connect
 
-write_db $out/5_3_eco.odb
+write_db $out/$stage.odb
 
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-timing_report $reports/5_3_eco_timing.txt
+timing_report $reports/${stage}_timing.txt

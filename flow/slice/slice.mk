@@ -50,10 +50,15 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_1_grt.odb flow/common/droute.tcl $(SL
 	STAGE_INPUT=5_1_grt.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_2_route.log flow/common/droute.tcl
 
 $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_2_route.odb flow/common/eco.tcl $(SLICE_STAGE)
-	STAGE_INPUT=5_2_route.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_3_eco.log flow/common/eco.tcl
+	STAGE_INPUT=5_2_route.odb ECO_STAGE=5_3_eco ECO_SDC=constraints/pcc_slice.func.sdc $(SLICE_ENV) $(OPENROAD) \
+	  -log $(SLICE_DIR)/logs/5_3_eco.log flow/common/eco.tcl
 
-$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_3_eco.odb flow/common/final.tcl flow/common/vt_share.tcl $(SLICE_STAGE)
-	STAGE_INPUT=5_3_eco.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log flow/common/final.tcl
+$(SLICE_DIR)/5_4_eco_shift.odb: $(SLICE_DIR)/5_3_eco.odb flow/common/eco.tcl constraints/pcc_slice.shift.sdc $(SLICE_STAGE)
+	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_eco_shift ECO_SDC=constraints/pcc_slice.shift.sdc $(SLICE_ENV) $(OPENROAD) \
+	  -log $(SLICE_DIR)/logs/5_4_eco_shift.log flow/common/eco.tcl
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_4_eco_shift.odb flow/common/final.tcl flow/common/vt_share.tcl $(SLICE_STAGE)
+	STAGE_INPUT=5_4_eco_shift.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log flow/common/final.tcl
 
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/common/gds.mk
 	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(SLICE_DIR) GDS_DESIGN=pcc_slice
