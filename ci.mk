@@ -1,6 +1,5 @@
 # CI
 CI_OUT = build/signoff/ci
-export SLICE_VIEW_ODB = build/pcc_slice/3_place.odb
 CI_CHECKS = lock,design,bench
 
 .PHONY: ci ci-function ci-early ci-floorplan

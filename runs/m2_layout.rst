@@ -6,6 +6,26 @@ routing. Each was made in the work tree with 8 threads for the slice and 4 to
 6 for the top, from the commits named. Slack is at SS with the corner's own
 parasitics, 5% OCV and 28 ps of setup uncertainty, hold at FF with 8 ps.
 
+Slice cell count for B of 3, 4 and 5
+------------------------------------
+
+The slice was synthesized with the flow's own script for B of 3 and 5 as
+well, from copies of the RTL with only ``BATCH`` changed (commit 0f04b55, in
+the work tree). Counts are of mapped cells before scan, taps and repair:
+
+=====  ==========  ========================
+B      Cells       Cell area (um2)
+=====  ==========  ========================
+3      61,973      8,460
+4      72,659      9,990
+5      86,785      11,800
+=====  ==========  ========================
+
+Every count is far above the plan's 28,000 a slice. B of 3 misses the
+throughput figure (1,664 cycles a one-symbol search against 1,280), and 5 is
+further from the planned size, so B stays 4. The estimate is corrected, and
+the design is neither padded nor cut.
+
 Slice placement
 ---------------
 
@@ -109,3 +129,52 @@ over its own column, in the north strip and for the lower row also in the
 spine. Regions for the sets made the global placer diverge (GPL-0305), so the
 registers are placed on rows in the floorplan and locked through global
 placement only.
+
+After the pilot registers moved over their columns (commit 0f04b55) the placed
+top reads WNS -45.3 ps and TNS -198 ps, within 5% of the period. After its
+tree:
+
+::
+
+    worst slack max -28.21      g_slice[2].u_slice/scan_in[0]
+    worst slack min -133.72     u_readout.g_component[1].column_sum[3][17]/SI  (FF)
+
+    clock      corner  sinks   min_ps  mean_ps   max_ps
+    clk        slow     3550    298.5    846.9    995.3
+    clk        fast     3550    171.9    463.8    572.2
+    axil_clk   slow       71    793.8    795.2    796.8
+    axil_clk   fast       71    359.1    360.0    361.1
+
+The clk rows count the slices' clock pins as sinks, which sets their minimum.
+The worst setup path is a scan input of a slice, timed in the functional mode
+because the slice's view is written with ``scan_en`` free. The hold misses are
+on scan inputs, where the functional hold repair does nothing: it runs with
+``scan_en`` free, and the misses stay. The flow now ends with a second ECO
+pass under the shift-mode constraints to repair them (commit after e238c6f,
+not run yet).
+
+The second global route with the pilot registers over their columns still
+had about 11,000 gcells over capacity, each with capacity 0 and one net. They
+lie under the M7 straps over the slices: M7 is the only layer there, and a
+gcell column under a 0.544 um strap has no vertical track. The top's global
+route now allows congestion after 30 passes. It was stopped in its 24th pass
+to free the machine for the CI run, so no top figures at global route exist.
+
+Slice detailed route
+--------------------
+
+The slice's detailed route started from the global route of commit b4094de
+(setup -81 ps and hold -69 ps on scan inputs, with global-route parasitics).
+Its first passes took 15 to 19 minutes each at 8 threads and 30 GB:
+
+====  ==========
+Pass  Markers
+====  ==========
+0     67,721
+1     47,867
+2     49,987
+====  ==========
+
+Most markers are end-of-line keep-outs, shorts and spacing on M2 to M4 and
+cut spacing on V3 and V4, where the engines' cells are densest. It was still
+running when this record was written.
