@@ -111,6 +111,35 @@ tapcell -distance 25 \
   -halo_width_x $slice_halo \
   -halo_width_y $slice_halo
 
+# tapcell leaves the rows of the strips and the spine, which run beside the slices, with taps at their
+# ends only. Each such row gets a tap wherever it has none within half the tap distance.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_step [expr {round(25 * $dbu)}]
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tap_master} continue
+  lassign [$inst getLocation] x y
+  dict lappend taps_by_row $y $x
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  set taps [expr {[dict exists $taps_by_row $y] ? [dict get $taps_by_row $y] : {}}]
+  for {set x [expr {[$box xMin] + $tap_step / 2}]} {$x < [$box xMax] - [$tap_master getWidth]} {incr x $tap_step} {
+    set near 0
+    foreach tap $taps { if {abs($tap - $x) < $tap_step / 2} { set near 1; break } }
+    if {$near} continue
+    set site_x [expr {[$box xMin] + (($x - [$box xMin]) / $site_pitch) * $site_pitch}]
+    set tap [odb::dbInst_create $block $tap_master "strip_tap_$added"]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $site_x $y
+    $tap setPlacementStatus FIXED
+    incr added
+  }
+}
+puts "strip taps: $added added"
+
 # BUS PINS
 # Each bus port takes the layer and height of the slice pin that it feeds or is fed by.
 proc bus_pins {port slice pin x} {
