@@ -134,7 +134,7 @@ foreach row [$block getRows] {
     set tap [odb::dbInst_create $block $tap_master "strip_tap_$added"]
     $tap setOrient [$row getOrient]
     $tap setLocation $site_x $y
-    $tap setPlacementStatus FIXED
+    $tap setPlacementStatus FIRM
     incr added
   }
 }
