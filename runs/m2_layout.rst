@@ -104,6 +104,19 @@ and on M4 to M6 in the strips. With the estimate taken from M4 to M7 the
 placed top reads WNS -56.5 ps and TNS -129 ps. The worst paths are now the
 readout's squares stage, a pure logic path of 16 levels.
 
+The CI run of commit fbf2aa7 failed the early sign-off of the placed top on
+its taps:
+
+::
+
+    FAIL  placement    1 of 2 items passed, 7 s
+          fail taps: 354 cells lie over 30 um from a tap: _16652_ at (186.705, 561.6), ...
+
+tapcell gives the rows of the strips and the spine, which run beside the
+slices, taps at their ends only, and the pilot registers now fill the north
+strip over every column. The floorplan adds a tap wherever a row has none
+within 12.5 um (1,442 taps).
+
 Top clock tree
 --------------
 
@@ -165,7 +178,7 @@ Slice detailed route
 
 The slice's detailed route started from the global route of commit b4094de
 (setup -81 ps and hold -69 ps on scan inputs, with global-route parasitics).
-Its first passes took 15 to 19 minutes each at 8 threads and 30 GB:
+Its passes took 15 to 25 minutes each at 8 threads and 30 GB:
 
 ====  ==========
 Pass  Markers
@@ -173,6 +186,8 @@ Pass  Markers
 0     67,721
 1     47,867
 2     49,987
+3     42,228
+4     37,088
 ====  ==========
 
 Most markers are end-of-line keep-outs, shorts and spacing on M2 to M4 and
