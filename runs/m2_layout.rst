@@ -188,8 +188,12 @@ Pass  Markers
 2     49,987
 3     42,228
 4     37,088
+5     35,285
 ====  ==========
 
 Most markers are end-of-line keep-outs, shorts and spacing on M2 to M4 and
-cut spacing on V3 and V4, where the engines' cells are densest. It was still
-running when this record was written.
+cut spacing on V3 and V4, where the engines' cells are densest. The route was
+stopped after pass 5 to free the machine for the CI run, still far from
+clean. The placement density in the engines' fences (53%) and around them is
+the first thing to lower before the next route, judged at global route by the
+detailed router's first pass.
