@@ -115,7 +115,11 @@ its taps:
 tapcell gives the rows of the strips and the spine, which run beside the
 slices, taps at their ends only, and the pilot registers now fill the north
 strip over every column. The floorplan adds a tap wherever a row has none
-within 12.5 um (1,442 taps).
+within 12.5 um (1,442 taps). The CI run of that commit (7bef69e) then passed,
+but its placed top reads WNS -90.1 ps and TNS -397 ps, against -45.3 ps
+without the taps. The worst path is again the readout's squares stage, a
+16-level logic path of small cells whose slack moves by tens of picoseconds
+between placements; its final sum needs a register stage of its own.
 
 Top clock tree
 --------------

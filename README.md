@@ -15,7 +15,7 @@ level.
 
 ## Targets and results
 
-Figures come from commit 0f04b55 and the runs in `runs/m2_layout.rst`, made
+Figures come from the CI run of commit 7bef69e (placed top) and from the runs in `runs/m2_layout.rst`, made
 in the work tree, unless a row names another source. Placed slack is at SS
 with placement parasitics and ideal clocks; after the tree it is at SS with
 propagated clocks and estimated wires. Figures that rest on the bank macro's
@@ -25,7 +25,7 @@ typical-only view are estimates.
 |---|---|---|---|
 | Clock | 0.941176 ns | constrained at 0.941176 ns | SDC |
 | Slice setup WNS at SS, placed | within 5% of the period (-47 ps) | +22.2 ps (estimate) | m2_layout, slice placement |
-| Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -45.3 ps, TNS -198 ps | m2_layout, top placement |
+| Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -90.1 ps, TNS -397 ps (missed); -45.3 ps at 0f04b55 before the strip taps | CI run of 7bef69e; m2_layout |
 | Slice setup WNS at SS, clock tree | 0 ps or better | +11.0 ps (estimate) | m2_layout, slice clock tree |
 | Hold at SS and FF | 0 ps or better, 8 ps uncertainty | slice -1.7 ps after the tree; not signed off | m2_layout |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,207 cycles | bench, `test=workload` |
@@ -48,7 +48,7 @@ Closed:
   the placed slice and the placed top.
 - The flow through placement at both levels, with scan flops, clock gates and
   scan chains (the top's own flops behind the slices' chains, one clock per
-  chain), within 5% of the period at SS.
+  chain). The slice is within 5% of the period at SS.
 - The flow stages from the clock tree to GDS at both levels, and the
   project's own checks: scan shift (`make scan-check`), four-state reset
   (`make reset-check`), flat timing (`make flat-timing`) and target figures
@@ -56,9 +56,13 @@ Closed:
   input.
 
 Open:
-- Detailed routing of the slice is slow to converge (about 50,000 markers
-  after three passes), so no routed database, GDS or slice views from the
-  routed slice exist yet. The top's global route leaves gcells under its M7
+- The placed top misses 5% of the period on the readout's squares stage, a
+  16-level logic path that reads -45 to -90 ps from one placement to the
+  next (-90.1 ps in the CI run of 7bef69e). Its final sum is to be split over
+  two edges, which takes the readout loop from 12 to 13 cycles.
+- Detailed routing of the slice is slow to converge (67,721 markers after
+  the first pass, 35,285 after the sixth, when it was stopped), so no routed
+  database, GDS or slice views from the routed slice exist yet. The top's global route leaves gcells under its M7
   straps with no vertical track, and its detailed routing has not run.
 - The full `signoff run` at both levels in both modes, and with it the
   `signoff/pending` rows. The project's own checks have run only on the
