@@ -121,6 +121,17 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - not run
      - not recorded
      - not recorded
+   * - ci-7bef69e
+     - 7bef69e
+     - pcc_top
+     - placement (CI, clean clone)
+     - -90.1
+     - -397
+     - +14.3
+     - not run
+     - not run
+     - not recorded
+     - not recorded
 
 Records:
 
