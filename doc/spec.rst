@@ -260,15 +260,15 @@ Edge     Event
 5        sum of each column's pair of slices (S0 + S4 and so on)
 6        sums of the west and east pairs of columns
 7        total of eight, 25-bit I and Q
-8, 9     squares, two stages
-10       sum of squares
-11       compare and running maximum
-12       window start, first window request launched
+8 to 10  squares: six products, two partial sums, their sum
+11       sum of squares
+12       compare and running maximum
+13       window start, first window request launched
 =======  ============================================================
 
 Every adder stage has two inputs. No stage carries a wide add together with
 a wire across the spine. The loop from the last far-pass request to the first
-window request is 12 cycles and must never exceed 16. The running-maximum
+window request is 13 cycles and must never exceed 16. The running-maximum
 update takes one cycle. An assertion in the top checks the 16-cycle bound on
 every search.
 
@@ -281,12 +281,12 @@ Interval                                      Cycles
 Symbol                                        1,024
 Last engine read to far-pass start            about 4
 Far pass                                      128
-Loop                                          12
+Loop                                          13
 Window                                        40
 Next search start after last window request   about 1
 ============================================  =============
 
-A one-symbol search therefore repeats every 1,209 cycles or so. The bench
+A one-symbol search therefore repeats every 1,210 cycles or so. The bench
 prints ``FIGURE search_cycles N``, the longest interval between consecutive
 results of back-to-back one-symbol searches with pilots offered without gaps
 and results taken at once. The limit is 1,280. B of 3 would give about 1,600

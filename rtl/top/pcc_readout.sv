@@ -27,7 +27,7 @@ module pcc_readout
 );
 
   localparam int COLUMNS      = SLICES / 2;
-  localparam int TAG_STAGES   = 10;                     // request at edge 0, magnitude at edge 10
+  localparam int TAG_STAGES   = 11;                     // request at edge 0, magnitude at edge 11
   localparam int PIECE_BITS   = 8;
   localparam int TOP_BITS     = TOTAL_BITS - 2 * PIECE_BITS;
   localparam int PRODUCT_BITS = 2 * (PIECE_BITS + 1);
@@ -70,13 +70,15 @@ module pcc_readout
     end
   end
 
-  // SUMS AND SQUARES (EDGES 5 TO 10)
+  // SUMS AND SQUARES (EDGES 5 TO 11)
   logic [MAG_BITS-1:0] square [2];
 
   // The eight slices are added in three two-input stages, so no stage carries a four-input add
   // across the spine. The west and east halves are summed at edge 6 beside their columns.
   // A total is cut into a signed top piece and two unsigned bytes. Their six products are
-  // registered at edge 8 and shifted into place at edge 9, so no stage holds a 25-bit multiplier.
+  // registered at edge 8 and shifted into place at edges 9 and 10, so no stage holds a 25-bit
+  // multiplier. The upper three and lower three products are summed at edge 9 and the two partial
+  // sums at edge 10: the six-input sum in one stage was 16 logic levels and missed the placed clock.
   for (genvar c = 0; c < 2; c++) begin : g_component
     logic signed [ACC_BITS:0]       column_sum [COLUMNS];
     logic signed [ACC_BITS+1:0]     half_sum [2];           // west and east columns
@@ -90,6 +92,8 @@ module pcc_readout
     logic signed [PRODUCT_BITS-1:0] middle_middle;
     logic signed [PRODUCT_BITS-1:0] middle_low;
     logic signed [PRODUCT_BITS-1:0] low_low;
+    logic        [MAG_BITS-1:0]     upper_sum;
+    logic        [MAG_BITS-1:0]     lower_sum;
 
     assign top_piece    = total[TOTAL_BITS-1:2*PIECE_BITS];
     assign middle_piece = {1'b0, total[2*PIECE_BITS-1:PIECE_BITS]};
@@ -113,12 +117,14 @@ module pcc_readout
       middle_low    <= middle_piece * low_piece;
       low_low       <= low_piece * low_piece;
 
-      square[c] <= (MAG_BITS'(top_top) << 4*PIECE_BITS)
+      upper_sum <= (MAG_BITS'(top_top) << 4*PIECE_BITS)
                    + (MAG_BITS'(top_middle) << 3*PIECE_BITS + 1)
-                   + (MAG_BITS'(middle_middle) << 2*PIECE_BITS)
-                   + (MAG_BITS'(top_low) << 2*PIECE_BITS + 1)
+                   + (MAG_BITS'(middle_middle) << 2*PIECE_BITS);
+      lower_sum <= (MAG_BITS'(top_low) << 2*PIECE_BITS + 1)
                    + (MAG_BITS'(middle_low) << PIECE_BITS + 1)
                    + MAG_BITS'(low_low);
+
+      square[c] <= upper_sum + lower_sum;
     end
   end
 
@@ -128,7 +134,7 @@ module pcc_readout
     magnitude <= square[0] + square[1];
   end
 
-  // COMPARE (EDGE 11)
+  // COMPARE (EDGE 12)
   logic [MAG_BITS-1:0] best_magnitude;
   logic [6:0]          best_angle;
   logic [2:0]          best_ring;
@@ -169,7 +175,7 @@ module pcc_readout
     end
   end
 
-  // RESULT FORMAT (EDGES 12 AND 13)
+  // RESULT FORMAT (EDGES 13 AND 14)
   function automatic logic [5:0] bit_length(input logic [MAG_BITS-1:0] value);
     bit_length = '0;
     for (int i = 0; i < MAG_BITS; i++) begin
