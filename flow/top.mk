@@ -40,12 +40,14 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(SLICE_DIR)/pcc_slice.lef flow
 	  flow/top/floorplan.tcl
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(SLICE_DIR)/pcc_slice_ss.lib constraints/pcc_top.func.sdc \
-    flow/top/place.tcl flow/common/scan_stitch.tcl $(TOP_COMMON)
+    flow/top/place.tcl flow/top/level.tcl flow/common/scan_stitch.tcl flow/common/scan_chains.tcl \
+    $(TOP_COMMON)
 	SLICE_LIB=$(SLICE_DIR)/pcc_slice_ss.lib QT_QPA_PLATFORM=offscreen $(TOP_ENV) \
 	  $(OPENROAD) -log $(TOP_DIR)/logs/3_place.log flow/top/place.tcl
 
 # CLOCK TREE, ROUTE AND GDS
-TOP_STAGE = flow/common/load_stage.tcl flow/common/read_corners.tcl constraints/pcc_top.func.sdc $(TOP_COMMON) \
+TOP_STAGE = flow/common/load_stage.tcl flow/common/read_corners.tcl flow/top/level.tcl constraints/pcc_top.func.sdc \
+  $(TOP_COMMON) \
   $(SLICE_DIR)/pcc_slice_ss.lib $(SLICE_DIR)/pcc_slice_ff.lib
 SLICE_CLOCK_REPORT ?= $(SLICE_DIR)/reports/6_final_clock.txt
 TOP_STAGE_ENV = $(TOP_ENV) BLOCK_LIB_SLOW=$(SLICE_DIR)/pcc_slice_ss.lib BLOCK_LIB_FAST=$(SLICE_DIR)/pcc_slice_ff.lib
@@ -56,7 +58,8 @@ pcc_top-route: $(TOP_DIR)/5_2_route.odb
 pcc_top-final: $(TOP_DIR)/6_final.odb
 pcc_top-gds: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/common/cts.tcl flow/common/clock_sinks.tcl \
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/common/cts.tcl flow/common/scan_reorder.tcl flow/common/scan_chains.tcl \
+    flow/common/clock_sinks.tcl \
     flow/common/clock_report.tcl $(SLICE_CLOCK_REPORT) $(TOP_STAGE)
 	STAGE_INPUT=3_place.odb BLOCK_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) $(TOP_STAGE_ENV) $(OPENROAD) \
 	  -log $(TOP_DIR)/logs/4_cts.log flow/common/cts.tcl

@@ -10,8 +10,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 attach_macro_clocks $detached $tree_attach
-join_fences
+before_legalize
 detailed_placement
+source flow/common/scan_reorder.tcl
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only now.
@@ -53,7 +54,7 @@ hold_scan_enable
 # Hold buffers can land on a shared start and slow its long branch, so setup is repaired once more
 # with every hold buffer kept.
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buffer_removal
-join_fences
+before_legalize
 detailed_placement
 optimize_mirroring
 global_connect

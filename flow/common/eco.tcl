@@ -25,7 +25,7 @@ repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buf
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
-join_fences
+before_legalize
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

@@ -21,7 +21,8 @@ set_routing_layers -signal M2-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $global_route_adjustment
 
 if {$level_procedures ne ""} { source $level_procedures }
-if {[info commands join_fences] eq ""} { proc join_fences {} {} }
+# A level may name its own step before each legalization: fences for the slice, strips for the top.
+if {[info commands before_legalize] eq ""} { proc before_legalize {} {} }
 
 proc timing_report {file {parasitics ""}} {
   tee -quiet -file $file {report_worst_slack -max}

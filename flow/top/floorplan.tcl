@@ -56,53 +56,10 @@ dict for {index inst} $slices {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# PILOT REGISTERS
-# Each slice's pilot registers stand over its own column: in the north strip, and for the lower row a
-# second set in the spine. The lower row's beats then cross the upper slices on M7 spread over four
-# columns, where the placer alone packed them into one band beside the pilot pins. They are put on
-# every third row, 20 to a row, and locked through global placement, since the placer diverged
-# (GPL-0305) with a region for each set.
-set row_orient {}
-foreach row [$block getRows] {
-  lassign [$row getOrigin] row_x row_y
-  dict set row_orient $row_y [$row getOrient]
-}
+# ROW GRID
 set row_pitch [expr {round(0.27 * $dbu)}]
 set site_pitch [expr {round(0.054 * $dbu)}]
 set core_y [expr {round($core_inset * $dbu)}]
-proc place_pilot_set {cells x0 y0} {
-  global row_orient row_pitch site_pitch core_y dbu
-  set first_row [expr {int(ceil(($y0 * $dbu - $core_y) / double($row_pitch)))}]
-  set k 0
-  foreach inst [lsort -dictionary $cells] {
-    set y [expr {$core_y + ($first_row + 3 * ($k / 20)) * $row_pitch}]
-    set x [expr {round($x0 * $dbu / $site_pitch) * $site_pitch + ($k % 20) * 120 * $site_pitch}]
-    $inst setOrient [dict get $row_orient $y]
-    $inst setLocation $x $y
-    $inst setPlacementStatus LOCKED
-    incr k
-  }
-}
-
-# Sets are numbered by slice, and the spine's from the first lower slice. The database keeps the
-# netlist's escaped brackets.
-set widths {data 160 beat 2 buf 1 valid 1}
-set pilot_sets {}
-foreach inst [$block getInsts] {
-  if {![regexp {^u_pilot_input\.(north|spine)_(data|beat|buf|valid)\\?\[(\d+)\\?\]} [$inst getName] -> stage field index]} {
-    continue
-  }
-  set s [expr {$index / [dict get $widths $field] + ($stage eq "spine" ? 4 : 0)}]
-  dict lappend pilot_sets "$stage $s" $inst
-}
-set strip_bottom [expr {$upper_y + $slice_height + $slice_halo}]
-set spine_bottom [expr {$lower_y + $slice_height + 2 * $slice_halo}]
-dict for {key cells} $pilot_sets {
-  lassign $key stage s
-  set x0 [expr {$west_margin + ($s % 4) * $column_pitch + 1.0}]
-  place_pilot_set $cells $x0 [expr {$stage eq "north" ? $strip_bottom : $spine_bottom}]
-}
-puts "pilot registers: [tcl::mathop::+ {*}[lmap cells [dict values $pilot_sets] { llength $cells }]] cells placed"
 
 # TAPS
 tapcell -distance 25 \
@@ -206,6 +163,52 @@ pdngen
 
 # SCAN FLOPS
 source flow/common/scan_swap.tcl
+
+# PILOT REGISTERS
+# Each slice's pilot registers stand over its own column: in the north strip, and for the lower row a
+# second set in the spine. The lower row's beats then cross the upper slices on M7 spread over four
+# columns, where the placer alone packed them into one band beside the pilot pins. They are put on
+# every third row, 20 to a row, and locked through global placement, since the placer diverged
+# (GPL-0305) with a region for each set. They are placed after the scan swap, which rebuilds every flop
+# and would drop their places.
+set row_orient {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict set row_orient $row_y [$row getOrient]
+}
+proc place_pilot_set {cells x0 y0} {
+  global row_orient row_pitch site_pitch core_y dbu
+  set first_row [expr {int(ceil(($y0 * $dbu - $core_y) / double($row_pitch)))}]
+  set k 0
+  foreach inst [lsort -dictionary $cells] {
+    set y [expr {$core_y + ($first_row + 3 * ($k / 20)) * $row_pitch}]
+    set x [expr {round($x0 * $dbu / $site_pitch) * $site_pitch + ($k % 20) * 120 * $site_pitch}]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    incr k
+  }
+}
+
+# Sets are numbered by slice, and the spine's from the first lower slice. The database keeps the
+# netlist's escaped brackets.
+set widths {data 160 beat 2 buf 1 valid 1}
+set pilot_sets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pilot_input\.(north|spine)_(data|beat|buf|valid)\\?\[(\d+)\\?\]} [$inst getName] -> stage field index]} {
+    continue
+  }
+  set s [expr {$index / [dict get $widths $field] + ($stage eq "spine" ? 4 : 0)}]
+  dict lappend pilot_sets "$stage $s" $inst
+}
+set strip_bottom [expr {$upper_y + $slice_height + $slice_halo}]
+set spine_bottom [expr {$lower_y + $slice_height + 2 * $slice_halo}]
+dict for {key cells} $pilot_sets {
+  lassign $key stage s
+  set x0 [expr {$west_margin + ($s % 4) * $column_pitch + 1.0}]
+  place_pilot_set $cells $x0 [expr {$stage eq "north" ? $strip_bottom : $spine_bottom}]
+}
+puts "pilot registers: [tcl::mathop::+ {*}[lmap cells [dict values $pilot_sets] { llength $cells }]] cells placed"
 
 # TIE CELLS
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]

@@ -23,8 +23,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
+source flow/top/level.tcl
+
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
+set die [[ord::get_db_block] getDieArea]
+set middle [expr {[$die xMax] / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+scan_outs_north [expr {$middle - $pilot_pin_span / 2.0}] [expr {$middle + $pilot_pin_span / 2.0}]
 
 # REPAIR
 # Port buffering and repair leave a net under case analysis alone, so scan_en is freed while they
@@ -38,14 +43,17 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 global_connect
 
 # DETAILED PLACEMENT
-# Repair puts buffers on the Steiner points of long nets, many of them over a slice, and
-# legalization then moves them to the nearest row. A second repair mends the nets that broke.
+# Repair puts buffers on the Steiner points of long nets, many of them over a slice. They move to the
+# slice's nearer edge first, and legalization puts them on rows there. A second repair mends the nets
+# that broke.
+move_off_slices
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
+move_off_slices
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -51,7 +51,7 @@ set grt_congestion -allow_congestion
 set detailed_route_end_iteration 64
 
 # LEVEL
-set level_procedures ""
+set level_procedures flow/top/level.tcl
 
 # CLOCK TREE
 set cts_root_buffer BUFx12f_ASAP7_75t_R

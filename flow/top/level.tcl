@@ -1,0 +1,98 @@
+# The top's own procedures for the shared stages.
+
+# Over a slice only M7 runs, and M7 is vertical, so a top net can cross a slice only north to south.
+# Repair puts buffers on the Steiner points of long nets, many of them over a slice, and the detailed
+# placer would move each to the nearest row, often in a channel beside the slice: a net between two
+# channels then crosses the slice from west to east, where no track runs. Each cell over a slice is
+# moved first to the slice's nearer north or south edge at its own x, into the strip or the spine, so
+# that its nets cross slices on M7 only.
+proc move_off_slices {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    foreach box $boxes {
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} continue
+      if {[$box yMax] - $y < $y + $height - [$box yMin]} {
+        $inst setLocation $x [$box yMax]
+      } else {
+        $inst setLocation $x [expr {[$box yMin] - $height}]
+      }
+      incr moved
+      break
+    }
+  }
+  puts "move off slices: $moved cells moved to a strip"
+}
+
+proc before_legalize {} { move_off_slices }
+
+# The top's own flops on chains 0 to 6 stand in the north strip, the spine and the middle channel, none
+# in the south strip, so a scan_out pin on the south edge ended its chain about 280 um from the nearest
+# flop, and the functional output budget failed there (-79 ps at placement). After the stitch, each such
+# pin moves to the north edge above its chain's northernmost flop, beside the pilot pins, where that is
+# nearer, and that flop becomes the chain's tail.
+proc scan_outs_north {pilot_lo pilot_hi} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    lassign [walk_chain [$bterm getNet]] head chain passes_block
+    if {[llength $chain] < 2} continue
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set tail [lindex $chain end]
+    # The tail drives the port, or the buffer in front of it
+    set sink $port
+    set driver [[$port getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set sink [[$driver getInst] findITerm A]
+    }
+    if {[$sink getNet] ne [[$tail findITerm QN] getNet]} { error "scan_out\[$index\] is not driven by its chain's tail" }
+    set north [lindex [lsort -integer -decreasing -index 1 [lmap flop $chain {
+      list $flop [lindex [$flop getLocation] 1] }]] 0 0]
+    lassign [$north getLocation] nx ny
+    lassign [$tail getLocation] tx ty
+    set pin_box [$port getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$die yMax] - $ny >= abs($tx - $px) + abs($ty - $py)} continue
+
+    # The pin goes above the flop, or beside the pilot pins where the flop stands below them
+    set x [expr {$nx / double($dbu)}]
+    if {$x > $pilot_lo - 2 && $x < $pilot_hi + 2} {
+      set x [expr {$x - $pilot_lo < $pilot_hi - $x ? $pilot_lo - 2 - $index : $pilot_hi + 2 + $index}]
+    }
+    set layer [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer]
+    place_pin -pin_name "scan_out\[$index\]" -layer [$layer getName] \
+      -location [list $x [expr {[$die yMax] / double($dbu)}]] \
+      -pin_size [list [expr {[$pin_box dx] / double($dbu)}] [expr {[$pin_box dy] / double($dbu)}]] \
+      -force_to_die_boundary
+
+    # The northernmost flop moves to the end of the chain
+    if {$north ne $tail} {
+      set position [lsearch -exact $chain $north]
+      set before [expr {$position == 0 ? $head : [[[lindex $chain [expr {$position - 1}]] findITerm QN] getNet]}]
+      set after [[lindex $chain [expr {$position + 1}]] findITerm SI]
+      $after disconnect
+      $after connect $before
+      set si [$north findITerm SI]
+      $si disconnect
+      $si connect [[$tail findITerm QN] getNet]
+      $sink disconnect
+      $sink connect [[$north findITerm QN] getNet]
+    }
+    # A buffer in front of the port follows it
+    if {$sink ne $port} { [$sink getInst] setLocation $nx $ny }
+    incr moved
+    puts "scan_out\[$index\]: north edge at x = [format %.2f $x] um, tail [$north getName]"
+  }
+  puts "scan outs north: $moved pins moved"
+}
