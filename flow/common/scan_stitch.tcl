@@ -4,30 +4,7 @@
 # On a fresh database that is every flop, stitched by location. SDFH has only QN, so every stage inverts.
 set block [ord::get_db_block]
 
-# The next stage of a chain, also behind buffers and inverters that repair put on the net: a flop, or the
-# scan output of a hardened block that the net enters.
-proc chain_next {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> k]} {
-      return [list block [$inst findITerm "scan_out\[$k\]"]]
-    }
-    if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-    set found [chain_next [[$inst getFirstOutput] getNet]]
-    if {$found ne ""} { return $found }
-  }
-  return ""
-}
-
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  return [list [expr {$x + 0.0}] [expr {$y + 0.0}]]
-}
+source flow/common/scan_chains.tcl
 
 # Up one half of a strip and down the other, in bands that alternate direction
 proc strip_order {flops band} {
@@ -71,22 +48,10 @@ set heads {}
 set chain_clock {}
 set on_chain {}
 foreach index $ports {
-  set chain {}
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  dict set heads $index $net
-  while {[set next [chain_next $net]] ne ""} {
-    lassign $next kind object
-    if {$kind eq "block"} {
-      set net [$object getNet]
-      set chain {}
-      dict set heads $index $net
-      dict set chain_clock $index $scan_block_clock
-      continue
-    }
-    lappend chain $object
-    dict set on_chain $object 1
-    set net [[$object findITerm QN] getNet]
-  }
+  lassign [walk_chain [[$block findBTerm "scan_in\[$index\]"] getNet]] head chain passes_block
+  dict set heads $index $head
+  if {$passes_block} { dict set chain_clock $index $scan_block_clock }
+  foreach flop $chain { dict set on_chain $flop 1 }
   dict set chains $index $chain
 }
 

@@ -31,7 +31,7 @@ $(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/2_floorplan.odb flow/slice/pdn.tcl $(SLICE_
 	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/2_pdn.log flow/slice/pdn.tcl
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) flow/slice/place.tcl flow/slice/fences.tcl \
-    flow/common/scan_stitch.tcl flow/common/vt_share.tcl flow/common/write_boxes.tcl \
+    flow/common/scan_stitch.tcl flow/common/scan_chains.tcl flow/common/vt_share.tcl flow/common/write_boxes.tcl \
     flow/common/layout_image.py $(SLICE_COMMON)
 	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/3_place.log flow/slice/place.tcl
 	klayout -b -r flow/common/layout_image.py -rd boxes=$(SLICE_DIR)/reports/3_place_boxes.txt \
@@ -39,7 +39,8 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) flow/slice/place.t
 
 SLICE_STAGE = flow/common/load_stage.tcl flow/common/read_corners.tcl flow/slice/fences.tcl $(SLICE_COMMON)
 
-$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/common/cts.tcl flow/common/clock_sinks.tcl \
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/common/cts.tcl flow/common/scan_reorder.tcl flow/common/scan_chains.tcl \
+    flow/common/clock_sinks.tcl \
     flow/common/clock_report.tcl $(SLICE_STAGE)
 	STAGE_INPUT=3_place.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/4_cts.log flow/common/cts.tcl
 
