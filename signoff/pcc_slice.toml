@@ -1,4 +1,4 @@
-include = "signoff/pcc_slice.limits.toml"
+include = ["signoff/pcc_slice.limits.toml", "signoff/pcc_slice.ir.toml"]
 design = "designs/pcc_slice.json"
 
 [files]

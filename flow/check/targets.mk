@@ -7,6 +7,7 @@ BAD_DIR = $(FLAT_DIR)/bad
 
 .PHONY: flat-timing flat-timing-placed flat-timing-fails
 .PHONY: targets-check targets-check-placed targets-check-fails targets-check-fails-channel targets-check-fails-ir
+.PHONY: targets-check-fails-loop
 
 # FLAT TIMING
 # One session for each mode and corner, as in sign-off. Each prints one summary line, and the paths
@@ -95,9 +96,10 @@ targets-check:
 targets-check-placed: $(PLACED_DIR)/pcc_slice/parasitics/estimated.spef $(PLACED_DIR)/pcc_top/parasitics/estimated.spef
 	$(TARGETS) --slice $(PLACED_DIR)/pcc_slice --top $(PLACED_DIR)/pcc_top
 
-# The check must fail on a copy of the top with S1 moved 6 um east, and on a copy of the slice report with
-# its VDD drop raised to 3.1%, which no top drop can bring within the sum.
-targets-check-fails: targets-check-fails-channel targets-check-fails-ir
+# The check must fail on a copy of the top with S1 moved 6 um east, on a copy of the slice report with
+# its VDD drop raised to 3.1%, which no top drop can bring within the sum, and on a bench log with a
+# readout loop of 17 cycles.
+targets-check-fails: targets-check-fails-channel targets-check-fails-ir targets-check-fails-loop
 
 targets-check-fails-channel:
 	@mkdir -p $(BAD_DIR)/channel/layout
@@ -116,3 +118,13 @@ targets-check-fails-ir:
 	if $(TARGETS) --slice $(BAD_DIR)/ir --top $(TARGETS_TOP) > $(BAD_DIR)/ir.txt; then \
 	  echo "target check passed a raised drop"; exit 1; fi
 	grep -E '^FAIL  IR drop VDD +both +3\.10 \+' $(BAD_DIR)/ir.txt
+
+targets-check-fails-loop:
+	@mkdir -p $(BAD_DIR)/loop/bench
+	ln -sfn $(abspath $(TARGETS_TOP)/layout) $(BAD_DIR)/loop/layout
+	cp $(TARGETS_TOP)/report.json $(BAD_DIR)/loop/report.json
+	sed 's/^FIGURE readout_loop_cycles [0-9]*/FIGURE readout_loop_cycles 17/' $(firstword \
+	  $(wildcard $(TARGETS_TOP)/bench/run.*.log)) > $(BAD_DIR)/loop/bench/run.0.log
+	if $(TARGETS) --slice $(TARGETS_SLICE) --top $(BAD_DIR)/loop > $(BAD_DIR)/loop.txt; then \
+	  echo "target check passed a 17-cycle readout loop"; exit 1; fi
+	grep -E '^FAIL  readout loop +top +17 cycles' $(BAD_DIR)/loop.txt
