@@ -10,8 +10,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 attach_macro_clocks $detached $tree_attach
-before_legalize
-detailed_placement
+legalize
 source flow/common/scan_reorder.tcl
 
 # CONSTRAINTS AFTER THE TREE
@@ -37,7 +36,7 @@ if {[info exists ::env(BLOCK_CLOCK_REPORT)]} {
   }]
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $block_mean}]
   foreach {clock port} $tree_delayed_clocks { delay_tree_to $clock $port $target }
-  detailed_placement
+  legalize
   estimate_parasitics -placement
 }
 report_clock_insertion $reports/4_cts_clock_before_repair.txt
@@ -54,8 +53,7 @@ hold_scan_enable
 # Hold buffers can land on a shared start and slow its long branch, so setup is repaired once more
 # with every hold buffer kept.
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buffer_removal
-before_legalize
-detailed_placement
+legalize
 optimize_mirroring
 global_connect
 check_placement -verbose

@@ -23,8 +23,7 @@ hold_scan_enable
 # with every hold buffer kept.
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buffer_removal
 global_route -start_incremental
-before_legalize
-detailed_placement
+legalize
 global_route -end_incremental {*}$grt_congestion -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # ANTENNAS

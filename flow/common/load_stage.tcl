@@ -24,6 +24,60 @@ if {$level_procedures ne ""} { source $level_procedures }
 # A level may name its own step before each legalization: fences for the slice, strips for the top.
 if {[info commands before_legalize] eq ""} { proc before_legalize {} {} }
 
+# The legalizer re-places every cell of a fence once any cell in it is off the site grid. After the
+# slice's tree that spread the west fences' cells to their edges (3,685 of 5,125 cells of one fence
+# moved by more than 2 um; HPWL +15%), which packed their sides at up to 93%. Cells that stood when
+# the stage began and keep their master are locked while it runs, so only new and resized cells move.
+# The legalizer cannot hold a locked cell of a fence, so for this step the fences leave their groups
+# and admit other cells; afterwards every cell that stands in a fence belongs to it.
+set placed_at_start {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed_at_start [$inst getName] [[$inst getMaster] getName] }
+}
+proc legalize {} {
+  global placed_at_start
+  set block [ord::get_db_block]
+  before_legalize
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    dict set fences $group [list $region [$region getRegionType]]
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    $region setRegionType INCLUSIVE
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $placed_at_start $name] && [dict get $placed_at_start $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set members 0
+  dict for {group entry} $fences {
+    lassign $entry region type
+    $region setRegionType $type
+    set boxes [$region getBoundaries]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+      if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
+      set cell [$inst getBBox]
+      foreach box $boxes {
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+          $group addInst $inst
+          incr members
+          break
+        }
+      }
+    }
+  }
+  puts "legalize: [llength $locked] cells held in place, $members cells in [dict size $fences] fences"
+}
+
 proc timing_report {file {parasitics ""}} {
   tee -quiet -file $file {report_worst_slack -max}
   tee -quiet -append -file $file {report_worst_slack -min}
