@@ -7,7 +7,7 @@ BAD_DIR = $(FLAT_DIR)/bad
 
 .PHONY: flat-timing flat-timing-placed flat-timing-fails
 .PHONY: targets-check targets-check-placed targets-check-fails targets-check-fails-channel targets-check-fails-ir
-.PHONY: targets-check-fails-loop
+.PHONY: targets-check-fails-loop readout-loop
 
 # FLAT TIMING
 # One session for each mode and corner, as in sign-off. Each prints one summary line, and the paths
@@ -82,11 +82,35 @@ flat-timing-fails: $(PLACED_DIR)/pcc_slice/parasitics/flat.spef $(PLACED_DIR)/pc
 	grep 'module BUFx2_UNKNOWN not found' $(BAD_DIR)/unknown.log | head -n 1
 	grep 'FAIL  pcc_top does not link' $(BAD_DIR)/unknown.log
 
+# READOUT LOOP
+# The sign-off bench may not reach inside the design, so the loop is measured by an own build of the
+# same bench and RTL with a monitor bound into the sequencer, run with every plusargs entry of
+# design.json. Each run's log holds the monitor's FIGURE line.
+LOOP_DIR ?= build/loop
+LOOP_RTL = rtl/common/pcc_pkg.sv rtl/common/pcc_bank.sv rtl/common/pcc_clock_gate.sv \
+  $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/macro/fakeregfile_128x64.sv
+LOOP_BENCH = tb/gate/icg_cells.v tb/pcc_tb_model.sv tb/pcc_tb.sv tb/loop/pcc_loop_monitor.sv
+
+$(LOOP_DIR)/obj/Vpcc_tb: $(LOOP_RTL) $(LOOP_BENCH)
+	@mkdir -p $(LOOP_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module pcc_tb -Mdir $(LOOP_DIR)/obj \
+	  $(LOOP_RTL) $(LOOP_BENCH) > $(LOOP_DIR)/build.log 2>&1 || { tail -20 $(LOOP_DIR)/build.log; exit 1; }
+
+readout-loop: $(LOOP_DIR)/obj/Vpcc_tb
+	rm -f $(LOOP_DIR)/run.*.log
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	  { n=0; while read -r args; do \
+	      timeout 120 $(LOOP_DIR)/obj/Vpcc_tb $$args +period_ns=0.941176 > $(LOOP_DIR)/run.$$n.log 2>&1; \
+	      grep -q '^BENCH PASS' $(LOOP_DIR)/run.$$n.log && ! grep -q 'BENCH FAIL' $(LOOP_DIR)/run.$$n.log || \
+	        { echo "readout loop: run '$$args' did not pass"; exit 1; }; \
+	      n=$$((n + 1)); done; }
+	grep -h '^FIGURE readout_loop_cycles' $(LOOP_DIR)/run.*.log | sort | uniq -c
+
 # TARGET FIGURES
 TARGET_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_DIR)/pcc_slice.lef
-TARGETS = python3 flow/check/targets.py --lef $(TARGET_LEFS)
+TARGETS = python3 flow/check/targets.py --lef $(TARGET_LEFS) --loop $(LOOP_DIR)
 TARGETS_SLICE ?= $(SIGNOFF_DIR)/pcc_slice
 TARGETS_TOP ?= $(SIGNOFF_DIR)/pcc_top
 
@@ -120,11 +144,9 @@ targets-check-fails-ir:
 	grep -E '^FAIL  IR drop VDD +both +3\.10 \+' $(BAD_DIR)/ir.txt
 
 targets-check-fails-loop:
-	@mkdir -p $(BAD_DIR)/loop/bench
-	ln -sfn $(abspath $(TARGETS_TOP)/layout) $(BAD_DIR)/loop/layout
-	cp $(TARGETS_TOP)/report.json $(BAD_DIR)/loop/report.json
+	@mkdir -p $(BAD_DIR)/loop
 	sed 's/^FIGURE readout_loop_cycles [0-9]*/FIGURE readout_loop_cycles 17/' $(firstword \
-	  $(wildcard $(TARGETS_TOP)/bench/run.*.log)) > $(BAD_DIR)/loop/bench/run.0.log
-	if $(TARGETS) --slice $(TARGETS_SLICE) --top $(BAD_DIR)/loop > $(BAD_DIR)/loop.txt; then \
+	  $(wildcard $(LOOP_DIR)/run.*.log)) > $(BAD_DIR)/loop/run.0.log
+	if $(TARGETS:$(LOOP_DIR)=$(BAD_DIR)/loop) --slice $(TARGETS_SLICE) --top $(TARGETS_TOP) > $(BAD_DIR)/loop.txt; then \
 	  echo "target check passed a 17-cycle readout loop"; exit 1; fi
 	grep -E '^FAIL  readout loop +top +17 cycles' $(BAD_DIR)/loop.txt

@@ -117,14 +117,14 @@ def slvt_share(def_path):
     return 100.0 * flavours.count("SL") / len(flavours)
 
 
-def readout_loop(top_dir):
-    logs = sorted(Path(top_dir, "bench").glob("run.*.log"))
+def readout_loop(loop_dir):
+    logs = sorted(Path(loop_dir).glob("run.*.log"))
     if not logs:
-        raise NotMeasured(f"no bench logs in {top_dir}/bench")
+        raise NotMeasured(f"no readout-loop run logs in {loop_dir} (make readout-loop)")
     lengths = [int(value) for log in logs
                for value in re.findall(r"^FIGURE readout_loop_cycles (\d+)", log.read_text(errors="replace"), re.M)]
     if not lengths:
-        raise NotMeasured("no bench run prints FIGURE readout_loop_cycles")
+        raise NotMeasured("no run prints FIGURE readout_loop_cycles")
     return max(lengths)
 
 
@@ -155,6 +155,7 @@ def main():
     parser.add_argument("--slice", required=True, help="the slice's sign-off folder")
     parser.add_argument("--top", required=True, help="the top's sign-off folder")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, bank and slice LEF")
+    parser.add_argument("--loop", required=True, help="the readout-loop runs' folder (make readout-loop)")
     args = parser.parse_args()
     if missing := [lef for lef in args.lef if not Path(lef).is_file()]:
         print(f"FAIL  LEF missing: {' '.join(missing)}")
@@ -180,7 +181,7 @@ def main():
     for level, def_path in (("slice", slice_def), ("top", top_def)):
         measure("SLVT share", level, f"at most {SLVT_MAX_PCT:g}%", lambda: slvt_share(def_path),
                 lambda value: value <= SLVT_MAX_PCT, lambda value: f"{value:.1f}%")
-    measure("readout loop", "top", f"at most {READOUT_LOOP_MAX} cycles", lambda: readout_loop(args.top),
+    measure("readout loop", "top", f"at most {READOUT_LOOP_MAX} cycles", lambda: readout_loop(args.loop),
             lambda value: value <= READOUT_LOOP_MAX, lambda value: f"{value} cycles")
     try:
         slice_drops, top_drops = ir_drops(args.slice), ir_drops(args.top)
