@@ -445,6 +445,15 @@ Top
 - A south strip holds the result and AXI4-Lite registers, the crossing
   registers and the clock and reset pins.
 - The top routes to M7 and has its supply straps on M7 over the slices.
+  Over a slice only M7 runs, and M7 is vertical, so a top net crosses a
+  slice only from north to south. Cells that repair puts over a slice move
+  to the slice's nearer north or south edge before they are legalized, into
+  a strip or the spine.
+- The top's scan inputs and ``scan_out[7]`` are on the south edge. The top's
+  own flops of chains 0 to 6 stand in the north strip, the spine and the
+  middle channel, so each of ``scan_out[0]`` to ``scan_out[6]`` moves at
+  placement to the north edge above its chain's northernmost flop, which
+  ends the chain.
 
 Power
 ~~~~~
