@@ -27,12 +27,15 @@ if {[info commands before_legalize] eq ""} { proc before_legalize {} {} }
 # The legalizer re-places every cell of a fence once any cell in it is off the site grid. After the
 # slice's tree that spread the west fences' cells to their edges (3,685 of 5,125 cells of one fence
 # moved by more than 2 um; HPWL +15%), which packed their sides at up to 93%. Cells that stood when
-# the stage began and keep their master are locked while it runs, so only new and resized cells move.
+# the stage began and keep their master and place are locked while it runs, so only new, resized and
+# moved cells (the tree builder moves clock gates) are legalized.
 # The legalizer cannot hold a locked cell of a fence, so for this step the fences leave their groups
 # and admit other cells; afterwards every cell that stands in a fence belongs to it.
 set placed_at_start {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed_at_start [$inst getName] [[$inst getMaster] getName] }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed_at_start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
 }
 proc legalize {} {
   global placed_at_start
@@ -50,7 +53,8 @@ proc legalize {} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {[dict exists $placed_at_start $name] && [dict get $placed_at_start $name] eq [[$inst getMaster] getName]} {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed_at_start $name] && [dict get $placed_at_start $name] eq $now} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
