@@ -141,7 +141,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # at slice-local x = vdd_strap_offset and the VSS strap at vss_strap_offset.
 set m7_offset [expr {fmod($west_margin - $core_inset + $vdd_strap_offset, $strap_pitch)}]
 set m7_spacing [expr {$vss_strap_offset - $vdd_strap_offset - $strap_width}]
-define_pdn_grid -name top -voltage_domains CORE
+# The M7 straps are the top's supply pins, where chip integration feeds it from above.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \

@@ -19,8 +19,11 @@ set_max_transition $max_slew_ps [current_design]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+# The pilot register sets were locked through global placement; the taps, also locked, stay so.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  if {[$inst getPlacementStatus] eq "LOCKED" && [string match u_pilot_input.* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 source flow/top/level.tcl

@@ -80,6 +80,32 @@ module pcc_pilot_input
   assign late_end      = vector_beat && last_position && !in_last;
   assign dropped       = vector_beat && (last_position != in_last);
 
+  // SYMBOL COUNT
+  // The register block stands in the south strip and the deframer in the north strip, so S is
+  // registered here once more before it loads the vector count. A SYMBOLS write is refused once
+  // enable is set, and a search starts at least two cycles after enable reaches tready, so the copy
+  // always equals S at a search start. The enable is not registered: the order of an enable clear
+  // against a first beat is specified to the cycle.
+  logic [6:0] symbols_q;
+
+  always_ff @(posedge clk) begin
+    symbols_q <= symbols;
+  end
+
+  // BUFFER RELEASE
+  // The sequencer in the spine sends the release a cycle early, and it is registered here, so the
+  // deframer's tready path starts at a register beside it (the placed top read -98.6 ps on a path
+  // through the buffer count, placed halfway to the spine).
+  logic buffer_release_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_release_q <= 1'b0;
+    end else begin
+      buffer_release_q <= buffer_release;
+    end
+  end
+
   // NEXT STATE
   logic [4:0] beat_count_next;
   logic       dropping_next;
@@ -95,7 +121,7 @@ module pcc_pilot_input
     end
 
     dropping_next     = dropping ? !(in_valid && in_last) : late_end;
-    buffers_used_next = buffers_used + 2'(new_vector) - 2'(dropped) - 2'(buffer_release);
+    buffers_used_next = buffers_used + 2'(new_vector) - 2'(dropped) - 2'(buffer_release_q);
     search_open_next  = search_start || (search_open && !(good_end && vectors_left == 8'd1));
     vector_start_next = !dropping_next && beat_count_next == '0;
   end
@@ -140,7 +166,7 @@ module pcc_pilot_input
   // SEARCH
   always_ff @(posedge clk) begin
     if (search_start) begin
-      vectors_left  <= 8'(symbols) + 8'd1;
+      vectors_left  <= 8'(symbols_q) + 8'd1;
       first_pending <= 1'b1;
     end else if (good_end) begin
       vectors_left  <= vectors_left - 8'd1;

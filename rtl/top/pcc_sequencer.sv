@@ -102,7 +102,8 @@ module pcc_sequencer
         end
       end
       ctl_start      <= symbol_start;
-      buffer_release <= timer == RELEASE_STEP;
+      // The deframer registers the release once more beside its own state, so it is sent a cycle early.
+      buffer_release <= timer == RELEASE_STEP - 11'd1;
     end
   end
 
