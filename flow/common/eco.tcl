@@ -9,8 +9,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 timing_report $reports/${stage}_before.txt
 
 # REPAIR
-# New and resized cells alone move in legalization, and every net whose pins changed or moved loses its
-# wires, so the router touches only those.
+# New and resized cells alone move in legalization (legalize in load_stage.tcl), and every net whose
+# pins changed or moved loses its wires, so the router touches only those.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]] }
@@ -22,14 +22,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilizat
   -max_buffer_percent $max_hold_buffer_percent
 if {$stage ne "5_4_eco_shift"} { hold_scan_enable }
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buffer_removal
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED }
-}
-before_legalize
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+legalize
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -44,7 +37,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: wires of $touched nets removed"
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+# The incremental route sees every routed net as it stands, and on the slice it reported congestion
+# around the new hold buffers (GRT-0116); the detailed router takes that up, and the report keeps it.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
 detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $detailed_route_end_iteration -verbose 1
 global_connect
 

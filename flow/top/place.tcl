@@ -34,27 +34,28 @@ set die [[ord::get_db_block] getDieArea]
 set middle [expr {[$die xMax] / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
 scan_outs_north [expr {$middle - $pilot_pin_span / 2.0}] [expr {$middle + $pilot_pin_span / 2.0}]
 
-# REPAIR
+# ELECTRICAL REPAIR
 # Port buffering and repair leave a net under case analysis alone, so scan_en is freed while they
-# run and gets its own buffer tree. Timing repair sees functional mode again.
+# run and gets its own buffer tree.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 global_connect
 
-# DETAILED PLACEMENT
+# LEGALIZATION AND TIMING REPAIR
 # Repair puts buffers on the Steiner points of long nets, many of them over a slice. They move to the
-# slice's nearer edge first, and legalization puts them on rows there. A second repair mends the nets
-# that broke.
+# slice's nearer edge first, and legalization puts them on rows there. Timing is repaired only after
+# that first legalization: repaired before it, the moves undid it (+0.3 ps before legalization,
+# -96.8 ps and TNS -2,073 ps after). A second legalization places the cells that it adds.
 move_off_slices
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 global_connect
 move_off_slices
 detailed_placement
