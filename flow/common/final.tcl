@@ -1,7 +1,16 @@
 source flow/common/load_stage.tcl
 
 # FILL
-filler_placement $fill_cells
+# The legalizer keeps each threshold flavour's implant apart, so every flavour that stands in a row
+# needs its own fillers (DPL-0050 with RVT fillers alone).
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt {R L SL} {
+    set name [regsub {_R$} $cell "_$vt"]
+    if {[[ord::get_db] findMaster $name] ne "NULL"} { lappend fillers $name }
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

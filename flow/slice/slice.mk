@@ -58,8 +58,12 @@ $(SLICE_DIR)/5_4_eco_shift.odb: $(SLICE_DIR)/5_3_eco.odb flow/common/eco.tcl con
 	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_eco_shift ECO_SDC=constraints/pcc_slice.shift.sdc $(SLICE_ENV) $(OPENROAD) \
 	  -log $(SLICE_DIR)/logs/5_4_eco_shift.log flow/common/eco.tcl
 
-$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/5_4_eco_shift.odb flow/common/final.tcl flow/common/vt_share.tcl $(SLICE_STAGE)
-	STAGE_INPUT=5_4_eco_shift.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log flow/common/final.tcl
+# The ECO passes stay out of the chain: on the routed slice the first one's detailed route began with
+# 2.4 million markers and stopped in a segmentation fault (checkConnectivity), so the final stage takes
+# the routed database. 'make $(SLICE_DIR)/5_4_eco_shift.odb' still runs them.
+SLICE_FINAL_INPUT ?= 5_2_route
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/$(SLICE_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(SLICE_STAGE)
+	STAGE_INPUT=$(SLICE_FINAL_INPUT).odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log flow/common/final.tcl
 
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb flow/common/gds.mk
 	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(SLICE_DIR) GDS_DESIGN=pcc_slice

@@ -1,0 +1,161 @@
+Placement closure at the top, and a slice that routes
+=====================================================
+
+These runs were made in the work tree, the slice with 8 threads and the top
+with 4, from the commits named. Slack is at SS with 5% OCV and 28 ps of setup
+uncertainty (placement parasitics and ideal clocks at placement, estimated
+wires and the built tree after the tree, global-route parasitics at global
+route); hold is at FF with 8 ps.
+
+Top placement within 5% of the period
+-------------------------------------
+
+The CI run of 7bef69e read -90.1 ps (TNS -397 ps) on the placed top, at the
+readout's squares stage. Four causes were found in turn, each from the worst
+path of the run before.
+
+1. The squares stage summed six shifted 9 x 9 products to 50 bits in one
+   stage (16 logic levels). Its sum is now registered in two halves at edge
+   9 and summed at edge 10, which takes the readout loop from 12 to 13
+   cycles (commit 02f0d50).
+
+2. The first run after that stopped in legalization: a buffer that repair
+   had left over the middle of a slice was more than 100 rows from any row.
+
+   ::
+
+       [INFO DPL-0035]  wire9771
+       [ERROR DPL-0036] Detailed placement failed.
+
+   Over a slice only M7 runs, and it is vertical. Cells over a slice now move
+   to the slice's nearer north or south edge before each legalization
+   (``move_off_slices``, commit c1ff1e2); 1,192 cells moved in that run.
+   Placed WNS was then -47.9 ps, at ``u_pilot_input.north_data[1176]``.
+
+3. That path ran from the pilot port registers at the north edge down to the
+   south strip and back east along it: the lower row's pilot register sets
+   stood in the south strip. The floorplan placed and locked them before the
+   scan swap, which rebuilds every flop and so dropped their places. They are
+   now placed after the swap (commit c1ff1e2). Placed WNS was then -79.2 ps,
+   at ``scan_out[2]``.
+
+4. The top's own flops of chains 0 to 6 stand in the north strip, the spine
+   and the middle channel, none in the south strip, while every ``scan_out``
+   pin was on the south edge. Chain 2 ended at ``u_readout.tag[10][0]`` in
+   the spine, about 280 um from its pin, and its functional output budget
+   failed. Each of ``scan_out[0]`` to ``scan_out[6]`` now moves to the north
+   edge above its chain's northernmost flop, which becomes the tail.
+
+Placed top after all four, in the work tree at c1ff1e2: WNS -23.6 ps, TNS
+-55.1 ps, at ``u_sequencer.timer[10]``; the slice at the same commit reads
++22.1 ps, TNS 0, 0.1% SLVT.
+
+Slice hold buffers and the scan order
+-------------------------------------
+
+The slice's tree (last session's run) carried 7,624 hold buffers for 4,760
+endpoints. Following each hold buffer to its load on that database:
+
+=========================  =============  ===========
+Load pin of the buffers    before         after
+=========================  =============  ===========
+SI (scan input)            3,417          263
+D                          697            621
+A (another buffer)         955            735
+SE (scan enable)           87             150
+=========================  =============  ===========
+
+Chains were stitched by location, and neighbours hung on different leaves of
+the tree with up to 50 ps of skew at FF, against an SDFH's 46 ps from clock
+to QN:
+
+::
+
+    222.8  u_seed_unit.diff[751]$_DFF_P_/CLK      launch
+    252.8  u_seed_unit.coef[2287]$_DFFE_PP_/CLK    capture, next on the chain
+
+After the tree the flops of each leaf net now follow one another on their
+chain (``scan_reorder.tcl``, commit b53318f). On the old database this left
+225 of 14,787 SI pins under 10 ps of hold slack, and the chains grew from 41
+to 60 mm. In the new run, hold endpoints after the tree fell to 1,456 and
+hold buffers to 3,894 (the "after" column).
+
+Fences after the tree
+---------------------
+
+Cell area in 10 x 10 um bins after the slice's tree showed the west fences
+packed at their sides (80 to 94%) and hollow between (12 to 40%), while the
+placed database was even at 50 to 56% and the east fences stayed so. The
+legalizer had re-placed every cell of the west fences:
+
+::
+
+    Total cells:                   36109
+    total displacement      47610.5 u
+    delta HPWL                   15 %
+
+It re-places all cells of a fence once any of them is off the site grid.
+Legalization after the tree and the global route now holds every cell whose
+master and place are unchanged, and lets the fences admit other cells for
+that step (commits 17863ad and the next). On the same tree: displacement
+4,906 um, HPWL +1%, the fence's profile unchanged. Repair buffers now also
+join the fence that holds all their loads.
+
+Build folder
+------------
+
+The repository had held ``build`` as a link to one shared folder since its
+first commit, so every clone, CI dry runs included, built into that folder.
+A CI dry run of fb4d45b rebuilt the slice's floorplan and placement under a
+slice run of the work tree, which then stopped. ``build`` is now ignored
+(commit a88101d).
+
+Slice detailed route
+--------------------
+
+With the scan order, the fence membership and the legalization above, the
+slice's global route came out at WNS -0.3 ps and hold +10.0 ps, no overflow,
+42% utilization, and 665 mm of global wire against 805 mm on the run before
+the legalization fix. The detailed router then converged in seven passes
+(43 minutes on 8 threads, 30 GB):
+
+=====  ==========
+Pass   Markers
+=====  ==========
+0      17,682
+1      1,891
+2      1,128
+3      41
+4      6
+5      6
+6      0
+=====  ==========
+
+against 67,721 after the first pass and 35,285 after the sixth in the last
+session's run. Antenna check: 0 pin and 0 net violations; 536 mm of wire.
+
+ECO on the routed slice
+-----------------------
+
+Timing on the routed slice, extracted: setup +139.7 ps, hold -81.0 ps at FF,
+854 endpoints, all of the worst at input ports, whose budget puts the data at
+the tree's mean arrival while those flops are clocked up to 90 ps later:
+
+::
+
+    231.3  input external delay (mean arrival)
+    252.1  u_seed_unit.cfg_data_q[24]$_DFF_P_/D
+    324.6  clock at the flop, with uncertainty
+    -81.0  slack (VIOLATED)
+
+The ECO pass repaired hold to -18.7 ps with 731 new cells, but its detailed
+route started from 2.4 million markers and ended in a crash:
+
+::
+
+    Completing 100% with 2395723 violations.
+    Error: checkConnectivity break, net dl_in[137]
+    Segmentation fault
+
+The ECO passes are therefore out of the chain for now; the final stage takes
+the routed database, and the hold misses stand in sign-off.
