@@ -42,3 +42,9 @@ input_pct = [0, 30]
 output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# SPARE READOUT BITS
+[[allow]]
+what = "constant_output"
+names = ["rdo_data[44]", "rdo_data[45]", "rdo_data[46]", "rdo_data[47]"]
+reason = "spare readout bits (interface, slice ports): 47:45 are 0, and bit 44 is 0 until revision B puts the ring overflow flag on it (specification, Revisions)"

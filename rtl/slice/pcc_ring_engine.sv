@@ -182,6 +182,7 @@ module pcc_ring_engine
 
   pcc_bank u_bank (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read_en    (read_en),
     .read_addr  (read_addr),
     .read_data  (bank_data),

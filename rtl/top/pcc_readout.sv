@@ -224,8 +224,16 @@ module pcc_readout
   assign result_free = !res_valid || res_ready;
 
   // CHECKS
+  // The checks start with the first reset, since the state before it is unknown (gate simulation
+  // starts from random values).
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && format_valid) begin
+    if (!rst_n) checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n && format_valid) begin
       assert (!res_valid) else $error("pcc_readout: result register still full");
     end
   end

@@ -205,8 +205,16 @@ module pcc_sequencer
   end
 
   // CHECKS
+  // The checks start with the first reset, since the state before it is unknown (gate simulation
+  // starts from random values).
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n) begin
       assert (!rdo_req || timer == QUIET_STEP)
         else $error("pcc_sequencer: readout request %0d cycles after ctl_start", timer);
       if (readout_state == READOUT_WAIT) begin
