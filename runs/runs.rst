@@ -132,9 +132,110 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - not run
      - not recorded
      - not recorded
+   * - m3-top-place-1
+     - 02f0d50
+     - pcc_top
+     - placement (stopped in legalization)
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - m3-top-place-2
+     - c1ff1e2 (work tree)
+     - pcc_top
+     - placement
+     - -47.9
+     - -110.5
+     - +14.3
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - m3-top-place-3
+     - c1ff1e2
+     - pcc_top
+     - placement
+     - -23.6
+     - -55.1
+     - +14.3
+     - not run
+     - not run
+     - 282,419 with the slices
+     - not recorded
+   * - m3-top-place-4
+     - 179d8b1 (work tree)
+     - pcc_top
+     - placement
+     - -96.8
+     - -2,073
+     - +14.2
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - m3-top-place-5
+     - 500e615
+     - pcc_top
+     - placement
+     - +0.3
+     - 0
+     - +14.2
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - m3-slice-cts
+     - 17863ad
+     - pcc_slice
+     - clock tree
+     - +9.4
+     - 0
+     - -17.4 (FF, SI)
+     - not run
+     - not run
+     - 14,535
+     - 42%
+   * - m3-slice-grt
+     - 17863ad
+     - pcc_slice
+     - global route
+     - -0.3
+     - -0.3
+     - +10.0
+     - 0
+     - not run
+     - 14,583
+     - 42%
+   * - m3-slice-drt
+     - 17863ad
+     - pcc_slice
+     - detailed route
+     - +139.7 (extracted, flow)
+     - 0
+     - -81.0 (FF, input ports)
+     - 0
+     - 0 markers
+     - not recorded
+     - not recorded
+   * - m3-slice-signoff
+     - 779e174
+     - pcc_slice
+     - sign-off (full run)
+     - -4.0
+     - -7.4
+     - -16.0 (SS, input ports)
+     - 0
+     - passed (ASAP7 classes)
+     - see report
+     - see report
 
 Records:
 
 - ``m1_place.rst``: first placement of both levels at full size.
 - ``mutants_1.rst``: first mutant run of the bench.
 - ``m2_layout.rst``: clock trees, routing and the top's floorplan fixes.
+- ``m3_closure.rst``: the top placed within 5%, the slice's scan order, fences and
+  legalization, and the slice routed to GDS and signed off with pending items.
