@@ -999,6 +999,84 @@ module pcc_tb;
       end
       wait_drained();
     end
+
+    // every ring wins twice on fully random coefficients
+    plan_random();
+    go_idle();
+    write_coefficients();
+    for (int pass = 0; pass < 2; pass++)
+      for (int ring = 0; ring < RINGS; ring++) edge_round(ring, pass);
+  endtask
+
+  // PEAKS ON ROUNDING EDGES
+  localparam logic [31:0] EDGE_MARGIN = 32'h100;   // counts from the rounding edge
+
+  // Phase of local antenna n at angle a, in closed form from the planned coefficients
+  function automatic logic [31:0] planned_phase(int s, int r, int n, int a);
+    return pcc_tb_model::seed(plan[s][r][0], plan[s][r][1], plan[s][r][2], n)
+         + 32'(a) * pcc_tb_model::seed(plan[s][r][3], plan[s][r][4], plan[s][r][5], n)
+         + 32'(a * (a - 1) / 2) * pcc_tb_model::seed(plan[s][r][6], plan[s][r][7], plan[s][r][8], n);
+  endfunction
+
+  function automatic int rotation_index(logic [31:0] phase);
+    logic [31:0] rounded;
+    rounded = phase + 32'h1000_0000;
+    return int'(rounded[31:29]);
+  endfunction
+
+  // Sample that index k turns onto the diagonal. An exact one has I + Q or I - Q at 128, where
+  // the scaled value of a negated sum needs its extra count.
+  function automatic void set_aligned(int antenna, int k, bit exact);
+    int axis, diagonal;
+    axis = exact ? 128 : 100;
+    diagonal = exact ? 91 : 71;
+    case (k)
+      0:       set_sample(antenna, diagonal, diagonal);
+      1:       set_sample(antenna, axis, 0);
+      2:       set_sample(antenna, diagonal, -diagonal);
+      3:       set_sample(antenna, 0, -axis);
+      4:       set_sample(antenna, -diagonal, -diagonal);
+      5:       set_sample(antenna, -axis, 0);
+      6:       set_sample(antenna, -diagonal, diagonal);
+      default: set_sample(antenna, 0, axis);
+    endcase
+  endfunction
+
+  // One search that the given ring wins at a random peak angle, with two antennas of each slice
+  // in phase there. The first sits on lane s mod 4 with an odd index, its P0 moved so that the
+  // phase lies EDGE_MARGIN inside a rounding edge, the lower edge and the upper taking turns.
+  // An error of a few counts in any coefficient, seed or phase bit then moves it to the next
+  // index. The far ring copies the ring under test, so the window opens on the peak and the
+  // lower ring wins the tie.
+  task automatic edge_round(int ring, int pass);
+    int peak;
+    peak = random_range(8, ANGLES - 9);
+    if (ring == FAR_RING)
+      for (int s = 0; s < SLICES; s++)
+        for (int w = 0; w < COEF_WORDS; w++) plan[s][FAR_RING][w] = random32();
+    vector_plan = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      int          k, first, second;
+      logic [31:0] phase, target;
+      k = 2 * (s / 4 + 2 * pass) + 1;
+      first = BATCH * random_range(1, ANTENNAS / BATCH - 1) + s % BATCH;
+      if ((s / 4 + pass) % 2 == 0) target = (32'(k) << 29) - 32'h1000_0000 + EDGE_MARGIN;
+      else target = (32'(k) << 29) + 32'h0FFF_FFFF - EDGE_MARGIN;
+      plan[s][ring][0] += target - planned_phase(s, ring, first, peak);
+      set_aligned(ANTENNAS * s + first, k, 1'b1);
+      do second = random_range(0, ANTENNAS - 1); while (second == first);
+      set_aligned(ANTENNAS * s + second, rotation_index(planned_phase(s, ring, second, peak)), 1'b0);
+    end
+    if (ring != FAR_RING)
+      for (int s = 0; s < SLICES; s++) plan[s][FAR_RING] = plan[s][ring];
+
+    go_idle();
+    write_coefficients(1'b1);
+    start_searches(1);
+    void'(queue_vector());
+    wait_drained();
+    if (taken[taken.size() - 1][9:0] != {3'(ring), 7'(peak)})
+      fail($sformatf("bench: ring %0d did not win at angle %0d, pass %0d", ring, peak, pass));
   endtask
 
   task automatic test_symbols();
