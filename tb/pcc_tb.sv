@@ -1051,6 +1051,8 @@ module pcc_tb;
   task automatic edge_round(int ring, int pass);
     int peak;
     peak = random_range(8, ANGLES - 9);
+    if (pass == 1 && ring == 1) peak = 0;              // windows at both ends of the codebook
+    if (pass == 1 && ring == 3) peak = ANGLES - 1;
     if (ring == FAR_RING)
       for (int s = 0; s < SLICES; s++)
         for (int w = 0; w < COEF_WORDS; w++) plan[s][FAR_RING][w] = random32();
