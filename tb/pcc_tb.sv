@@ -1042,12 +1042,11 @@ module pcc_tb;
     endcase
   endfunction
 
-  // One search that the given ring wins at a random peak angle, with two antennas of each slice
-  // in phase there. The first sits on lane s mod 4 with an odd index, its P0 moved so that the
-  // phase lies EDGE_MARGIN inside a rounding edge, the lower edge and the upper taking turns.
-  // An error of a few counts in any coefficient, seed or phase bit then moves it to the next
-  // index. The far ring copies the ring under test, so the window opens on the peak and the
-  // lower ring wins the tie.
+  // One search that the given ring wins at its peak angle, where two antennas of each slice are
+  // in phase. The first has an odd index on lane s mod 4, and P0 puts its phase EDGE_MARGIN
+  // inside the lower or the upper rounding edge, so a few counts of error in any coefficient,
+  // seed or phase bit move it to the next index. The far ring copies the ring under test, so
+  // the window opens on the peak and the lower ring wins the tie.
   task automatic edge_round(int ring, int pass);
     int peak;
     peak = random_range(8, ANGLES - 9);
