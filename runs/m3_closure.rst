@@ -159,3 +159,35 @@ route started from 2.4 million markers and ended in a crash:
 
 The ECO passes are therefore out of the chain for now; the final stage takes
 the routed database, and the hold misses stand in sign-off.
+
+Slice sign-off
+--------------
+
+The full ``signoff run`` on the routed slice (commit 779e174, 18 minutes on 8
+cores) passed placement, grid, equivalence, coverage (100% of lines and
+branches), crossings, parasitics, corners, LVS, routing (0 markers), power
+(97.9 mW at TT, 70.9 mW of it in the banks, an estimate) and DRC (no marker
+outside the classes that stock blocks break). It failed on:
+
+=============  ============================================  =====================================
+Check          Figure                                        Since
+=============  ============================================  =====================================
+gatesim        RTL check fired at time 0, before reset       checks start at reset; passes alone
+structure      rdo_data[47:44] constant                      allowed: spare bits by the interface
+mutants        19 of 30 caught (63.3%)                       28 of 30 with the longer workload
+ir             2.007% on VDD (at most 2.0%)                  pending
+slack          setup -4.0 ps, hold -16.0 ps on input ports   pending
+electrical     slew 0.327 ns (at most 0.32 ns)               pending
+=============  ============================================  =====================================
+
+Top clock tree and global route
+-------------------------------
+
+On the routed slice's views the top's tree spread its clk registers from 396
+to 947 ps at SS (mean 709 ps) against the slices' pins at about 380 ps, and
+setup after the tree read -35.2 ps. The global route ran its 30 overflow
+iterations, then repair, then the incremental route's iterations again, on
+one core at about a minute each; after 98 minutes it had not finished and was
+stopped. The congestion is the one seen before: under the top's M7 straps
+over the slices no vertical track is left, and M7 is the only layer there.
+No routed top, GDS or top sign-off run exists.

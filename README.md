@@ -6,73 +6,71 @@ against 128 angles on 8 distance rings and reports the best angle and ring.
 It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 32 antennas and eight 128 x 64 banks each) under one top (`pcc_top`).
 
-![Placed top, eight slices around the spine](runs/pcc_top_place_m1.png)
+![Routed slice, metal layers M2 to M6](runs/pcc_slice_final_m3.png)
 
 The design is **not signed off**. Both levels are placed at full size within
-5% of the period, and the slice has a clock tree and a global route. Detailed
-routing, GDS and the full `signoff run` have not been completed at either
-level.
+5% of the period. The slice is routed to GDS with no router marker. Its full
+`signoff run` at 779e174 also failed on gate simulation, the spare readout
+bits and mutants; those are fixed since (gate simulation and mutants pass in
+runs of their own, the spare bits are allowed), and the items still failing
+stand in `signoff/pending`. The slice has not had a new full run since. The
+top has a clock tree, but its global route does not converge, so it has no
+routed database, GDS or full sign-off run yet.
 
 ## Targets and results
 
-Figures come from the CI run of commit 7bef69e (placed top) and from the runs in `runs/m2_layout.rst`, made
-in the work tree, unless a row names another source. Placed slack is at SS
-with placement parasitics and ideal clocks; after the tree it is at SS with
-propagated clocks and estimated wires. Figures that rest on the bank macro's
-typical-only view are estimates.
+Placed figures come from the CI dry run of commit e4c39d0 (a fresh clone, its
+own build folder). Slice sign-off figures come from the full `signoff run` on
+the routed slice of commit 779e174 (the RTL changes since touch only checks
+and assertions). Other figures name their run in `runs/runs.rst`. Placed slack
+is at SS with placement parasitics and ideal clocks. Figures that rest on the
+bank macro's typical-only view are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock | 0.941176 ns | constrained at 0.941176 ns | SDC |
-| Slice setup WNS at SS, placed | within 5% of the period (-47 ps) | +22.2 ps (estimate) | m2_layout, slice placement |
-| Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -90.1 ps, TNS -397 ps (missed); -45.3 ps at 0f04b55 before the strip taps | CI run of 7bef69e; m2_layout |
-| Slice setup WNS at SS, clock tree | 0 ps or better | +11.0 ps (estimate) | m2_layout, slice clock tree |
-| Hold at SS and FF | 0 ps or better, 8 ps uncertainty | slice -1.7 ps after the tree; not signed off | m2_layout |
-| Search interval, one-symbol searches | 1,280 cycles at most | 1,207 cycles | bench, `test=workload` |
-| Readout loop | 16 cycles at most | within 16 on every search of every bench run (12 planned) | assertion in `pcc_sequencer` |
-| Slice cells | 56,000 planned, 84,000 at most | 72,659 at synthesis | m1-place-1 |
-| Slice utilization | 46% | 40% placed, 43% after the tree | m2_layout |
+| Slice setup WNS at SS, placed | within 5% of the period (-47 ps) | +19.1 ps, TNS 0 | CI run of e4c39d0 |
+| Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -0.3 ps, TNS -0.3 ps | CI run of e4c39d0 |
+| Slice setup, sign-off (SS, FF, TT) | 0 ps or better | -4.0 ps at SS on 2 endpoints (pending); FF +240 ps | m3-slice-signoff |
+| Slice hold, sign-off | 0 ps or better | -16.0 ps on input ports (pending) | m3-slice-signoff |
+| Slice slew | 0.32 ns at most | 0.327 ns on 13 pins (pending) | m3-slice-signoff |
+| Slice router markers, DRC, LVS | none beyond stock classes | 0 markers; drc and lvs pass | m3-slice-signoff |
+| Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
+| Readout loop | 16 cycles at most | 13 cycles in every bench run | `make readout-loop` |
+| Slice cells | 56,000 planned, 84,000 at most | 72,651 at synthesis | m3-slice-signoff |
+| Slice utilization | 46% | 42.3% routed | m3-slice-signoff |
 | Inter-slice channels | 12 um at most | 8.64 um | floorplan check |
-| SLVT share | 25% of cells at most | slice 0.1% placed | m2_layout |
-| Static IR drop | 3% per rail (2.0% slice, 1.0% top) | not measured | |
-| Coverage | 90% of lines and branches | top 100% / 99.4%, slice 100% / 100% | `signoff run --only coverage` |
-| Setup, hold, DRC, LVS sign-off | SIGNOFF PASS | not run | |
+| Slice power (TT, workload) | not specified | 97.9 mW, 70.9 mW of it in the banks (estimate) | m3-slice-signoff |
+| Static IR drop | 2.0% slice, 1.0% top, 3% in all | slice 2.007% on VDD (pending); top not run | m3-slice-signoff |
+| Coverage | 90% of lines and branches | slice 100% / 100% | m3-slice-signoff |
+| Mutants | 85% caught, 70% in control logic | slice 93.3% / 85%; top passes | `signoff run --only mutants` on the bench of e083e60 |
+| Full sign-off | SIGNOFF PASS | slice fails on the pending items; top not run | |
 
 ## What is closed and open
 
 Closed:
 - The specification, the interface and the review table in `doc/`.
 - The RTL of both levels, the reference model and the testbench. All twelve
-  bench runs pass on the RTL, and mutants run in CI.
+  bench runs pass, and mutants run in CI.
 - Constraints for both levels in both modes. `signoff run --early` passes on
   the placed slice and the placed top.
-- The flow through placement at both levels, with scan flops, clock gates and
-  scan chains (the top's own flops behind the slices' chains, one clock per
-  chain). The slice is within 5% of the period at SS.
-- The flow stages from the clock tree to GDS at both levels, and the
-  project's own checks: scan shift (`make scan-check`), four-state reset
-  (`make reset-check`), flat timing (`make flat-timing`) and target figures
-  (`make targets-check`), each with a target that shows it failing on a bad
-  input.
+- Placement of both levels within 5% of the period at SS (CI run of e4c39d0).
+- The slice through clock tree, global and detailed route, fill and GDS, its
+  views for the top, and a full `signoff run`. Gate simulation, equivalence,
+  crossings, coverage, power, routing, DRC and LVS pass there. The scan shift
+  check passes on the routed slice.
 
 Open:
-- The placed top misses 5% of the period on the readout's squares stage, a
-  16-level logic path that reads -45 to -90 ps from one placement to the
-  next (-90.1 ps in the CI run of 7bef69e). Its final sum is to be split over
-  two edges, which takes the readout loop from 12 to 13 cycles.
-- Detailed routing of the slice is slow to converge (67,721 markers after
-  the first pass, 35,285 after the sixth, when it was stopped), so no routed
-  database, GDS or slice views from the routed slice exist yet. The top's global route leaves gcells under its M7
-  straps with no vertical track, and its detailed routing has not run.
-- The full `signoff run` at both levels in both modes, and with it the
-  `signoff/pending` rows. The project's own checks have run only on the
-  placed and clock-tree databases.
-- After the top's tree the crossings miss hold at FF by up to 70 ps before
-  repair, because the axil_clk delay chain speeds up more at FF than the clk
-  tree.
-- IR drop at both levels, and the readout-loop figure, which the bench does
-  not print (the target script reports it as not measured).
-- RTL freeze, and then the two ECO revisions.
+- The slice's failing sign-off items in `signoff/pending`: IR drop 0.007
+  points over, setup -4.0 ps, hold -16.0 ps on input ports and slew 0.327 ns.
+  No repair runs after the detailed route, because the ECO pass crashed in its
+  detailed route on the routed slice (runs/m3_closure.rst).
+- The top's global route does not converge: it spent over 90 minutes in
+  overflow iterations and was stopped. Its clock tree spreads the clk
+  registers over 551 ps at SS. The top has no routed database, GDS, IR figure
+  or full sign-off run, and the own flat-timing and target scripts have not
+  run on routed databases.
+- RTL freeze and the outlines, then the two ECO revisions.
 
 ## Building
 
