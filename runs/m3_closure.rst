@@ -191,3 +191,21 @@ one core at about a minute each; after 98 minutes it had not finished and was
 stopped. The congestion is the one seen before: under the top's M7 straps
 over the slices no vertical track is left, and M7 is the only layer there.
 No routed top, GDS or top sign-off run exists.
+
+A shorter global route of the top (5 overflow iterations, outside the flow,
+from the same tree) finished its first pass in about 15 minutes and shows
+where the overflow lies:
+
+::
+
+    Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+    M3      1700645    778135   45.76%      1 /  6 / 272717
+    M5      1255271    196690   15.67%      1 /  6 /  16530
+    M7       765079     33357    4.36%      0 /  3 /    229
+    Total   7219942   1832556   25.38%     16 / 18 / 299219
+
+Nine tenths of it is on M3, in gcells of capacity 0 over the slices, while
+M7, the one layer free there, is 4% used. The layer assignment keeps the
+vertical runs over the slices on M3 rather than lifting them to M7, so the
+overflow iterations cannot remove it. This, not the straps alone, is what
+the next top run has to address.
