@@ -1,6 +1,6 @@
 # CI
 CI_OUT = build/signoff/ci
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,coverage
 
 .PHONY: ci ci-function ci-early ci-floorplan
 

@@ -42,7 +42,7 @@ bank macro's typical-only view are estimates.
 | Inter-slice channels | 12 um at most | 8.64 um | floorplan check |
 | Slice power (TT, workload) | not specified | 97.9 mW, 70.9 mW of it in the banks (estimate) | m3-slice-signoff |
 | Static IR drop | 2.0% slice, 1.0% top, 3% in all | slice 2.007% on VDD (pending); top not run | m3-slice-signoff |
-| Coverage | 90% of lines and branches | slice 100% / 100% | m3-slice-signoff |
+| Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
 | Mutants | 85% caught, 70% in control logic | slice 93.3% / 85%; top passes | `signoff run --only mutants` on the bench of e083e60 |
 | Full sign-off | SIGNOFF PASS | slice fails on the pending items; top not run | |
 
@@ -51,7 +51,7 @@ bank macro's typical-only view are estimates.
 Closed:
 - The specification, the interface and the review table in `doc/`.
 - The RTL of both levels, the reference model and the testbench. All twelve
-  bench runs pass, and mutants run in CI.
+  bench runs pass, and mutants and coverage run in CI.
 - Constraints for both levels in both modes. `signoff run --early` passes on
   the placed slice and the placed top.
 - Placement of both levels within 5% of the period at SS (CI run of e4c39d0).

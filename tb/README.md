@@ -39,6 +39,25 @@ rounding edge. A few counts of error in any coefficient, seed, phase or
 rotator of ring r then change the result word. Ring 1 peaks at angle 0 and
 ring 3 at angle 127 in the second pass.
 
+## Coverage
+
+The coverage check runs in CI at both levels on the bench runs as they are.
+The slice is measured through `dut.g_slice[0].u_slice` in `workload` alone,
+and the top over all twelve runs. The bar is 90% of lines and of branches.
+
+| Level | Lines | Branches | Time alone, `-j 4` |
+|---|---|---|---|
+| `pcc_slice` | 100% (235 of 235) | 100% (65 of 65) | 35 s |
+| `pcc_top` | 100% (589 of 589) | 99.5% (194 of 195) | 42 s |
+
+The one branch not reached is the implicit else at `pcc_registers.sv` line
+134, where a crossing write waits for its acknowledge. The clk side
+acknowledges on its first edge after the request, which comes before the next
+axil_clk edge. The wait is only seen when the registered `rst_n` is low for
+exactly the clk cycle after the axil_clk edge that accepted the write, which
+the minimum `rst_n` length of 8 cycles rules out. The bench keeps to that
+minimum, and no exclusion is needed while the bar is met.
+
 ## Seeing the checks fail
 
 The mutants check shows the bench failing on a changed design:
