@@ -405,19 +405,23 @@ unread, until the layout flow stitches the chains.
 Floorplan
 ---------
 
-The outline and the figures below are first estimates. They are set again
-from the first synthesis at 46% slice utilization, counting cells, taps and
-the banks over the core, and allowing 8 to 24% of growth from scan, the clock
-tree, hold buffers at the bank pins and repair.
+The outlines below are those of the built levels at RTL freeze. The slice's
+outline was set from its first synthesis at 46% utilization, with 8 to 24% of
+growth allowed for scan, the clock tree, hold buffers at the bank pins and
+repair, and it has not moved since. Utilization counts standard cells, taps
+and banks over the core. Fill and decap cells are not counted.
 
 Slice
 ~~~~~
 
-- West and east edges are twice as long as north and south. First estimate
-  84 x 168 um.
+- The outline is 131.76 x 263.52 um, so the west and east edges are twice as
+  long as north and south. The width is a multiple of 2.16 um, which keeps the
+  outline on the sites, the rows and the M1 to M5 tracks. The core is 1.08 um
+  short of the die at north and south.
 - The eight banks (8.36 x 33.6 um each) stand in two columns of four against
-  the west and east edges. The west column is mirrored (MY), so every pin
-  field faces the centre. Ring engine r is fenced beside bank r's pin field.
+  the west and east edges, from 34.56 um up at a pitch of 46.56 um. The west
+  column is mirrored (MY), so every pin field faces the centre. Ring engine r
+  is fenced beside bank r's pin field.
 - The sample store and the pilot pins are at the north end. The readout mux,
   control, coefficient and scan pins and the clock are at the south end.
 - The bus pins are at equal heights on the west and east edges, bit 0 nearest
@@ -425,24 +429,57 @@ Slice
   bus flops sit in the centre strip at their bit's height.
 - Signals and supplies stop at M6. The supply pins are the M6 straps.
 
+The routed slice holds 12,216 um2 of standard cells and 120 um2 of taps
+beside the banks' 2,247 um2, or 14,583 um2 in all. At 46% that needs a core of
+31,702 um2. The core as built is 131.76 x 261.36 um (34,437 um2), so the slice
+stands at 42.3%. The cells grew 22% from synthesis (9,990 um2). About half of
+that is the scan swap, which adds 0.073 um2 to each of the 14,786 flops, and
+the rest is the clock tree, hold buffers and repair. A W x 2W outline on the
+2.16 um grid at 46% would be 127.44 x 254.88 um, so the built outline carries
+3.7 points of growth allowance that the routed slice did not use.
+
+==================================  ============  ============  ================================
+Slice                               Instances     Area (um2)    From
+==================================  ============  ============  ================================
+Standard cells, no fill or decap    83,061        12,216        ``build/pcc_slice/6_final.odb``
+Taps                                4,100         120           ``build/pcc_slice/6_final.odb``
+Banks                               8             2,247         ``build/pcc_slice/6_final.odb``
+Cells, taps and banks                             14,583        sum
+Core at 46%                                       31,702        derived
+Core, 131.76 x 261.36 um                          34,437        ``build/pcc_slice/6_final.odb``
+Outline, 131.76 x 263.52 um                       34,721        ``build/pcc_slice/pcc_slice.lef``
+Utilization                                       42.3%         derived
+Standard cells at synthesis         72,651        9,990         ``build/pcc_slice/1_synth.v``
+==================================  ============  ============  ================================
+
 Top
 ~~~
 
+- The die is 574.56 x 570.24 um and the core is inset 1.08 um on every side.
 - Upper row S0 to S3 in R0, lower row S4 to S7 in MX, readout edges facing a
   central spine. Channels between slices are 12 um at most.
+- The column pitch is the least multiple of the 10.8 um strap pitch that
+  leaves a channel of at least 1.2 um. That is 140.40 um, so the channels are
+  8.64 um and the slices' west edges are at x = 10.8, 151.2, 291.6 and
+  432.0 um. Each slice has a 1.08 um halo.
+- Across the die there are a 10.8 um west margin, three column pitches, one
+  slice and a 10.8 um east margin. Up the die there are a 10.8 um south strip,
+  the lower row, a 21.6 um spine, the upper row and a 10.8 um north strip.
+  Both rows are placed 16 nm above these nominal heights, at y = 10.816 and
+  295.936 um.
 - The bus of each row runs west to east through its four slices, one
   register stage in each, so ``dl0_out`` is ``dl0_in`` four cycles later.
   The west and east margins hold the bus port buffers.
 - The spine holds the sequencer and readout. The first adder level adds each
   column's pair (S0 + S4 and so on) beside that column, the second adds the
   west and east pairs of columns, and the total is formed at the centre.
-- A north strip holds the pilot port registers and the deframer. Each slice
+- The north strip holds the pilot port registers and the deframer. Each slice
   has its own pilot register set, loaded only with that slice's beats, so
   every set can be placed beside its slice. The upper row's sets stand in the
   north strip above their slices. The lower row's pilots cross the upper
   slices on M7 to a second set for each slice in the spine, and cross the
   lower slices on M7 to their pins.
-- A south strip holds the result and AXI4-Lite registers, the crossing
+- The south strip holds the result and AXI4-Lite registers, the crossing
   registers and the clock and reset pins.
 - The top routes to M7 and has its supply straps on M7 over the slices.
   Over a slice only M7 runs, and M7 is vertical, so a top net crosses a
@@ -454,6 +491,25 @@ Top
   middle channel, so each of ``scan_out[0]`` to ``scan_out[6]`` moves at
   placement to the north edge above its chain's northernmost flop, which
   ends the chain.
+
+The slices take 85.4% of the top's core. The top has no routed database yet,
+so its own cells are taken after the clock tree, where they come to 4,330 um2
+with 668 um2 of taps. That is 87.0% of the core with the slices, and 10.5% of
+the 47,398 um2 of core outside them.
+
+==================================  ============  ============  ================================
+Top                                 Instances     Area (um2)    From
+==================================  ============  ============  ================================
+Die, 574.56 x 570.24 um                           327,637       ``build/pcc_top/2_floorplan.odb``
+Core, 572.40 x 568.08 um                          325,169       ``build/pcc_top/2_floorplan.odb``
+Slices, 131.76 x 263.52 um each     8             277,771       ``build/pcc_top/4_cts.odb``
+Own standard cells at synthesis     18,330        2,492         ``build/pcc_top/1_synth.v``
+Own standard cells, floorplan       18,358        2,768         ``build/pcc_top/2_floorplan.odb``
+Own standard cells, placement       26,508        3,975         ``build/pcc_top/3_place.odb``
+Own standard cells, clock tree      30,597        4,330         ``build/pcc_top/4_cts.odb``
+Taps                                22,916        668           ``build/pcc_top/4_cts.odb``
+Utilization with the slices                       87.0%         derived
+==================================  ============  ============  ================================
 
 Power
 ~~~~~

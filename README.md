@@ -70,7 +70,8 @@ Open:
   registers over 551 ps at SS. The top has no routed database, GDS, IR figure
   or full sign-off run, and the own flat-timing and target scripts have not
   run on routed databases.
-- RTL freeze and the outlines, then the two ECO revisions.
+- RTL freeze, then the two ECO revisions. The outlines as built and their
+  derivation stand in the specification.
 
 ## Building
 
