@@ -19,6 +19,11 @@ set_dont_use [get_lib_cells $dont_use_cells]
 set_routing_layers -clock M4-$max_routing_layer
 set_routing_layers -signal M2-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $global_route_adjustment
+# A headroom layer is in the global router's range but has no capacity.
+if {[info exists grt_headroom_layer]} {
+  set_routing_layers -clock M4-$grt_headroom_layer -signal M2-$grt_headroom_layer
+  set_global_routing_layer_adjustment $grt_headroom_layer 1.0
+}
 
 if {$level_procedures ne ""} { source $level_procedures }
 # A level may name its own step before each legalization: fences for the slice, strips for the top.

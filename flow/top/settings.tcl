@@ -43,9 +43,12 @@ set max_utilization 95                  ;# cells, taps and slices over the core
 set min_routing_layer M2
 set max_routing_layer M7
 set global_route_adjustment 0.25
-# Over a slice only M7 runs, and a gcell column under a 0.544 um M7 strap has no vertical track. The
-# global route leaves about 11,000 such gcells with one net each after any number of iterations, which
-# the detailed router passes beside the strap, so congestion is allowed after 30.
+# Over a slice only M7 runs. With M7 as its highest layer the global router counts no M7 track there,
+# so M8 is added to its range with no capacity.
+set grt_headroom_layer M8
+# A gcell column under a 0.544 um M7 strap has no vertical track, and the global route leaves some
+# gcells there with one net each, which the detailed router passes beside the strap, so congestion
+# is allowed after 30 iterations.
 set grt_iterations 30
 set grt_congestion -allow_congestion
 set detailed_route_end_iteration 64
