@@ -209,3 +209,68 @@ M7, the one layer free there, is 4% used. The layer assignment keeps the
 vertical runs over the slices on M3 rather than lifting them to M7, so the
 overflow iterations cannot remove it. This, not the straps alone, is what
 the next top run has to address.
+
+Top global route: M7 over the slices
+------------------------------------
+
+The layer assignment was not the cause. A global route of four nets alone on
+the top's tree database (every other signal net removed) put net19710, which
+runs from the spine to the north strip over slice 0, on M3 for its whole
+length, with 462 gcells of overflow, and the report gave those gcells no
+capacity at all:
+
+::
+
+    violation type: Vertical congestion
+        srcs: net:net19710
+        comment: capacity:0 usage:1 overflow:1
+
+Removing the M7 straps changed nothing. Widening the router's range to M8
+gave M7 its tracks back and put the same net on M7 without overflow. With M7
+as the highest layer the router counts 1,129,957 M7 resources and none over
+the slices; with M8 in the range it counts 4,001,157:
+
+=========================  =============  ==============
+Router range               M7 resources   net19710 on
+=========================  =============  ==============
+M2 to M7                   1,129,957      M3, 462 over
+M2 to M7, no M7 straps     1,129,957      M3, 462 over
+M2 to M8                   4,001,157      M7, none over
+=========================  =============  ==============
+
+The flow now adds M8 to the global router's range with a full adjustment,
+so M8 carries nothing, and the detailed route is held to M2 to M7 by its own
+arguments. A global route of the whole top with three overflow iterations
+(outside the flow, on the same tree) then read:
+
+=========  ===============  ===============
+Layer      Overflow before  Overflow after
+=========  ===============  ===============
+M2         6,585            647
+M3         272,717          167
+M4         2,101            1,203
+M5         16,530           206
+M6         1,057            4,373
+M7         229              306
+Total      299,219          6,902
+=========  ===============  ===============
+
+M7 use rose from 4% to 16%, and no guide lies on M8. The global route took
+3.5 minutes in place of 12. What is left is mostly horizontal: 4,231 gcells
+over the slices, most within 4 um of a slice edge, on nets such as the
+clock net clknet_2_3_2_clk_regs, whose buffers stand in the channels on
+either side of slice 2 and can only be joined through a strip or the spine.
+
+The router's own CUGR mode (global_route -use_cugr) routed the four-net case
+on M7 as well, but on the whole top it left 109,057 of overflow and its
+routes did not reach every pin, so repair stopped:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_readout.tag\[6\]\[12\]$_DFF_P_/QN' and net '_00634_' ... found route to 1 pins, expected 2
+
+A run of the flow's global-route step with the new range and 30 overflow
+iterations was still in its fifth round of iterations after three hours and was stopped; each round
+follows the router's dropping of one clock net's non-default rule. The
+top's global route through the flow therefore has no result yet.
