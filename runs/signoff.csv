@@ -1,5 +1,5 @@
 name,figure,value
-pcc_slice,bench_cycles,37253
+pcc_slice,bench_cycles,72791
 pcc_slice,bench_search_cycles,1208
 pcc_slice,cell_area_um2,12216.2
 pcc_slice,core_area_um2,34436.8
@@ -8,7 +8,7 @@ pcc_slice,excepted_endpoints,0
 pcc_slice,exceptions,2
 pcc_slice,hold_slack_ns,-0.015998
 pcc_slice,period_ns,0.941176
-pcc_slice,power_mw,97.9162
+pcc_slice,power_mw,95.2048
 pcc_slice,setup_slack_ns,-0.004019
 pcc_slice,synth_cells,72651
 pcc_slice,timed_endpoints,61278
