@@ -231,6 +231,39 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - passed (ASAP7 classes)
      - see report
      - see report
+   * - m3-top-grt-m7
+     - 4e15092
+     - pcc_top
+     - global route, 4 nets alone (router range M2 to M7, then M2 to M8)
+     - not timed
+     - not timed
+     - not timed
+     - 1,617, then 0 on the crossing nets
+     - not run
+     - not recorded
+     - not recorded
+   * - m3-top-grt-3
+     - 4e15092
+     - pcc_top
+     - global route, 3 overflow iterations, M8 in range and empty
+     - not timed
+     - not timed
+     - not timed
+     - 6,902 (was 299,219)
+     - not run
+     - not recorded
+     - not recorded
+   * - m3-slice-signoff-2
+     - 5e232ae
+     - pcc_slice
+     - sign-off (full run)
+     - -4.0
+     - -7.4
+     - -16.0 (SS, input ports)
+     - 0
+     - passed (ASAP7 classes)
+     - 12,216
+     - 42.3%
 
 Records:
 

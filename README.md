@@ -9,20 +9,23 @@ It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 ![Routed slice, metal layers M2 to M6](runs/pcc_slice_final_m3.png)
 
 The design is **not signed off**. Both levels are placed at full size within
-5% of the period. The slice is routed to GDS with no router marker. Its full
-`signoff run` at 779e174 also failed on gate simulation, the spare readout
-bits and mutants; those are fixed since (gate simulation and mutants pass in
-runs of their own, the spare bits are allowed), and the items still failing
-stand in `signoff/pending`. The slice has not had a new full run since. The
-top has a clock tree, but its global route does not converge, so it has no
-routed database, GDS or full sign-off run yet.
+5% of the period. The slice is routed to GDS with no router marker, and its
+full `signoff run` at 5e232ae is open only on the items in `signoff/pending`
+(IR drop, setup, hold and slew). The top has a clock tree; its global route
+no longer piles its slice crossings onto M3, but it has no routed database,
+GDS or full sign-off run yet.
+
+The RTL is frozen at commit 2f40d2d (the `rtl/` tree is unchanged since).
+Later RTL changes need a reason from a report, a review row or a failing
+test.
 
 ## Targets and results
 
 Placed figures come from the CI dry run of commit e4c39d0 (a fresh clone, its
 own build folder). Slice sign-off figures come from the full `signoff run` on
-the routed slice of commit 779e174 (the RTL changes since touch only checks
-and assertions). Other figures name their run in `runs/runs.rst`. Placed slack
+the routed slice at commit 5e232ae (m3-slice-signoff-2); the routed slice
+itself was built at 17863ad, and the RTL changes since touch only checks and
+assertions. Other figures name their run in `runs/runs.rst`. Placed slack
 is at SS with placement parasitics and ideal clocks. Figures that rest on the
 bank macro's typical-only view are estimates.
 
@@ -31,26 +34,27 @@ bank macro's typical-only view are estimates.
 | Clock | 0.941176 ns | constrained at 0.941176 ns | SDC |
 | Slice setup WNS at SS, placed | within 5% of the period (-47 ps) | +19.1 ps, TNS 0 | CI run of e4c39d0 |
 | Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -0.3 ps, TNS -0.3 ps | CI run of e4c39d0 |
-| Slice setup, sign-off (SS, FF, TT) | 0 ps or better | -4.0 ps at SS on 2 endpoints (pending); FF +240 ps | m3-slice-signoff |
-| Slice hold, sign-off | 0 ps or better | -16.0 ps on input ports (pending) | m3-slice-signoff |
-| Slice slew | 0.32 ns at most | 0.327 ns on 13 pins (pending) | m3-slice-signoff |
-| Slice router markers, DRC, LVS | none beyond stock classes | 0 markers; drc and lvs pass | m3-slice-signoff |
+| Slice setup, sign-off (SS, FF, TT) | 0 ps or better | -4.0 ps at SS on 2 endpoints (pending) | m3-slice-signoff-2 |
+| Slice hold, sign-off | 0 ps or better | -16.0 ps on input ports (pending) | m3-slice-signoff-2 |
+| Slice slew | 0.32 ns at most | 0.327 ns on 13 pins (pending) | m3-slice-signoff-2 |
+| Slice router markers, DRC, LVS | none beyond stock classes | 0 markers; drc and lvs pass | m3-slice-signoff-2 |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make readout-loop` |
 | Slice cells | 56,000 planned, 84,000 at most | 72,651 at synthesis | m3-slice-signoff |
 | Slice utilization | 46% | 42.3% routed | m3-slice-signoff |
 | Inter-slice channels | 12 um at most | 8.64 um | floorplan check |
-| Slice power (TT, workload) | not specified | 97.9 mW, 70.9 mW of it in the banks (estimate) | m3-slice-signoff |
-| Static IR drop | 2.0% slice, 1.0% top, 3% in all | slice 2.007% on VDD (pending); top not run | m3-slice-signoff |
+| Slice power (TT, workload) | not specified | 95.2 mW (estimate, bank views typical only) | m3-slice-signoff-2 |
+| Static IR drop | 2.0% slice, 1.0% top, 3% in all | slice 2.006% on VDD (pending); top not run | m3-slice-signoff-2 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
-| Mutants | 85% caught, 70% in control logic | slice 93.3% / 85%; top passes | `signoff run --only mutants` on the bench of e083e60 |
-| Full sign-off | SIGNOFF PASS | slice fails on the pending items; top not run | |
+| Mutants | 85% caught, 70% in control logic | slice passes; top passes | m3-slice-signoff-2; top: `signoff run --only mutants` in CI |
+| Full sign-off | SIGNOFF PASS | slice open on the pending items only; top not run | m3-slice-signoff-2 |
 
 ## What is closed and open
 
 Closed:
 - The specification, the interface and the review table in `doc/`.
-- The RTL of both levels, the reference model and the testbench. All twelve
+- The RTL of both levels (frozen at 2f40d2d), the reference model and the
+  testbench. All twelve
   bench runs pass, and mutants and coverage run in CI.
 - Constraints for both levels in both modes. `signoff run --early` passes on
   the placed slice and the placed top.
@@ -61,17 +65,21 @@ Closed:
   check passes on the routed slice.
 
 Open:
-- The slice's failing sign-off items in `signoff/pending`: IR drop 0.007
+- The slice's failing sign-off items in `signoff/pending`: IR drop 0.006
   points over, setup -4.0 ps, hold -16.0 ps on input ports and slew 0.327 ns.
   No repair runs after the detailed route, because the ECO pass crashed in its
   detailed route on the routed slice (runs/m3_closure.rst).
-- The top's global route does not converge: it spent over 90 minutes in
-  overflow iterations and was stopped. Its clock tree spreads the clk
+- The top's global route. With M7 as the router's highest layer it counted
+  no M7 track over the slices and put every crossing on M3 (299,219 of
+  overflow). M8 now joins its range with no capacity, which left 6,902 after
+  three iterations (runs/m3_closure.rst), but no flow run of the step has
+  finished yet. What remains is mostly nets, clock nets among them, whose
+  pins stand on both sides of a slice. The clock tree spreads the clk
   registers over 551 ps at SS. The top has no routed database, GDS, IR figure
   or full sign-off run, and the own flat-timing and target scripts have not
   run on routed databases.
-- RTL freeze, then the two ECO revisions. The outlines as built and their
-  derivation stand in the specification.
+- The two ECO revisions. The outlines as built and their derivation stand in
+  the specification.
 
 ## Building
 
