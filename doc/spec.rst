@@ -455,7 +455,7 @@ Standard cells at synthesis         72,651        9,990         ``build/pcc_slic
 Top
 ~~~
 
-- The die is 574.56 x 570.24 um and the core is inset 1.08 um on every side.
+- The die is 574.56 x 591.84 um and the core is inset 1.08 um on every side.
 - Upper row S0 to S3 in R0, lower row S4 to S7 in MX, readout edges facing a
   central spine. Channels between slices are 12 um at most.
 - The column pitch is the least multiple of the 10.8 um strap pitch that
@@ -464,9 +464,15 @@ Top
   432.0 um. Each slice has a 1.08 um halo.
 - Across the die there are a 10.8 um west margin, three column pitches, one
   slice and a 10.8 um east margin. Up the die there are a 10.8 um south strip,
-  the lower row, a 21.6 um spine, the upper row and a 10.8 um north strip.
+  the lower row, a 32.4 um spine, the upper row and a 21.6 um north strip.
   Both rows are placed 16 nm above these nominal heights, at y = 10.816 and
-  295.936 um.
+  306.736 um.
+- The north strip and the spine are sized for their east-west wiring, not
+  for their cells. Every east-west top net runs in a strip or the spine, and
+  the readout's sums meet at the centre of the spine. With a 10.8 um north
+  strip and a 21.6 um spine the top's global route left 6,902 of overflow
+  over the middle slices after three iterations; with 21.6 and 32.4 um it left
+  203, and none after 30.
 - The bus of each row runs west to east through its four slices, one
   register stage in each, so ``dl0_out`` is ``dl0_in`` four cycles later.
   The west and east margins hold the bus port buffers.
@@ -492,23 +498,23 @@ Top
   placement to the north edge above its chain's northernmost flop, which
   ends the chain.
 
-The slices take 85.4% of the top's core. The top has no routed database yet,
-so its own cells are taken after the clock tree, where they come to 4,330 um2
-with 668 um2 of taps. That is 87.0% of the core with the slices, and 10.5% of
-the 47,398 um2 of core outside them.
+The slices take 82.3% of the top's core. The top's own cells are taken after
+the clock tree, where they come to 4,283 um2 with 724 um2 of taps. That is
+83.8% of the core with the slices, and 8.4% of the 59,762 um2 of core outside
+them.
 
 ==================================  ============  ============  ================================
 Top                                 Instances     Area (um2)    From
 ==================================  ============  ============  ================================
-Die, 574.56 x 570.24 um                           327,637       ``build/pcc_top/2_floorplan.odb``
-Core, 572.40 x 568.08 um                          325,169       ``build/pcc_top/2_floorplan.odb``
+Die, 574.56 x 591.84 um                           340,047       ``build/pcc_top/2_floorplan.odb``
+Core, 572.40 x 589.68 um                          337,533       ``build/pcc_top/2_floorplan.odb``
 Slices, 131.76 x 263.52 um each     8             277,771       ``build/pcc_top/4_cts.odb``
 Own standard cells at synthesis     18,330        2,492         ``build/pcc_top/1_synth.v``
 Own standard cells, floorplan       18,358        2,768         ``build/pcc_top/2_floorplan.odb``
-Own standard cells, placement       26,508        3,975         ``build/pcc_top/3_place.odb``
-Own standard cells, clock tree      30,597        4,330         ``build/pcc_top/4_cts.odb``
-Taps                                22,916        668           ``build/pcc_top/4_cts.odb``
-Utilization with the slices                       87.0%         derived
+Own standard cells, placement       26,115        3,940         ``build/pcc_top/3_place.odb``
+Own standard cells, clock tree      30,147        4,283         ``build/pcc_top/4_cts.odb``
+Taps                                24,836        724           ``build/pcc_top/4_cts.odb``
+Utilization with the slices                       83.8%         derived
 ==================================  ============  ============  ================================
 
 Power

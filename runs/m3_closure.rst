@@ -274,3 +274,73 @@ A run of the flow's global-route step with the new range and 30 overflow
 iterations was still in its fifth round of iterations after three hours and was stopped; each round
 follows the router's dropping of one clock net's non-default rule. The
 top's global route through the flow therefore has no result yet.
+
+Top global route: room in the strips and the spine
+--------------------------------------------------
+
+The flow's global route of the top with M8 in range ended its 30 overflow
+iterations at 9,503 of overflow (7,799 on M6) after 56 minutes. The note
+above, that the overflow stood within 4 um of the slice edges, was wrong.
+Sorting the congestion report by place showed 7,717 of it horizontal over
+the two middle columns of slices (S1, S2, S5 and S6), where no horizontal
+track runs, in two bands:
+
+- 5,800 within 120 um of the spine, over x = 254 to 340 um, around the
+  middle channel and the centre of the spine,
+- 1,700 within 55 um of the north strip, over x = 150 to 470 um.
+
+The rest lay in the spine (761) and the north strip (457) themselves. The
+cells were not crowded. In 40 um bins the spine's centre held 34 to 46% of
+cell area, the north strip 11 to 33%. The wires were. The readout's sums
+from all eight slices and the sequencer meet at the centre of a 21.6 um
+spine, and the readout's last stages (squares, magnitude, compare and result
+registers) had spread into the lower middle channel toward the result ports.
+A net of the deframer's control ran 300 um along the 10.8 um north strip:
+
+::
+
+    violation type: Horizontal congestion
+        srcs: net:net15606
+        comment: capacity:0 usage:1 overflow:1
+    (231 such gcells, one row at y = 400 um across S1)
+
+With the horizontal tracks of the strip used, the router took such nets down
+M7 over a slice and across it, which no detailed route can do.
+
+The north strip is now 21.6 um and the spine 32.4 um, which raises the die
+from 570.24 to 591.84 um in height. We compared two outlines from the same
+netlist, with three overflow iterations, 4 threads each:
+
+=======================  ==============  ============  ==============  ===========
+Outline                  Die (um)        Placed WNS    GRT overflow    Wire (um)
+=======================  ==============  ============  ==============  ===========
+north 10.8, spine 21.6   574.56 x 570.24 -20.5 ps      6,902           1,095,138
+north 21.6, spine 32.4   574.56 x 591.84 +3.6 ps       203             932,944
+north 21.6, spine 43.2   574.56 x 602.64 -1.8 ps       180             944,658
+=======================  ==============  ============  ==============  ===========
+
+What is left with the second outline lies in the east margin, beside the
+bus output ports, at one to five per gcell. With 30 overflow iterations on
+that tree, outside the flow, the router reached no overflow in 2 minutes 38
+seconds with every clock net's non-default rule kept, so the rounds that
+follow each dropped rule never began.
+
+In the flow (8 threads, the same outline) the global route reached no
+overflow after 12 iterations, in 4 minutes 38 seconds. Setup repair after it
+went from -283.2 ps, at the lower row's pilot registers in the spine, to
++0.3 ps with 123 buffers and 456 resized cells. Hold repair then ran for 30
+minutes without placing a buffer. A backtrace of the process showed each
+hold buffer rerouting its nets through the global router, whose overflow
+count scans the whole grid, about a million gcells a layer at the top:
+
+::
+
+    grt::FastRouteCore::getOverflow3D()
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    est::EstimateParasitics::updateParasitics()
+    rsz::RepairHold::makeHoldDelay(...)
+
+The top now leaves hold repair out of the global-route stage (setting
+``grt_hold_repair``) and repairs hold on the routed database. At that point
+1,476 endpoints stood at up to -42.6 ps of hold with global-route
+parasitics, against +9.4 ps after the tree with estimated wires.

@@ -264,6 +264,39 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - passed (ASAP7 classes)
      - 12,216
      - 42.3%
+   * - m3-top-outline-a
+     - c2969e8, north strip 21.6, spine 32.4 um
+     - pcc_top
+     - global route, 3 overflow iterations, 4 threads
+     - +3.6 (placed)
+     - 0 (placed)
+     - not timed
+     - 203
+     - not run
+     - not recorded
+     - not recorded
+   * - m3-top-outline-b
+     - c2969e8, north strip 21.6, spine 43.2 um
+     - pcc_top
+     - global route, 3 overflow iterations, 4 threads
+     - -1.8 (placed)
+     - -1.8 (placed)
+     - not timed
+     - 180
+     - not run
+     - not recorded
+     - not recorded
+   * - m3-top-grt-4
+     - c2969e8, outline a
+     - pcc_top
+     - global route, 30 overflow iterations, 8 threads; stopped in hold repair
+     - +0.3
+     - 0
+     - -42.6 (before repair)
+     - 0
+     - not run
+     - 4,283 (tree)
+     - 83.8% (tree)
 
 Records:
 

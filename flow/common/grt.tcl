@@ -15,10 +15,12 @@ free_scan_enable
 repair_design
 hold_scan_enable
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
-free_scan_enable
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-  -max_buffer_percent $max_hold_buffer_percent
-hold_scan_enable
+if {![info exists grt_hold_repair] || $grt_hold_repair} {
+  free_scan_enable
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+    -max_buffer_percent $max_hold_buffer_percent
+  hold_scan_enable
+}
 # Hold buffers can land on a shared start and slow its long branch, so setup is repaired once more
 # with every hold buffer kept.
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buffer_removal

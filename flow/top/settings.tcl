@@ -10,8 +10,8 @@ set abc_script flow/common/abc_delay.script
 set core_inset 1.08
 set west_margin 10.8                    ;# bus input buffers
 set east_margin 10.8                    ;# bus output buffers
-set north_strip 10.8                    ;# pilot port registers
-set spine 21.6                          ;# sequencer, readout, lower-row pilot registers
+set north_strip 21.6                    ;# pilot port registers
+set spine 32.4                          ;# sequencer, readout, lower-row pilot registers
 set south_strip 10.8                    ;# results, registers, crossings, clock and reset pins
 set min_channel 1.2                     ;# keeps every channel within 12 um
 set slice_halo 1.08
@@ -51,6 +51,10 @@ set grt_headroom_layer M8
 # is allowed after 30 iterations.
 set grt_iterations 30
 set grt_congestion -allow_congestion
+# Each hold buffer reroutes its nets through the global router, which then scans every gcell of the
+# die: at the top, hold repair after the global route placed no buffer in 30 minutes for 1,476
+# endpoints. Hold is repaired on the routed database.
+set grt_hold_repair 0
 set detailed_route_end_iteration 64
 
 # LEVEL
