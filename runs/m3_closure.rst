@@ -329,7 +329,8 @@ In the flow (8 threads, the same outline) the global route reached no
 overflow after 12 iterations, in 4 minutes 38 seconds. Setup repair after it
 went from -283.2 ps, at the lower row's pilot registers in the spine, to
 +0.3 ps with 123 buffers and 456 resized cells. Hold repair then ran for 30
-minutes without placing a buffer. A backtrace of the process showed each
+minutes with no progress line after its first and was stopped. A backtrace
+of the process showed each
 hold buffer rerouting its nets through the global router, whose overflow
 count scans the whole grid, about a million gcells a layer at the top:
 

@@ -1,7 +1,9 @@
 source flow/common/load_stage.tcl
 
 # DETAILED ROUTE
-set route_args [list -bottom_routing_layer M2 -top_routing_layer $max_routing_layer -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $detailed_route_end_iteration \
+# The headroom layer of the global route is taken out of the range again.
+set_routing_layers -clock M4-$max_routing_layer -signal M2-$max_routing_layer
+set route_args [list -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $detailed_route_end_iteration \
   -drc_report_iter_step 8 -verbose 1]
 detailed_route {*}$route_args
 

@@ -52,7 +52,7 @@ set grt_headroom_layer M8
 set grt_iterations 30
 set grt_congestion -allow_congestion
 # Each hold buffer reroutes its nets through the global router, which then scans every gcell of the
-# die: at the top, hold repair after the global route placed no buffer in 30 minutes for 1,476
+# die: at the top, hold repair after the global route had not ended after 30 minutes for 1,476
 # endpoints. Hold is repaired on the routed database.
 set grt_hold_repair 0
 set detailed_route_end_iteration 64
