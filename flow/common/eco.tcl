@@ -8,39 +8,82 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 timing_report $reports/${stage}_before.txt
 
-# REPAIR
-# New and resized cells alone move in legalization (legalize in load_stage.tcl), and every net whose
-# pins changed or moved loses its wires, so the router touches only those.
+# PINS OF EVERY NET
+# Repair removes the wires of most nets that it changes, but it renames a net when it buffers a port,
+# so changes are found by comparing each net's pins and their cells' places.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]] }
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
 global_route -start_incremental
 # The shift pass holds scan_en at 1 by its SDC, and repairs hold on the scan inputs, which the flow's
 # functional repairs leave open.
 if {$stage ne "5_4_eco_shift"} { free_scan_enable }
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
   -max_buffer_percent $max_hold_buffer_percent
 if {$stage ne "5_4_eco_shift"} { hold_scan_enable }
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization -skip_buffer_removal
 legalize
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr touched
+
+# NETS TO REROUTE
+# Repair also drops the wires of some nets whose pins end up as they were, so nets left without a
+# wire are counted with the changed ones.
+set changed 0
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    incr changed
+  } elseif {[$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unwired
   }
 }
-puts "eco: wires of $touched nets removed"
-# The incremental route sees every routed net as it stands, and on the slice it reported congestion
-# around the new hold buffers (GRT-0116); the detailed router takes that up, and the report keeps it.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
-detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $detailed_route_end_iteration -verbose 1
+
+# Every signal wire is removed and the router starts again from the guides, which stay as they were
+# for unchanged nets. With only the changed nets unrouted, the slice's detailed route stopped in its
+# first pass with DRT-1231 on the scan-enable pin of a flop that no repair had touched.
+if {$changed + $unwired > 0} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+  puts "eco: $changed nets changed, $unwired others without wires, wires of $removed nets removed"
+
+  # DETAILED ROUTE
+  set route_args [list -output_drc $reports/${stage}_drc.rpt -droute_end_iter $detailed_route_end_iteration \
+    -drc_report_iter_step 8 -verbose 1]
+  detailed_route {*}$route_args
+
+  # ANTENNAS
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+} else {
+  puts "eco: no net changed or unwired, wires kept"
+}
+check_antennas -report_file $reports/${stage}_antennas.txt
 global_connect
 
 write_db $out/$stage.odb
