@@ -157,8 +157,95 @@ route started from 2.4 million markers and ended in a crash:
     Error: checkConnectivity break, net dl_in[137]
     Segmentation fault
 
-The ECO passes are therefore out of the chain for now; the final stage takes
-the routed database, and the hold misses stand in sign-off.
+The ECO passes were therefore left out of the chain, and the final stage
+takes the routed database.
+
+ECO route from the guides
+-------------------------
+
+Run in a separate build folder on 4 threads, from the routed slice at
+c2969e8. The old pass removed the wires of the nets on each new or changed
+cell, and it found none left. Repair in this OpenROAD removes the wires of
+the nets that it edits itself. After the hold repair alone, 82,752 of the
+84,028 routed nets still had their wires, and 2,007 nets with two or more
+pins had none, the 731 new ones included. Buffering a port also renames the
+port's net, so the wire goes with a net of another name (``insert_buffer``
+on ``dl_in[137]`` left its wire on ``net6794``). The stage now compares the
+pins of every net, with their cells' masters and places, before and after
+repair. We did not run the old script to its detailed route again, so the
+2.4 million markers themselves are not explained.
+
+Routing only the changed nets did not work either. With three buffers added
+by hand, the wires of the 6 changed nets removed and every other wire kept,
+the incremental global route rerouted those 6 nets, and the detailed route
+stopped 24 minutes in, at 70% of its first pass with 101 markers:
+
+::
+
+    [ERROR DRT-1231] Pin u_seed_unit.coef\[732\]$_DFFE_PP_/SE does not have access point
+
+That flop is about 100 um from the nearest new buffer, and its scan-enable
+net was not touched. The stage therefore removes every signal wire after the
+incremental global route and routes from the guides, which stay as they
+were for the unchanged nets. It also repairs slew and capacitance with
+``repair_design`` ahead of hold and setup. In the functional pass:
+
+::
+
+    eco: 1459 nets changed, wires of 82752 nets removed
+
+=====  ==========
+Pass   Markers
+=====  ==========
+0      17,861
+1      2,135
+2      1,209
+3      38
+4      0
+=====  ==========
+
+The detailed route took 79 minutes and the stage 91 (peak 30.6 GB), with 0
+antenna violations. Timing in the flow's own view (both corners in one
+session, extracted), read from a fresh session on each database:
+
+=========================  ==========  ==========
+Figure                     5_2_route   5_3_eco
+=========================  ==========  ==========
+Setup WNS (SS)             +139.7 ps   +134.4 ps
+Setup TNS                  0           0
+Hold WNS (SS)              -81.0 ps    -56.3 ps
+Hold WNS (FF)              -47.0 ps    -38.6 ps
+Slew and cap violations    none        none
+Added cells                            731
+=========================  ==========  ==========
+
+The stage's own report after the route reads setup +132.7 ps and hold
+-18.7 ps, at ``u_bus_stage.dl_out[257]$_DFF_P_/SI``. That is exactly the
+figure with which the hold repair ended, at the same endpoint, and a fresh
+session on the written database does not confirm it. Until that is
+explained, the fresh session's figures are the ones to use.
+
+Note that the flow's view and sign-off's are far apart on the same routed
+slice. Sign-off reads setup -4.0 ps on the path from ``batch_sum`` to engine
+0's ``copy_sum``, where the flow reads +139.7 ps, and hold -16.0 ps against
+the flow's -81.0 ps. Setting sign-off's via resistances on the cut layers
+before extraction changed none of the flow's figures, and the cause of the
+difference is not established. Setup repair in the ECO saw no violation.
+
+Not done or unchecked:
+
+- No sign-off run on ``5_3_eco``, so its setup, hold and slew there are not
+  known.
+- The stage's make target ended with an error after its last report,
+  because ``eco.tcl`` was edited while the run was reading it. The database
+  and every report had been written by then. The edit added the count of
+  unchanged nets left without wires and the branch that keeps the wires when
+  no net needs routing, so the functional pass ran without them and the
+  shift pass with them.
+- The shift pass ran its repairs (35 hold endpoints, -19.6 ps to +5.0 ps,
+  32 cells, 64 nets changed and 19 others left without wires by repair) and
+  was stopped in its detailed route, which would have needed another 90
+  minutes.
 
 Slice sign-off
 --------------
