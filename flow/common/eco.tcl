@@ -9,8 +9,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 timing_report $reports/${stage}_before.txt
 
 # PINS OF EVERY NET
-# Repair removes the wires of most nets that it changes, but it renames a net when it buffers a port,
-# so changes are found by comparing each net's pins and their cells' places.
+# Repair removes the wires of the nets that it changes, and buffering a port renames the port's net, so
+# changes are found by comparing each net's pins and their cells' places.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
