@@ -221,9 +221,11 @@ Added cells                            731
 
 The stage's own report after the route reads setup +132.7 ps and hold
 -18.7 ps, at ``u_bus_stage.dl_out[257]$_DFF_P_/SI``. That is exactly the
-figure with which the hold repair ended, at the same endpoint, and a fresh
-session on the written database does not confirm it. Until that is
-explained, the fresh session's figures are the ones to use.
+figure with which the hold repair ended, at the same endpoint (at FF). A
+fresh session on the written database puts the worst hold at
+``u_seed_unit.cfg_data_q[24]$_DFF_P_/D`` (-56.3 ps at SS), an input-port
+path that the stage's report does not list. Until that is explained, the
+fresh session's figures are the ones to use.
 
 Note that the flow's view and sign-off's are far apart on the same routed
 slice. Sign-off reads setup -4.0 ps on the path from ``batch_sum`` to engine
