@@ -434,3 +434,56 @@ The top now leaves hold repair out of the global-route stage (setting
 ``grt_hold_repair``) and repairs hold on the routed database. At that point
 1,476 endpoints stood at up to -42.6 ps of hold with global-route
 parasitics, against +9.4 ps after the tree with estimated wires.
+
+Top detailed route and GDS
+--------------------------
+
+With the new outline and the detailed route held to M2 to M7 by
+``set_routing_layers`` (this OpenROAD stops on ``-bottom_routing_layer``
+with DRT-0509), the top's detailed route ran 64 passes in 95 minutes on 8
+threads, at 13.3 GB at most:
+
+=============  ==========
+Pass           Markers
+=============  ==========
+0              6,448
+1              802
+2              445
+3              12
+4 to 63        4 to 1
+=============  ==========
+
+It left 871,166 um of wire (M7 253,845 um, M3 212,502 um, M2 172,436 um)
+and one marker, a short between an M6 wire of net19459 and the obstruction
+of slice 5, 0.155 um inside the slice's east edge:
+
+::
+
+    violation type: Short
+        srcs: inst:g_slice\[5\].u_slice net:net19459
+        bbox = (282.8050, 128.4480) - (282.9600, 128.4800) on Layer M6
+
+The net joins a buffer in the spine to ``wire25347``, a repair buffer in the
+channel beside the slice's halo. An ECO that moved the buffer 1.1 um east,
+removed the wires of its two nets and routed again was stopped: the detailed
+router began a first pass over every tile of the top (10% in four minutes)
+for two nets. The marker stands in sign-off. Fill and GDS followed in six
+minutes.
+
+The flow's own timing at the final stage, with its extraction, reads setup
+-156.1 ps and hold -233.8 ps, both on paths between clk and axil_clk
+registers. The clock trees, built to the slices' insertion with estimated
+wires, came out far shorter once extracted, and clk much more so than
+axil_clk:
+
+==========  ================================  ===============
+Clock (SS)  After the tree, estimated wires   Final, extracted
+==========  ================================  ===============
+clk         447.6 to 988.1 ps, mean 747.5     176.7 to 380.5 ps, mean 357.5
+axil_clk    734.4 to 737.3 ps, mean 735.5     629.2 to 629.5 ps, mean 629.5
+==========  ================================  ===============
+
+So the registers of the two clocks, which the tree had balanced, stand about
+270 ps apart once routed. The tree's wire estimate for the clock (M5's
+resistance on every clock net) does not match the routed tree, which runs
+mostly on M7. This is open.
