@@ -31,7 +31,8 @@ coverage has not run yet says so in the last column.
      - serious
      - The top's M7 pitch and offset over the slices are fixed in the
        specification. The slice's analysis is fed only at the M7 crossings.
-     - Slice and top ``ir`` checks (not run yet).
+     - Slice and top ``ir`` checks: slice 2.006% on VDD (m3-slice-signoff-2),
+       top 1.470% on VSS (m3-top-signoff), both pending.
    * - R3
      - Slice flops clocked about 85 ps after the top's would need thousands
        of hold buffers on top-to-slice paths at FF.
@@ -134,7 +135,8 @@ coverage has not run yet says so in the last column.
      - Each slice instance counts with its own run's analysed power, banks
        included, drawn at the M7 to M6 crossings. The top's ``ir`` check
        fails where that power is missing.
-     - Top ``ir`` check (not run yet).
+     - Top ``ir`` check (m3-top-signoff): each slice counts with 95.2 mW;
+       VSS 1.470% against 1.0%, pending.
    * - R16
      - With S = 1 and vector N+1 buffered, clearing enable left three
        possible fates for that vector.
