@@ -487,3 +487,71 @@ So the registers of the two clocks, which the tree had balanced, stand about
 270 ps apart once routed. The tree's wire estimate for the clock (M5's
 resistance on every clock net) does not match the routed tree, which runs
 mostly on M7. This is open.
+
+Top sign-off
+------------
+
+The first full ``signoff run signoff/pcc_top.toml`` on the routed top also
+failed ``structure``: 26 outputs are constant (``s_axil_rdata[31:7]``, since
+no readable register is wider than 7 bits, and ``s_axil_rresp[0]``, since a
+read answers OKAY or SLVERR) and 4 inputs are unread (``s_axil_araddr`` and
+``s_axil_awaddr`` bits 1:0). The register map defines all of them, so they
+are listed under ``[[allow]]`` with that reason, and ``--only structure``
+then passed. The run was stopped in ``drc`` and run again in full
+(m3-top-signoff, SIGNOFF OPEN, 62 minutes on 12 cores), which reads:
+
+===========  ============================================  ===========
+Check        Figure                                        Result
+===========  ============================================  ===========
+slack        setup -168.0 ps at SS (180 endpoints, TNS     open
+             -5.08 ns); hold -41.9 ps at FF (102
+             endpoints), -25.1 ps at TT (2)
+electrical   slew 0.957 ns on 406 pins at SS               open
+clocks       port skew 0.133 ns on 3 of 203 port           open
+             registers; one clock pin at 184 ps at TT;
+             latency 0.653 ns, skew 0.214 ns
+ir           VDD passes; VSS 1.470% (10.3 mV)              open
+routing      1 marker, 871,167 um of wire                  open
+levels       the slice's run is open                       open
+drc, lvs     no marker outside the stock classes           pass
+power        772.9 mW at TT, 761.6 mW of it in the slices  pass
+all others   gate simulation, equivalence, crossings,      pass
+             coverage, mutants, structure and the rest
+===========  ============================================  ===========
+
+Every failure stands in ``signoff/pending``. The worst setup path is the
+lower row's pilot crossing: a north strip register drives about 300 um of M7
+over an upper slice to its copy in the spine, with no buffer possible over
+the slice. Slew misses sit at the inputs of repair buffers on long nets
+between the south strip, the middle channel and the spine. The VSS drop is
+worst at a clock buffer in the spine. VSS reaches the top over 53 M7 pin
+shapes and VDD over 73, which is not yet explained.
+
+The project's own checks on the routed databases:
+
+- ``make scan-check`` with the final databases: every chain of both levels
+  shifts through (4 slice chains, 14,787 flops; 8 top chains, 122,069 flops
+  with the slices').
+- ``make reset-check-routed``: no control output is unknown after reset at
+  either level.
+- ``make flat-timing`` (sta with the top's and the slices' netlists and
+  parasitics from sign-off, one session a mode and corner):
+
+  ========  ======  ==============================  ================================
+  Mode      Corner  Setup (worst, TNS)              Hold (worst, TNS)
+  ========  ======  ==============================  ================================
+  func      SS      -226.4 ps, -5,171 ps             -16.3 ps, -286 ps
+  func      FF      +70.3 ps                         -68.8 ps, -30,800 ps
+  shift     SS      +6,183 ps                        -16.3 ps, -329 ps
+  shift     FF      +6,557 ps                        -68.8 ps, -33,122 ps
+  ========  ======  ==============================  ================================
+
+  Every run fails. At SS the worst setup is from slice outputs into the
+  top's registers (-226.4 ps) and from the top into the slices (-102.8 ps);
+  at FF the worst hold is from the top into the slices (-68.8 ps), with
+  -10.2 ps between neighbouring slices. The run took about 19 minutes a
+  mode and corner on one thread. It read the parasitics of the first,
+  stopped sign-off run, which come from the same databases.
+- ``make targets-check``: utilization, channel widths, SLVT share (slice
+  0.2%, top 0.9%), the readout loop (13 cycles) and the VDD sum (2.01 + 0.65
+  = 2.65%) pass; the VSS sum fails at 1.71 + 1.47 = 3.18% against 3%.

@@ -297,6 +297,28 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - not run
      - 4,283 (tree)
      - 83.8% (tree)
+   * - m3-top-drt
+     - 7ac0868
+     - pcc_top
+     - global and detailed route, fill and GDS, 8 threads (the flow's own extraction)
+     - -156.1
+     - -542.5
+     - -233.8 (SS, between clk and axil_clk)
+     - 0
+     - 1 router marker (M6 short into slice 5)
+     - 5,186 (own cells and taps)
+     - 84%
+   * - m3-top-signoff
+     - 5e0c24d (layout of 7ac0868)
+     - pcc_top
+     - sign-off (full run)
+     - -168.0
+     - -5,075
+     - -41.9 (FF)
+     - 0
+     - 1 router marker; drc and lvs pass
+     - 5,186
+     - 84%
 
 Records:
 
