@@ -400,13 +400,13 @@ The north strip is now 21.6 um and the spine 32.4 um, which raises the die
 from 570.24 to 591.84 um in height. We compared two outlines from the same
 netlist, with three overflow iterations, 4 threads each:
 
-=======================  ==============  ============  ==============  ===========
-Outline                  Die (um)        Placed WNS    GRT overflow    Wire (um)
-=======================  ==============  ============  ==============  ===========
-north 10.8, spine 21.6   574.56 x 570.24 -20.5 ps      6,902           1,095,138
-north 21.6, spine 32.4   574.56 x 591.84 +3.6 ps       203             932,944
-north 21.6, spine 43.2   574.56 x 602.64 -1.8 ps       180             944,658
-=======================  ==============  ============  ==============  ===========
+=======================  ================  ============  ==============  ===========
+Outline                  Die (um)          Placed WNS    GRT overflow    Wire (um)
+=======================  ================  ============  ==============  ===========
+north 10.8, spine 21.6   574.56 x 570.24   -20.5 ps      6,902           1,095,138
+north 21.6, spine 32.4   574.56 x 591.84   +3.6 ps       203             932,944
+north 21.6, spine 43.2   574.56 x 602.64   -1.8 ps       180             944,658
+=======================  ================  ============  ==============  ===========
 
 What is left with the second outline lies in the east margin, beside the
 bus output ports, at one to five per gcell. With 30 overflow iterations on
