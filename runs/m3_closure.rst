@@ -524,8 +524,9 @@ lower row's pilot crossing: a north strip register drives about 300 um of M7
 over an upper slice to its copy in the spine, with no buffer possible over
 the slice. Slew misses sit at the inputs of repair buffers on long nets
 between the south strip, the middle channel and the spine. The VSS drop is
-worst at a clock buffer in the spine. VSS reaches the top over 53 M7 pin
-shapes and VDD over 73, which is not yet explained.
+worst at a clock buffer in the spine. VSS is fed over its 53 M7 straps.
+VDD has the same straps and 20 short M7 pin shapes more, beside the channels
+and at the east edge, and drops 0.65%. Why VSS drops more is not yet found.
 
 The project's own checks on the routed databases:
 
