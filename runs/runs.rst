@@ -440,6 +440,17 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - IR 0.673% VDD, 0.651% VSS; levels pass
      - n/a
      - n/a
+   * - m4-top-signoff-2
+     - fb2e1fe (top of 9c749e7)
+     - pcc_top
+     - sign-off (full run, after the slice's run), SIGNOFF OPEN on its four pending items; levels pass, 772.9 mW with the slices
+     - -66.0
+     - -159
+     - -42.4 (FF)
+     - 0
+     - 0 markers; drc and lvs pass; IR 0.673% VDD, 0.651% VSS
+     - 4,361
+     - 84%
 
 Records:
 

@@ -15,15 +15,15 @@ pcc_slice,timed_endpoints,61278
 pcc_slice,wire_length_um,536706
 pcc_top,bench_cycles,72791
 pcc_top,bench_search_cycles,1208
-pcc_top,cell_area_um2,4461.17
+pcc_top,cell_area_um2,4361.46
 pcc_top,core_area_um2,337533
 pcc_top,die_area_um2,340048
 pcc_top,excepted_endpoints,0
 pcc_top,exceptions,2
-pcc_top,hold_slack_ns,-0.041943
+pcc_top,hold_slack_ns,-0.042377
 pcc_top,period_ns,0.941176
-pcc_top,power_mw,772.893
-pcc_top,setup_slack_ns,-0.167969
+pcc_top,power_mw,772.937
+pcc_top,setup_slack_ns,-0.066001
 pcc_top,synth_cells,18330
 pcc_top,timed_endpoints,29010
-pcc_top,wire_length_um,871167
+pcc_top,wire_length_um,867977

@@ -10,15 +10,12 @@ It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 
 The slice is **signed off**: its full `signoff run` on the routed slice reads
 SIGNOFF PASS (m4-slice-signoff). The design as a whole is **not signed off**.
-The top routes to GDS with no router marker. Its full `signoff run`
-(m4-top-signoff) is open on four items, all in `signoff/pending`: setup
--66.0 ps on 17 endpoints, hold -42.4 ps at FF, slew on 286 pins, and the skew
-of the pilot port registers at SS. That run reads SIGNOFF FAIL, however, on
-its `levels` check alone. It started while the slice's own run was still
-going, so it found no slice verdict and counted no slice power. Run after the
-slice's run had ended, `levels` passes (`--only levels`), and power and IR
-were taken again (`--only power,ir`, m4-top-ir). A full top run after the
-slice's has not been made yet.
+The top routes to GDS with no router marker. Its full `signoff run`, made
+after the slice's run had ended (m4-top-signoff-2), reads SIGNOFF OPEN: every
+failure is one of four items in `signoff/pending`, namely setup -66.0 ps on
+17 endpoints, hold -42.4 ps at FF, slew on 286 pins, and the skew of the
+pilot port registers at SS. Its `levels` check passes and its power counts
+each slice with the slice's own run.
 
 ![Routed top, metal layers M4 to M7](runs/pcc_top_final_m4.png)
 
@@ -32,7 +29,8 @@ Placed figures come from the CI dry run of commit d399312 (a fresh clone, its
 own build folder). Sign-off figures come from the full `signoff run` of each
 level with the configuration of commit 14cb88a: the slice built through its
 ECO pass at 8bb5efc (m4-slice-signoff) and the top built at 9c749e7 on that
-slice's views (m4-top-signoff). Other figures name their run in
+slice's views (m4-top-signoff-2, with the configuration of fb2e1fe, which
+differs from 14cb88a only in the pending rows' text). Other figures name their run in
 `runs/runs.rst`, and the runs are recorded in `runs/m4_repair.rst`. Placed
 slack is at SS with placement parasitics and ideal clocks. Figures that rest
 on the bank macro's typical-only view are estimates.
@@ -46,11 +44,11 @@ on the bank macro's typical-only view are estimates.
 | Slice hold, sign-off | 0 ps or better | +2.5 ps | m4-slice-signoff |
 | Slice slew | 0.32 ns at most | no pin over | m4-slice-signoff |
 | Slice router markers, DRC, LVS | none beyond stock classes | 0 markers; drc and lvs pass | m4-slice-signoff |
-| Top setup, sign-off | 0 ps or better | -66.0 ps at SS on 17 endpoints, TNS -0.159 ns (pending) | m4-top-signoff |
-| Top hold, sign-off | 0 ps or better | -42.4 ps at FF on 37 endpoints, -6.2 ps at TT (pending) | m4-top-signoff |
-| Top slew | 0.32 ns at most | 0.730 ns on 286 pins at SS (pending) | m4-top-signoff |
-| Top port register skew | 5% of the period (47 ps) | 52 ps at SS on 40 of 204 registers (pending); TT and FF pass | m4-top-signoff |
-| Top router markers, DRC, LVS | none beyond stock classes | 0 markers; drc and lvs pass | m4-top-signoff |
+| Top setup, sign-off | 0 ps or better | -66.0 ps at SS on 17 endpoints, TNS -0.159 ns (pending) | m4-top-signoff-2 |
+| Top hold, sign-off | 0 ps or better | -42.4 ps at FF on 37 endpoints, -6.2 ps at TT (pending) | m4-top-signoff-2 |
+| Top slew | 0.32 ns at most | 0.730 ns on 286 pins at SS (pending) | m4-top-signoff-2 |
+| Top port register skew | 5% of the period (47 ps) | 52 ps at SS on 40 of 204 registers (pending); TT and FF pass | m4-top-signoff-2 |
+| Top router markers, DRC, LVS | none beyond stock classes | 0 markers; drc and lvs pass | m4-top-signoff-2 |
 | Flat timing across the hierarchy | 0 ps or better | fails: func SS setup -151.2 ps (the scan input into slice 0), func FF hold -42.4 ps (TNS -3.0 ns); was -226.4 and -68.8 ps | `make flat-timing` |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
@@ -58,13 +56,13 @@ on the bank macro's typical-only view are estimates.
 | Slice utilization | 46% | 42.4% routed | `make targets-check` |
 | Inter-slice channels | 12 um at most | 8.64 um | floorplan check |
 | Slice power (TT, workload) | not specified | 95.2 mW (estimate, bank views typical only) | m4-slice-signoff |
-| Top power (TT, workload) | not specified | 772.9 mW, 761.9 mW of it in the slices (estimate) | m4-top-ir |
-| Static IR drop | 2.0% slice, 1.0% top, 3% in all | slice 0.862% VDD, 1.024% VSS; top 0.673% VDD, 0.651% VSS; sums 1.54% VDD, 1.67% VSS | m4-slice-signoff, m4-top-ir, `make targets-check` |
+| Top power (TT, workload) | not specified | 772.9 mW, 761.9 mW of it in the slices (estimate) | m4-top-signoff-2 |
+| Static IR drop | 2.0% slice, 1.0% top, 3% in all | slice 0.862% VDD, 1.024% VSS; top 0.673% VDD, 0.651% VSS; sums 1.54% VDD, 1.67% VSS | m4-slice-signoff, m4-top-signoff-2, `make targets-check` |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
-| Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench); top 90% and 85% | m4-slice-signoff, m4-top-signoff |
+| Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench); top 90% and 85% | m4-slice-signoff, m4-top-signoff-2 |
 | Scan shift through every chain | every flop on a chain, shifts through | passes on both routed levels (4 and 8 chains, 122,069 flops) | `make scan-check` on the final databases |
 | Reset, four-state | no control output unknown after reset | passes on both routed levels | `make reset-check-routed` |
-| Full sign-off | SIGNOFF PASS | slice PASS; top open on its four pending items, and FAIL on `levels` from running before the slice's run ended (passes alone) | m4-slice-signoff, m4-top-signoff |
+| Full sign-off | SIGNOFF PASS | slice PASS; top OPEN on its four pending items | m4-slice-signoff, m4-top-signoff-2 |
 
 ## What is closed and open
 
@@ -95,8 +93,6 @@ Open:
   Most slew misses are long nets in the channels and across the rows, whose
   extracted capacitance is a quarter to a half above the estimate that
   repair after the global route uses.
-- A full top sign-off run made after the slice's run, so that `levels` and
-  the slices' power are judged in the same run as the rest.
 - Flat timing across the hierarchy fails: setup -151.2 ps at SS on the scan
   input into slice 0, and hold -42.4 ps at FF (TNS -3.0 ns), most of it
   between the top's own pilot registers and -11.4 ps from the top into the
