@@ -30,6 +30,12 @@ foreach net [$block getNets] {
 
 # REPAIR
 global_route -start_incremental
+# Port registers that the tree left early against the mean arrival get a later leaf (port_skew.tcl),
+# ahead of the repairs, which then see the new clock.
+if {[info exists eco_port_skew_clock] && $stage ne "5_4_eco_shift"} {
+  source flow/common/port_skew.tcl
+  delay_leaves [early_port_leaves $eco_port_skew_clock $eco_port_skew_window $eco_port_skew_margin]
+}
 # The shift pass holds scan_en at 1 by its SDC, and repairs hold on the scan inputs, which the flow's
 # functional repairs leave open.
 if {$stage ne "5_4_eco_shift"} { free_scan_enable }
