@@ -14,5 +14,6 @@ signoff-top: signoff-slice $(TOP_DIR)/6_final.gds
 # The project's own checks run on the routed databases and on the command's outputs.
 signoff-checks: signoff-top
 	$(MAKE) -k scan-check SLICE_DB=$(SLICE_DIR)/6_final.odb TOP_DB=$(TOP_DIR)/6_final.odb
+	$(MAKE) -k scan-inputs-check
 	$(MAKE) -k reset-check reset-check-routed
 	$(MAKE) -k flat-timing targets-check

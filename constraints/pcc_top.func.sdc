@@ -59,6 +59,10 @@ set_input_delay {*}$axil_outside -max $axil_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$axil_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$axil_outside -max $axil_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$axil_outside -min 0 [get_ports {scan_out[7]}]
+# With scan_en at 0, scan_in reaches only deselected SI pins, here and inside the slices (proved on the
+# routed levels by 'make scan-inputs-check'). The slices' timing views cannot carry that case analysis
+# and time scan_in into their first scan flops, so setup from scan_in is false in this mode. Hold stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # REGISTER SLAVE
 set axil_inputs [get_ports {s_axil_aresetn s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]

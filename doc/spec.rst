@@ -396,6 +396,17 @@ Chain    Clock      From ``scan_in[i]`` to ``scan_out[i]``
 7        axil_clk   the top's axil_clk flops only
 =======  =========  ================================================================
 
+In functional mode the constraints hold ``scan_en`` at 0, and setup from the
+``scan_in`` ports is false. Each ``scan_in[i]`` reaches nothing but SI pins of
+scan flops whose SE follows ``scan_en``, at the top and inside the slices, so
+it selects no register input in that mode. The slice's timing view cannot
+hold ``scan_en`` at 0, however, and it times ``scan_in`` into the slice's first
+scan flop. On the routed top that path ran from the south edge to slice 0 in
+the upper row, 307 um over the lower row, and missed setup by 66 ps.
+``make scan-inputs-check`` proves the structure on both routed levels. Hold
+from ``scan_in`` is still checked in functional mode, and shift mode times the
+chains in full at 100 MHz.
+
 Chain 6 crosses two slices, so it is about twice as long as chains 0 to 5 and
 sets the number of shift cycles. Clock gates take ``scan_en`` on their test
 enable. The scan ports stand in the RTL. The RTL drives the slice's

@@ -16,6 +16,7 @@ GATE_MODELS = $(CELL_MODELS) tb/gate/icg_cells.v rtl/macro/fakeregfile_128x64.sv
 
 .PHONY: scan-check scan-check-slice scan-check-top scan-check-fails
 .PHONY: reset-check reset-check-slice reset-check-top reset-check-routed reset-check-fails
+.PHONY: scan-inputs-check scan-inputs-check-fails
 
 # CELL MODELS
 $(CELL_MODELS): flow/check/cell_models.tcl flow/common/asap7.tcl
@@ -75,6 +76,27 @@ scan-check-fails: $(CELL_MODELS)
 	  echo "scan check passed a flop with its scan enable tied low"; exit 1; fi
 	grep -E '^FAIL chain [0-9]+: traced ok' $(CHECK_DIR)/broken/enable.txt
 	@echo "scan check fails as it must on both broken copies"
+
+# SCAN INPUTS
+# The functional SDC's false path from scan_in rests on this structure in both routed levels.
+SCAN_INPUTS = $(CHECK_OPENROAD) flow/check/scan_inputs.tcl
+
+scan-inputs-check:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_ODB=$(SLICE_ROUTED_DB) CHECK_LEVEL=pcc_slice $(SCAN_INPUTS) > $(CHECK_DIR)/scan_inputs_slice.txt 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL)  ' $(CHECK_DIR)/scan_inputs_slice.txt; exit $$status
+	CHECK_ODB=$(TOP_ROUTED_DB) CHECK_LEVEL=pcc_top $(SCAN_INPUTS) > $(CHECK_DIR)/scan_inputs_top.txt 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL)  ' $(CHECK_DIR)/scan_inputs_top.txt; exit $$status
+
+# The check must fail on a slice whose scan_in[0] also reaches a flop's D pin.
+scan-inputs-check-fails:
+	@mkdir -p $(CHECK_DIR)/broken
+	CHECK_ODB=$(SLICE_ROUTED_DB) BAD_ODB=$(CHECK_DIR)/broken/joined.odb \
+	  $(CHECK_OPENROAD) -log $(CHECK_DIR)/broken/join_scan_input.log flow/check/join_scan_input.tcl
+	if CHECK_ODB=$(CHECK_DIR)/broken/joined.odb CHECK_LEVEL=pcc_slice $(SCAN_INPUTS) \
+	    > $(CHECK_DIR)/broken/joined.txt 2>&1; then \
+	  echo "scan input check passed a scan input that reaches a D pin"; exit 1; fi
+	grep -E '^FAIL  pcc_slice: scan_in\[0\] reaches .*/D ' $(CHECK_DIR)/broken/joined.txt
 
 # FOUR-STATE RESET
 # Icarus keeps every flop at x until the reset clears it. The slices of the top are the slice's netlist.

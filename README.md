@@ -123,6 +123,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make pcc_slice-gds`, `make pcc_top-gds` | clock tree, global and detailed route, fill and GDS of a level (the ECO passes have their own targets) |
 | `make floorplan-check` | own check of both placed levels against the floorplan and scan targets |
 | `make scan-check`, `make reset-check` | own scan shift and four-state reset simulations |
+| `make scan-inputs-check` | own proof that the scan inputs reach only SI pins enabled by `scan_en`, on both routed levels |
 | `make flat-timing`, `make targets-check` | own flat timing across the hierarchy and target figures, from the sign-off outputs |
 | `make signoff` | every level to GDS, `signoff run` on both, then the own checks (hours, outside CI) |
 
