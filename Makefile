@@ -22,5 +22,6 @@ include flow/slice/slice.mk
 -include signoff.mk
 -include flow/check/targets.mk
 -include flow/check/checks.mk
+-include eco/eco.mk
 
 clean: clean-pcc_slice
