@@ -1,14 +1,17 @@
 # REVISIONS
-# Revision A (ECO 1) is the frozen sources with the patches of eco/ applied, in a copy under
-# build/eco1/src. The frozen tree is never patched, so make still rebuilds the base design from it.
-# The patches change files and add none, so each file list of a revision is the base list under its
-# copy.
+# Revision A (ECO 1) and revision B (ECO 2 on revision A) are the frozen sources with the patches of
+# eco/ applied, in a copy under build/ecoN/src. The frozen tree is never patched, so make still rebuilds
+# the base design from it. The patches change files and add none, so each file list of a revision is
+# the base list under its copy.
 ECO1_DIR = build/eco1
+ECO2_DIR = build/eco2
 ECO1_PATCHES = eco/eco1/top.patch eco/eco1/bench.patch eco/eco1/model.patch
+ECO2_PATCHES = $(ECO1_PATCHES) eco/eco2/slice.patch eco/eco2/top.patch eco/eco2/bench.patch
 ECO_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.sv tb/*/*.v tb/*/*.vlt)) design.json \
   designs/pcc_slice.json model/pcc_model.py
 
-.PHONY: eco1-src eco1-synth eco1-bench eco1-bench-fails clean-eco
+.PHONY: eco1-src eco1-synth eco1-bench eco1-bench-fails
+.PHONY: eco2-src eco2-synth eco2-bench eco2-bench-fails eco2-reset-check eco2-reset-check-fails clean-eco
 FORCE:
 
 # PATCHED COPY
@@ -36,8 +39,10 @@ $(addprefix $(1)/src/,$(ECO_SOURCES)): $(1)/src.stamp ;
 endef
 
 $(eval $(call eco_copy,$(ECO1_DIR),$(ECO1_PATCHES)))
+$(eval $(call eco_copy,$(ECO2_DIR),$(ECO2_PATCHES)))
 
 eco1-src: $(ECO1_DIR)/src.stamp
+eco2-src: $(ECO2_DIR)/src.stamp
 
 # SYNTHESIS
 # The project's own synthesis of each level, on the copy's RTL: folder, script, RTL, settings, SDC
@@ -48,10 +53,15 @@ $(1)/1_synth.v: $(3) $(2) flow/common/abc_delay.script flow/common/asap7.tcl flo
 endef
 
 ECO1_TOP_RTL = $(addprefix $(ECO1_DIR)/src/,$(TOP_RTL))
+ECO2_TOP_RTL = $(addprefix $(ECO2_DIR)/src/,$(TOP_RTL))
+ECO2_SLICE_RTL = $(addprefix $(ECO2_DIR)/src/,$(SLICE_RTL))
 
 $(eval $(call eco_synth,$(ECO1_DIR)/pcc_top,flow/top/synth.tcl,$(ECO1_TOP_RTL),$(TOP_SETTINGS),constraints/pcc_top.func.sdc))
+$(eval $(call eco_synth,$(ECO2_DIR)/pcc_top,flow/top/synth.tcl,$(ECO2_TOP_RTL),$(TOP_SETTINGS),constraints/pcc_top.func.sdc))
+$(eval $(call eco_synth,$(ECO2_DIR)/pcc_slice,flow/slice/synth.tcl,$(ECO2_SLICE_RTL),$(SLICE_SETTINGS),$(SLICE_SDC)))
 
 eco1-synth: $(ECO1_DIR)/pcc_top/1_synth.v
+eco2-synth: $(ECO2_DIR)/pcc_slice/1_synth.v $(ECO2_DIR)/pcc_top/1_synth.v
 
 # BENCH
 # The sign-off bench is run by Verilator as the bench check runs it, once for each plusargs entry of
@@ -85,22 +95,50 @@ eco_plusargs = $(shell jq -r '.bench.plusargs | join(";")' $(1))
 ECO_BENCH_MODELS = tb/gate/icg_cells.v rtl/macro/fakeregfile_128x64.sv
 
 ECO1_BENCH = $(ECO1_TOP_RTL) $(addprefix $(ECO1_DIR)/src/,$(ECO_BENCH_MODELS) tb/pcc_tb_model.sv tb/pcc_tb.sv)
+ECO2_BENCH = $(ECO2_TOP_RTL) $(addprefix $(ECO2_DIR)/src/,$(ECO_BENCH_MODELS) tb/pcc_tb_model.sv tb/pcc_tb.sv)
+ECO2_SLICE_BENCH = $(ECO2_SLICE_RTL) \
+  $(addprefix $(ECO2_DIR)/src/,$(ECO_BENCH_MODELS) tb/pcc_tb_model.sv tb/pcc_slice_tb.sv)
 
 $(ECO1_DIR)/bench/Vpcc_tb: $(ECO1_BENCH)
 	$(call eco_verilate,$(@D),pcc_tb,$(ECO1_BENCH))
 
+$(ECO2_DIR)/bench/Vpcc_tb: $(ECO2_BENCH)
+	$(call eco_verilate,$(@D),pcc_tb,$(ECO2_BENCH))
+
+$(ECO2_DIR)/slice_bench/Vpcc_slice_tb: $(ECO2_SLICE_BENCH)
+	$(call eco_verilate,$(@D),pcc_slice_tb,$(ECO2_SLICE_BENCH))
+
 $(ECO1_DIR)/bench/verdicts.txt: $(ECO1_DIR)/bench/Vpcc_tb $(ECO1_DIR)/src/design.json
 	$(call eco_runs,$<,$(call eco_plusargs,$(ECO1_DIR)/src/design.json),$(@D),$@)
 
+$(ECO2_DIR)/bench/verdicts.txt: $(ECO2_DIR)/bench/Vpcc_tb $(ECO2_DIR)/src/design.json
+	$(call eco_runs,$<,$(call eco_plusargs,$(ECO2_DIR)/src/design.json),$(@D),$@)
+
+# The slice's extra bench, with the plusargs of its entry in signoff/pcc_slice_eco2.toml
+$(ECO2_DIR)/slice_bench/verdicts.txt: $(ECO2_DIR)/slice_bench/Vpcc_slice_tb
+	$(call eco_runs,$<,+seed=1,$(@D),$@)
+
 eco1-bench: $(ECO1_DIR)/bench/verdicts.txt
+eco2-bench: $(ECO2_DIR)/bench/verdicts.txt $(ECO2_DIR)/slice_bench/verdicts.txt
 
 # NEW TESTS AGAINST THE OLD RTL
 # Each revision's bench must fail on the RTL before it: revision A's tie tests on the frozen RTL, which
-# gives equal magnitudes to the lower index.
+# gives equal magnitudes to the lower index, and revision B's overflow tests on revision A, whose
+# readout bit 44 and STATUS bit 2 stay 0.
 ECO1_BENCH_BASE = $(TOP_RTL) $(ECO_BENCH_MODELS) $(ECO1_DIR)/src/tb/pcc_tb_model.sv $(ECO1_DIR)/src/tb/pcc_tb.sv
+ECO2_BENCH_OLD = $(ECO1_TOP_RTL) $(addprefix $(ECO1_DIR)/src/,$(ECO_BENCH_MODELS)) \
+  $(ECO2_DIR)/src/tb/pcc_tb_model.sv $(ECO2_DIR)/src/tb/pcc_tb.sv
+ECO2_SLICE_BENCH_OLD = $(addprefix $(ECO1_DIR)/src/,$(SLICE_RTL) $(ECO_BENCH_MODELS)) \
+  $(ECO2_DIR)/src/tb/pcc_tb_model.sv $(ECO2_DIR)/src/tb/pcc_slice_tb.sv
 
 $(ECO1_DIR)/bench_base/Vpcc_tb: $(ECO1_BENCH_BASE)
 	$(call eco_verilate,$(@D),pcc_tb,$(ECO1_BENCH_BASE))
+
+$(ECO2_DIR)/bench_old/Vpcc_tb: $(ECO2_BENCH_OLD)
+	$(call eco_verilate,$(@D),pcc_tb,$(ECO2_BENCH_OLD))
+
+$(ECO2_DIR)/slice_bench_old/Vpcc_slice_tb: $(ECO2_SLICE_BENCH_OLD)
+	$(call eco_verilate,$(@D),pcc_slice_tb,$(ECO2_SLICE_BENCH_OLD))
 
 # A bench ends its run with exit status 0 either way, so the verdict is read from the log.
 bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
@@ -113,5 +151,43 @@ eco1-bench-fails: $(ECO1_DIR)/bench_base/Vpcc_tb
 	grep -E '^BENCH FAIL .*bench: .* won at angle' $(ECO1_DIR)/bench_base/ties.log
 	@echo "revision A's tie tests fail on the frozen RTL, as they must"
 
+eco2-bench-fails: $(ECO2_DIR)/bench_old/Vpcc_tb $(ECO2_DIR)/slice_bench_old/Vpcc_slice_tb
+	timeout 300 $(ECO2_DIR)/bench_old/Vpcc_tb +test=symbols +seed=1 +max_errors=20 +period_ns=$(ECO_PERIOD) \
+	  > $(ECO2_DIR)/bench_old/symbols.log 2>&1 || true
+	if $(call bench_passed,$(ECO2_DIR)/bench_old/symbols.log); then \
+	  echo "revision B's overflow tests passed on revision A's top"; exit 1; fi
+	grep -E '^BENCH FAIL .*: STATUS.overflow is 0, expected 1' $(ECO2_DIR)/bench_old/symbols.log
+	timeout 300 $(ECO2_DIR)/slice_bench_old/Vpcc_slice_tb +seed=1 +max_errors=3 +period_ns=$(ECO_PERIOD) \
+	  > $(ECO2_DIR)/slice_bench_old/slice.log 2>&1 || true
+	if $(call bench_passed,$(ECO2_DIR)/slice_bench_old/slice.log); then \
+	  echo "revision B's slice bench passed on revision A's slice"; exit 1; fi
+	grep -E '^BENCH FAIL .*ring [1357] angle [0-9]+: rdo_data 0' $(ECO2_DIR)/slice_bench_old/slice.log
+	@echo "revision B's overflow tests fail on revision A, as they must"
+
+# FOUR-STATE RESET
+# The check of flow/check/checks.mk on revision B's synthesised netlists, with the copy's reset bench,
+# which no longer expects rdo_data bit 44 known after reset. Run with the frozen bench, the slice must
+# fail on that bit.
+define eco_reset_run
+	@mkdir -p $(1)
+	iverilog -g2012 -DPCC_ENABLE_CHECK -s reset_tb -o $(1)/reset.vvp $(GATE_MODELS) $(2) $(3)
+	vvp -n $(1)/reset.vvp $(CLOCK_PERIODS) > $(1)/reset.txt 2>&1; \
+	  status=$$?; grep -E '^(FAIL|after reset|reset check)' $(1)/reset.txt; exit $$status
+endef
+
+eco2-reset-check: $(CELL_MODELS) $(ECO2_DIR)/pcc_slice/1_synth.v $(ECO2_DIR)/pcc_top/1_synth.v
+	$(call eco_reset_run,$(ECO2_DIR)/reset/pcc_slice,$(ECO2_DIR)/pcc_slice/1_synth.v,$(ECO2_DIR)/src/tb/gate/reset_tb.sv)
+	$(call eco_reset_run,$(ECO2_DIR)/reset/pcc_top,-DPCC_TOP $(ECO2_DIR)/pcc_slice/1_synth.v \
+	  $(ECO2_DIR)/pcc_top/1_synth.v,$(ECO2_DIR)/src/tb/gate/reset_tb.sv)
+
+eco2-reset-check-fails: $(CELL_MODELS) $(ECO2_DIR)/pcc_slice/1_synth.v
+	if $(MAKE) --no-print-directory eco2-reset-run-frozen > $(ECO2_DIR)/reset_frozen.txt 2>&1; then \
+	  echo "the frozen reset bench passed revision B's slice"; exit 1; fi
+	grep -E '^FAIL rdo_data\[47:44\] is' $(ECO2_DIR)/reset_frozen.txt
+
+.PHONY: eco2-reset-run-frozen
+eco2-reset-run-frozen:
+	$(call eco_reset_run,$(ECO2_DIR)/reset/frozen_bench,$(ECO2_DIR)/pcc_slice/1_synth.v,tb/gate/reset_tb.sv)
+
 clean-eco:
-	rm -rf $(ECO1_DIR)
+	rm -rf $(ECO1_DIR) $(ECO2_DIR)

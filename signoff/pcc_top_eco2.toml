@@ -1,0 +1,64 @@
+include = "signoff/pcc_top.limits.toml"
+design = "build/eco2/src/design.json"
+patience = 4
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/eco2/pcc_top/1_synth.v"
+odb = "build/pcc_top_eco2/6_final.odb"
+gds = "build/pcc_top_eco2/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# Revision B's slice, with the verdict of its own run
+[[macro]]
+name = "pcc_slice"
+lef = "build/pcc_slice_eco2/pcc_slice.lef"
+gds = "build/pcc_slice_eco2/6_final.gds"
+lib = { slow = "build/pcc_slice_eco2/pcc_slice_ss.lib", typical = "build/pcc_slice_eco2/pcc_slice_tt.lib", fast = "build/pcc_slice_eco2/pcc_slice_ff.lib" }
+report = "build/signoff/pcc_slice_eco2/report.json"
+
+# REVISION B
+# The ECO is a patch on revision A's routed top. Placement holds the slices and every other start cell
+# in place, so the cells that the patch removes are listed under except beside the new flops.
+[frozen]
+start = "build/pcc_top_eco1/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["*overflow*"]
+reason = "revision B adds seven flops as new sinks on existing leaves: bit 44 of each column's pair of slices (u_readout column_overflow), the sticky flag (u_readout overflow) and its clear (u_cfg_writer overflow_clear) on clk, and the flag's axil_clk copy (u_registers overflow_seen); no start cell has overflow in its name"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped to scan flops on the floorplan and stitched on the placed database, clk flops behind the slices' chains and axil_clk flops on chain 7"
+
+# REGISTER INTERFACE
+[[allow]]
+what = "constant_output"
+names = [
+  "s_axil_rdata[7]", "s_axil_rdata[8]", "s_axil_rdata[9]", "s_axil_rdata[10]", "s_axil_rdata[11]",
+  "s_axil_rdata[12]", "s_axil_rdata[13]", "s_axil_rdata[14]", "s_axil_rdata[15]",
+  "s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[18]", "s_axil_rdata[19]",
+  "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[22]", "s_axil_rdata[23]",
+  "s_axil_rdata[24]", "s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[27]",
+  "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]", "s_axil_rdata[31]",
+  "s_axil_rresp[0]"
+]
+reason = "the readable registers are at most 7 bits wide (interface, register map), so read data bits 31:7 are 0, and a read answers OKAY or SLVERR, whose bit 0 is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32-bit words, so address bits 1:0 are ignored (interface, register map)"
