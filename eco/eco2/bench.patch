@@ -304,7 +304,7 @@
    int     max_errors = 1;
    real    period_ns = 0.941176;
 -  longint cycle_limit = 40_000;
-+  longint cycle_limit = 360_000;
++  longint cycle_limit = 640_000;
  
    // CLOCK
    logic   clk = 1'b0;
@@ -360,7 +360,7 @@
    // Every word of every ring, rings in random order, with gaps
    task automatic read_banks();
      int order [];
-@@ -402,10 +431,32 @@
+@@ -402,10 +431,48 @@
      wait_cycles(READOUT_CYCLES);
      read_banks();
  
@@ -386,12 +386,28 @@
 +    if (search_overflow()) fail("bench: a ring overflowed inside the range");
 +    read_banks();
 +
++    // One count either side of the range, every antenna at -512. Unturned, every word ends on
++    // exactly -2^21 and no write leaves the range, although one more batch of the same sign would.
++    // Turned by half a turn, every word passes 2^21 - 1 by one count in the last write.
++    for (int r = 0; r < RINGS; r++) write_coefficient(r, 0, '0);
++    wait_cycles(2 * BATCH);
++    load_edge_vector(1'b0, -512, -512);
++    run_search(1'b0, 128);
++    if (search_overflow()) fail("bench: a ring overflowed on the lower edge of the range");
++    read_banks();
++    for (int r = 0; r < RINGS; r++) write_coefficient(r, 0, 32'h8000_0000);
++    wait_cycles(2 * BATCH);
++    run_search(1'b0, 128);
++    for (int r = 0; r < RINGS; r++)
++      if (!bank_overflow[0][r]) fail($sformatf("bench: ring %0d did not pass the upper edge", r));
++    read_banks();
++
      $display("FIGURE cycles %0d", cycle);
      $display("slice seed %0d: %0d bank words checked", seed, words_checked);
 -    if (words_checked != 4 * RINGS * ANGLES)
 -      fail($sformatf("%0d bank words checked, expected %0d", words_checked, 4 * RINGS * ANGLES));
-+    if (words_checked != 7 * RINGS * ANGLES)
-+      fail($sformatf("%0d bank words checked, expected %0d", words_checked, 7 * RINGS * ANGLES));
++    if (words_checked != 9 * RINGS * ANGLES)
++      fail($sformatf("%0d bank words checked, expected %0d", words_checked, 9 * RINGS * ANGLES));
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d errors", errors);
      $finish;
