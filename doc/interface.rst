@@ -114,7 +114,8 @@ Bit         Name         Description
 0           idle         1 when enable and ``tready`` are 0 and no search has started that
                          has not ended
 1           frame_error  sticky, set when a vector is dropped, cleared by writing 1
-2           overflow     0 in the base design, the gathered ring overflow flag in revision B
+2           overflow     0 in the base design. In revision B, sticky, set in the readout of
+                         a search in which a ring overflowed, cleared by writing 1
 ==========  ===========  ================================================================
 
 ``idle`` and ``frame_error`` are held levels from the clk domain and are read
