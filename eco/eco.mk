@@ -1,0 +1,193 @@
+# REVISIONS
+# Revision A (ECO 1) and revision B (ECO 2 on revision A) are the frozen sources with the patches of
+# eco/ applied, in a copy under build/ecoN/src. The frozen tree is never patched, so make still rebuilds
+# the base design from it. The patches change files and add none, so each file list of a revision is
+# the base list under its copy.
+ECO1_DIR = build/eco1
+ECO2_DIR = build/eco2
+ECO1_PATCHES = eco/eco1/top.patch eco/eco1/bench.patch eco/eco1/model.patch
+ECO2_PATCHES = $(ECO1_PATCHES) eco/eco2/slice.patch eco/eco2/top.patch eco/eco2/bench.patch
+ECO_SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*/*.sv tb/*/*.v tb/*/*.vlt)) design.json \
+  designs/pcc_slice.json model/pcc_model.py
+
+.PHONY: eco1-src eco1-synth eco1-bench eco1-bench-fails
+.PHONY: eco2-src eco2-synth eco2-bench eco2-bench-fails eco2-reset-check eco2-reset-check-fails clean-eco
+FORCE:
+
+# PATCHED COPY
+# The hash of the inputs is rewritten only when their content changes, and the copy is written through
+# rsync with checksums, so an unchanged file keeps its time and nothing after it is remade. The copy's
+# design files name the copy's RTL, bench and model.
+define eco_copy
+$(1)/inputs.sha256: FORCE
+	@mkdir -p $(1)
+	@sha256sum $(ECO_SOURCES) $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/src.stamp: $(1)/inputs.sha256
+	rm -rf $(1)/stage
+	mkdir -p $(1)/stage
+	cp --parents $(ECO_SOURCES) $(1)/stage
+	for patch in $(2); do \
+	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(1)/stage -i $(CURDIR)/$$$$patch || exit 1; done
+	sed -i 's#"\(rtl\|tb\|model\)/#"$(1)/src/\1/#' $(1)/stage/design.json $(1)/stage/designs/pcc_slice.json
+	rsync -rc --delete $(1)/stage/ $(1)/src/
+	rm -rf $(1)/stage
+	touch $$@
+
+$(addprefix $(1)/src/,$(ECO_SOURCES)): $(1)/src.stamp ;
+endef
+
+$(eval $(call eco_copy,$(ECO1_DIR),$(ECO1_PATCHES)))
+$(eval $(call eco_copy,$(ECO2_DIR),$(ECO2_PATCHES)))
+
+eco1-src: $(ECO1_DIR)/src.stamp
+eco2-src: $(ECO2_DIR)/src.stamp
+
+# SYNTHESIS
+# The project's own synthesis of each level, on the copy's RTL: folder, script, RTL, settings, SDC
+define eco_synth
+$(1)/1_synth.v: $(3) $(2) flow/common/abc_delay.script flow/common/asap7.tcl flow/common/read_libs.tcl $(4)
+	@mkdir -p $(1)/logs $(1)/reports
+	RTL_FILES="$(3)" OUT_DIR=$(1) SETTINGS=$(4) SDC_FILE=$(5) $(YOSYS) -l $(1)/logs/1_synth.log -c $(2)
+endef
+
+ECO1_TOP_RTL = $(addprefix $(ECO1_DIR)/src/,$(TOP_RTL))
+ECO2_TOP_RTL = $(addprefix $(ECO2_DIR)/src/,$(TOP_RTL))
+ECO2_SLICE_RTL = $(addprefix $(ECO2_DIR)/src/,$(SLICE_RTL))
+
+$(eval $(call eco_synth,$(ECO1_DIR)/pcc_top,flow/top/synth.tcl,$(ECO1_TOP_RTL),$(TOP_SETTINGS),constraints/pcc_top.func.sdc))
+$(eval $(call eco_synth,$(ECO2_DIR)/pcc_top,flow/top/synth.tcl,$(ECO2_TOP_RTL),$(TOP_SETTINGS),constraints/pcc_top.func.sdc))
+$(eval $(call eco_synth,$(ECO2_DIR)/pcc_slice,flow/slice/synth.tcl,$(ECO2_SLICE_RTL),$(SLICE_SETTINGS),$(SLICE_SDC)))
+
+eco1-synth: $(ECO1_DIR)/pcc_top/1_synth.v
+eco2-synth: $(ECO2_DIR)/pcc_slice/1_synth.v $(ECO2_DIR)/pcc_top/1_synth.v
+
+# BENCH
+# The sign-off bench is run by Verilator as the bench check runs it, once for each plusargs entry of
+# the revision's design.json. A run passes on BENCH PASS with no BENCH FAIL and no error. The list of
+# verdicts is written only when every run passed, so a passed bench is not run again.
+ECO_VERILATE = verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
+
+# Build a bench: folder, top module, sources
+define eco_verilate
+	@mkdir -p $(1)
+	$(ECO_VERILATE) --top-module $(2) -Mdir $(1) $(3) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# Run one bench: binary, plusargs list, folder of the logs, verdict list
+define eco_runs
+	rm -f $(3)/run.*.log $(4).new
+	n=0; echo "$(2)" | tr ';' '\n' | while read -r args; do \
+	  timeout 300 $(1) $$args +period_ns=$(ECO_PERIOD) > $(3)/run.$$n.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && $(call bench_passed,$(3)/run.$$n.log) \
+	      && ! grep -q '%Error' $(3)/run.$$n.log; then \
+	    echo "PASS $$args" >> $(4).new; else echo "FAIL $$args (log $(3)/run.$$n.log)" >> $(4).new; fi; \
+	  n=$$((n + 1)); done
+	cat $(4).new
+	test -s $(4).new
+	! grep -q '^FAIL' $(4).new
+	mv $(4).new $(4)
+endef
+
+ECO_PERIOD = $(shell jq -r '.clocks[0].period_ns' design.json)
+eco_plusargs = $(shell jq -r '.bench.plusargs | join(";")' $(1))
+ECO_BENCH_MODELS = tb/gate/icg_cells.v rtl/macro/fakeregfile_128x64.sv
+
+ECO1_BENCH = $(ECO1_TOP_RTL) $(addprefix $(ECO1_DIR)/src/,$(ECO_BENCH_MODELS) tb/pcc_tb_model.sv tb/pcc_tb.sv)
+ECO2_BENCH = $(ECO2_TOP_RTL) $(addprefix $(ECO2_DIR)/src/,$(ECO_BENCH_MODELS) tb/pcc_tb_model.sv tb/pcc_tb.sv)
+ECO2_SLICE_BENCH = $(ECO2_SLICE_RTL) \
+  $(addprefix $(ECO2_DIR)/src/,$(ECO_BENCH_MODELS) tb/pcc_tb_model.sv tb/pcc_slice_tb.sv)
+
+$(ECO1_DIR)/bench/Vpcc_tb: $(ECO1_BENCH)
+	$(call eco_verilate,$(@D),pcc_tb,$(ECO1_BENCH))
+
+$(ECO2_DIR)/bench/Vpcc_tb: $(ECO2_BENCH)
+	$(call eco_verilate,$(@D),pcc_tb,$(ECO2_BENCH))
+
+$(ECO2_DIR)/slice_bench/Vpcc_slice_tb: $(ECO2_SLICE_BENCH)
+	$(call eco_verilate,$(@D),pcc_slice_tb,$(ECO2_SLICE_BENCH))
+
+$(ECO1_DIR)/bench/verdicts.txt: $(ECO1_DIR)/bench/Vpcc_tb $(ECO1_DIR)/src/design.json
+	$(call eco_runs,$<,$(call eco_plusargs,$(ECO1_DIR)/src/design.json),$(@D),$@)
+
+$(ECO2_DIR)/bench/verdicts.txt: $(ECO2_DIR)/bench/Vpcc_tb $(ECO2_DIR)/src/design.json
+	$(call eco_runs,$<,$(call eco_plusargs,$(ECO2_DIR)/src/design.json),$(@D),$@)
+
+# The slice's extra bench, with the plusargs of its entry in signoff/pcc_slice_eco2.toml
+$(ECO2_DIR)/slice_bench/verdicts.txt: $(ECO2_DIR)/slice_bench/Vpcc_slice_tb
+	$(call eco_runs,$<,+seed=1,$(@D),$@)
+
+eco1-bench: $(ECO1_DIR)/bench/verdicts.txt
+eco2-bench: $(ECO2_DIR)/bench/verdicts.txt $(ECO2_DIR)/slice_bench/verdicts.txt
+
+# NEW TESTS AGAINST THE OLD RTL
+# Each revision's bench must fail on the RTL before it: revision A's tie tests on the frozen RTL, which
+# gives equal magnitudes to the lower index, and revision B's overflow tests on revision A, whose
+# readout bit 44 and STATUS bit 2 stay 0.
+ECO1_BENCH_BASE = $(TOP_RTL) $(ECO_BENCH_MODELS) $(ECO1_DIR)/src/tb/pcc_tb_model.sv $(ECO1_DIR)/src/tb/pcc_tb.sv
+ECO2_BENCH_OLD = $(ECO1_TOP_RTL) $(addprefix $(ECO1_DIR)/src/,$(ECO_BENCH_MODELS)) \
+  $(ECO2_DIR)/src/tb/pcc_tb_model.sv $(ECO2_DIR)/src/tb/pcc_tb.sv
+ECO2_SLICE_BENCH_OLD = $(addprefix $(ECO1_DIR)/src/,$(SLICE_RTL) $(ECO_BENCH_MODELS)) \
+  $(ECO2_DIR)/src/tb/pcc_tb_model.sv $(ECO2_DIR)/src/tb/pcc_slice_tb.sv
+
+$(ECO1_DIR)/bench_base/Vpcc_tb: $(ECO1_BENCH_BASE)
+	$(call eco_verilate,$(@D),pcc_tb,$(ECO1_BENCH_BASE))
+
+$(ECO2_DIR)/bench_old/Vpcc_tb: $(ECO2_BENCH_OLD)
+	$(call eco_verilate,$(@D),pcc_tb,$(ECO2_BENCH_OLD))
+
+$(ECO2_DIR)/slice_bench_old/Vpcc_slice_tb: $(ECO2_SLICE_BENCH_OLD)
+	$(call eco_verilate,$(@D),pcc_slice_tb,$(ECO2_SLICE_BENCH_OLD))
+
+# A bench ends its run with exit status 0 either way, so the verdict is read from the log.
+bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+eco1-bench-fails: $(ECO1_DIR)/bench_base/Vpcc_tb
+	timeout 300 $< +test=ties +seed=3 +max_errors=100 +period_ns=$(ECO_PERIOD) \
+	  > $(ECO1_DIR)/bench_base/ties.log 2>&1 || true
+	if $(call bench_passed,$(ECO1_DIR)/bench_base/ties.log); then \
+	  echo "revision A's tie tests passed on the frozen RTL"; exit 1; fi
+	grep -E '^BENCH FAIL .*bench: .* won at angle' $(ECO1_DIR)/bench_base/ties.log
+	@echo "revision A's tie tests fail on the frozen RTL, as they must"
+
+eco2-bench-fails: $(ECO2_DIR)/bench_old/Vpcc_tb $(ECO2_DIR)/slice_bench_old/Vpcc_slice_tb
+	timeout 300 $(ECO2_DIR)/bench_old/Vpcc_tb +test=symbols +seed=1 +max_errors=20 +period_ns=$(ECO_PERIOD) \
+	  > $(ECO2_DIR)/bench_old/symbols.log 2>&1 || true
+	if $(call bench_passed,$(ECO2_DIR)/bench_old/symbols.log); then \
+	  echo "revision B's overflow tests passed on revision A's top"; exit 1; fi
+	grep -E '^BENCH FAIL .*: STATUS.overflow is 0, expected 1' $(ECO2_DIR)/bench_old/symbols.log
+	timeout 300 $(ECO2_DIR)/slice_bench_old/Vpcc_slice_tb +seed=1 +max_errors=3 +period_ns=$(ECO_PERIOD) \
+	  > $(ECO2_DIR)/slice_bench_old/slice.log 2>&1 || true
+	if $(call bench_passed,$(ECO2_DIR)/slice_bench_old/slice.log); then \
+	  echo "revision B's slice bench passed on revision A's slice"; exit 1; fi
+	grep -E '^BENCH FAIL .*ring [1357] angle [0-9]+: rdo_data 0' $(ECO2_DIR)/slice_bench_old/slice.log
+	@echo "revision B's overflow tests fail on revision A, as they must"
+
+# FOUR-STATE RESET
+# The check of flow/check/checks.mk on revision B's synthesised netlists, with the copy's reset bench,
+# which no longer expects rdo_data bit 44 known after reset. Run with the frozen bench, the slice must
+# fail on that bit.
+define eco_reset_run
+	@mkdir -p $(1)
+	iverilog -g2012 -DPCC_ENABLE_CHECK -s reset_tb -o $(1)/reset.vvp $(GATE_MODELS) $(2) $(3)
+	vvp -n $(1)/reset.vvp $(CLOCK_PERIODS) > $(1)/reset.txt 2>&1; \
+	  status=$$?; grep -E '^(FAIL|after reset|reset check)' $(1)/reset.txt; exit $$status
+endef
+
+eco2-reset-check: $(CELL_MODELS) $(ECO2_DIR)/pcc_slice/1_synth.v $(ECO2_DIR)/pcc_top/1_synth.v
+	$(call eco_reset_run,$(ECO2_DIR)/reset/pcc_slice,$(ECO2_DIR)/pcc_slice/1_synth.v,$(ECO2_DIR)/src/tb/gate/reset_tb.sv)
+	$(call eco_reset_run,$(ECO2_DIR)/reset/pcc_top,-DPCC_TOP $(ECO2_DIR)/pcc_slice/1_synth.v \
+	  $(ECO2_DIR)/pcc_top/1_synth.v,$(ECO2_DIR)/src/tb/gate/reset_tb.sv)
+
+eco2-reset-check-fails: $(CELL_MODELS) $(ECO2_DIR)/pcc_slice/1_synth.v
+	if $(MAKE) --no-print-directory eco2-reset-run-frozen > $(ECO2_DIR)/reset_frozen.txt 2>&1; then \
+	  echo "the frozen reset bench passed revision B's slice"; exit 1; fi
+	grep -E '^FAIL rdo_data\[47:44\] is' $(ECO2_DIR)/reset_frozen.txt
+
+.PHONY: eco2-reset-run-frozen
+eco2-reset-run-frozen:
+	$(call eco_reset_run,$(ECO2_DIR)/reset/frozen_bench,$(ECO2_DIR)/pcc_slice/1_synth.v,tb/gate/reset_tb.sv)
+
+clean-eco:
+	rm -rf $(ECO1_DIR) $(ECO2_DIR)
