@@ -332,6 +332,14 @@ chain of buffers ahead of its root pushes it back to the target. The
 ``axil_clk`` tree is pushed back to the same target, so the crossing registers
 of both clocks are clocked together and the crossings need no hold buffers.
 
+Sign-off holds every register on a port path to within 5% of the period
+(47 ps) of its clock's mean arrival at every corner. The tree is balanced on
+estimated wires, and on the routed top three leaves of pilot port registers
+in the north strip came 47 to 52 ps early at SS. The ECO pass on the routed
+top therefore puts one more buffer, of the leaf driver's own cell, ahead of
+every leaf whose port registers arrive more than 37 ps before the mean. All
+registers of such a leaf move together, so paths among them keep their slack.
+
 Resets
 ------
 

@@ -74,6 +74,10 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/common/eco.tcl $(TOP_STAGE
 	STAGE_INPUT=5_2_route.odb ECO_STAGE=5_3_eco ECO_SDC=constraints/pcc_top.func.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
 	  -log $(TOP_DIR)/logs/5_3_eco.log flow/common/eco.tcl
 
+$(TOP_DIR)/5_4_drive.odb: $(TOP_DIR)/5_3_eco.odb flow/common/eco_drive.tcl $(TOP_STAGE)
+	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_drive ECO_SDC=constraints/pcc_top.func.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
+	  -log $(TOP_DIR)/logs/5_4_drive.log flow/common/eco_drive.tcl
+
 $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_DIR)/5_3_eco.odb flow/common/eco.tcl constraints/pcc_top.shift.sdc $(TOP_STAGE)
 	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_eco_shift ECO_SDC=constraints/pcc_top.shift.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
 	  -log $(TOP_DIR)/logs/5_4_eco_shift.log flow/common/eco.tcl

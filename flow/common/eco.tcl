@@ -9,18 +9,6 @@ extract_corners $out/${stage}_before.spef
 timing_report $reports/${stage}_before.txt
 
 # PINS OF EVERY NET
-# Repair removes the wires of the nets that it changes, and buffering a port renames the port's net, so
-# changes are found by comparing each net's pins and their cells' places.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      {*}[$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-  return [lsort $pins]
-}
 set block [ord::get_db_block]
 set pins_before {}
 foreach net [$block getNets] {

@@ -113,3 +113,16 @@ proc timing_report {file {parasitics ""}} {
 # their hold repair. Setup repair keeps it at 0, since shift runs at 100 MHz.
 proc free_scan_enable {} { unset_case_analysis [get_ports scan_en] }
 proc hold_scan_enable {} { set_case_analysis 0 [get_ports scan_en] }
+
+# Repair removes the wires of the nets that it changes, and buffering a port renames the port's net, so
+# an ECO finds its changes by comparing each net's pins and their cells' places.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}

@@ -101,6 +101,7 @@ set eco_slew_margin 20                  ;# percent
 set eco_port_skew_clock clk
 set eco_port_skew_window [expr {0.05 * $clock_period_ps}]
 set eco_port_skew_margin 10
+set eco_drive_buffer BUFx12f_ASAP7_75t_R  ;# drives a net across a slice
 
 # FINISH
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
