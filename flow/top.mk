@@ -82,10 +82,10 @@ $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_DIR)/5_3_eco.odb flow/common/eco.tcl constra
 	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_eco_shift ECO_SDC=constraints/pcc_top.shift.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
 	  -log $(TOP_DIR)/logs/5_4_eco_shift.log flow/common/eco.tcl
 
-# The ECO passes stay out of the chain: on the routed slice the first one's detailed route began with
-# 2.4 million markers and stopped in a segmentation fault (checkConnectivity), so the final stage takes
-# the routed database. 'make $(TOP_DIR)/5_4_eco_shift.odb' still runs them.
-TOP_FINAL_INPUT ?= 5_2_route
+# The routed top goes through the ECO pass (repair on the extracted wires, the port registers' leaves)
+# and the drive stage (strong buffers across the slices) before its final stage. The shift-mode pass
+# stays out of the chain: 'make $(TOP_DIR)/5_4_eco_shift.odb' still runs it.
+TOP_FINAL_INPUT ?= 5_4_drive
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
 	STAGE_INPUT=$(TOP_FINAL_INPUT).odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
 
