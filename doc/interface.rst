@@ -69,14 +69,14 @@ bits 1:0 are ignored. The slave takes a write when both its address and data
 are offered (``awready`` and ``wready`` rise together), and answers every
 access in order.
 
-==================  ======  ===========  =============================================
-Address             Name    Access       Description
-==================  ======  ===========  =============================================
-0x000 to 0x8FC      COEF    write only   coefficients, reads return 0 with OKAY
-0xF00               CTRL    read/write   bit 0 enable, reset 0
-0xF04               SYMBOLS read/write   bits 6:0 S - 1, reset 0 (S = 1)
-0xF08               STATUS  read, W1C    bit 0 idle, bit 1 frame_error, bit 2 overflow
-==================  ======  ===========  =============================================
+==================  =======  ===========  =============================================
+Address             Name     Access       Description
+==================  =======  ===========  =============================================
+0x000 to 0x8FC      COEF     write only   coefficients, reads return 0 with OKAY
+0xF00               CTRL     read/write   bit 0 enable, reset 0
+0xF04               SYMBOLS  read/write   bits 6:0 S - 1, reset 0 (S = 1)
+0xF08               STATUS   read, W1C    bit 0 idle, bit 1 frame_error, bit 2 overflow
+==================  =======  ===========  =============================================
 
 Unused register bits read 0 and ignore writes.
 

@@ -451,6 +451,72 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 0 markers; drc and lvs pass; IR 0.673% VDD, 0.651% VSS
      - 4,361
      - 84%
+   * - m5-top-sdc
+     - 1d6718f (top of m4-top-signoff-2)
+     - pcc_top
+     - sign-off ``sdc,exceptions,constrained,slack`` only, with setup from scan_in false
+     - -11.0
+     - n/a
+     - -42.4 (FF)
+     - 0
+     - n/a
+     - 4,361
+     - 84%
+   * - m5-top-eco
+     - f09f29f (work tree)
+     - pcc_top
+     - ECO pass on the routed top: port leaves delayed, repair on extracted wires, every net routed again (110 min)
+     - -99.4
+     - -528
+     - -2.6 (both corners)
+     - 0
+     - 0 markers
+     - n/a
+     - n/a
+   * - m5-top-drive-1
+     - 6e76597 (work tree, earlier text)
+     - pcc_top
+     - drive stage with only the changed nets routed again: router crash (checkConnectivity break, segmentation fault)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m5-top-drive
+     - 6e76597
+     - pcc_top
+     - drive stage: 314 buffers to BUFx12f, 21 hold buffers, every net routed again (56 min at 15 threads)
+     - -72.5
+     - -230
+     - +4.9 (both corners)
+     - 0
+     - 0 markers
+     - n/a
+     - n/a
+   * - m5-top-signoff-1
+     - fc42203 (top of 6e76597)
+     - pcc_top
+     - full sign-off, killed by the kernel's out-of-memory killer after 4.7 minutes, with flat timing and the scan check started beside it
+     - -72.5
+     - -230
+     - met
+     - 0
+     - not reached
+     - n/a
+     - n/a
+   * - m5-top-nodrc
+     - fc42203 (top of 6e76597)
+     - pcc_top
+     - sign-off, every check but drc in one run: SIGNOFF FAIL on routing (148 nets on M8), open on setup and slew (138 pins); hold, port skew, IR 0.67% and 0.65%, lvs and levels pass
+     - -72.5
+     - -230
+     - +8.6
+     - 0
+     - 0 markers; 148 nets on M8; lvs pass; drc not run
+     - 4,469
+     - 84%
 
 Records:
 
@@ -461,3 +527,5 @@ Records:
   legalization, and the slice routed to GDS and signed off with pending items.
 - ``m4_repair.rst``: the flow's extraction against sign-off, the slice's feed points and
   ECO passes, the top's global route by resistance and the rebuilt top.
+- ``m5_top_eco.rst``: the scan inputs' false path, the port registers' leaves, the ECO
+  pass and the drive stage on the routed top, and its sign-off.

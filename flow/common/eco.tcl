@@ -51,6 +51,9 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
+# The global router's headroom layer leaves the range, as in the routing stage. Left in, it let the
+# top's detailed router put 148 nets on M8.
+set_routing_layers -clock M4-$max_routing_layer -signal M2-$max_routing_layer
 
 # Every signal wire is removed and the router starts again from the guides, which stay as they were
 # for unchanged nets. With only the changed nets unrouted, the slice's detailed route stopped in its

@@ -80,6 +80,9 @@ foreach net [$block getNets] {
 }
 puts "eco drive: $changed nets changed, wires of $removed nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
+# The global router's headroom layer leaves the range, as in the routing stage. Left in, it let the
+# top's detailed router put 148 nets on M8.
+set_routing_layers -clock M4-$max_routing_layer -signal M2-$max_routing_layer
 set route_args [list -output_drc $reports/${stage}_drc.rpt -droute_end_iter $detailed_route_end_iteration \
   -drc_report_iter_step 8 -verbose 1]
 detailed_route {*}$route_args
