@@ -574,7 +574,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--rename", nargs="*", default=[],
-                        help="NEW=OLD: registers named NEW in the RTL keep the database's name OLD")
+                        help="NEW=OLD: registers named NEW in the RTL that stand in the database as OLD, "
+                             "which the patch renames")
     parser.add_argument("--prefix", required=True, help="prefix of new cells and nets")
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--abc", default="yosys-abc")
@@ -756,6 +757,10 @@ def main():
                 patch.write(f"root {{{tcl(target)}}} {{{tcl(reference(net))}}}\n")
         for point in removed:
             patch.write(f"remove {{{tcl(point)}}}\n")
+        # A renamed register takes the revision's name, so that the equivalence check pairs it by name
+        for name in sorted(mapped.cells):
+            if mapped.opaque(name) and register_key(name) in mapped.rename:
+                patch.write(f"rename {tcl([mapped.rename[register_key(name)], name])}\n")
 
     print(f"cones: {len(changed)} points changed, {len(added)} registers added, {len(removed)} removed, "
           f"{len(kept)} inputs of changed points equal to their own net in the database")

@@ -205,7 +205,8 @@ PYTHON ?= python3
 # the guides after every wire is removed (all).
 ECO_ROUTE ?= held
 
-# At the top, the 7 flops of u_compare.best_angle keep their base name u_compare.best_key.
+# Revision A's 7 flops of u_compare.best_angle are the base's u_compare.best_key and take the new name
+# there, so revision B's top, which starts from revision A's, renames nothing.
 ECO_RENAME = u_readout.u_compare.best_angle=u_readout.u_compare.best_key
 
 ECO_CELL_LEFS = $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -325,7 +326,7 @@ $(eval $(call eco_layout,$(ECO2_TOP_DIR),$(ECO1_TOP_DIR)/6_final.odb,pcc_top,rev
   $(ECO_TOP_BASE)/1_synth.v $(ECO1_DIR)/pcc_top/1_synth.v=rev_a_,$(ECO_CELL_LEFS) $(ECO2_SLICE_DIR)/pcc_slice.lef,\
   $(TOP_SETTINGS),constraints/pcc_top.func.sdc,\
   BLOCK_LIB_SLOW=$(ECO2_SLICE_DIR)/pcc_slice_ss.lib BLOCK_LIB_FAST=$(ECO2_SLICE_DIR)/pcc_slice_ff.lib,\
-  $(ECO2_SLICE_DIR)/pcc_slice.lef,$(ECO_RENAME)))
+  $(ECO2_SLICE_DIR)/pcc_slice.lef,))
 
 $(ECO2_TOP_DIR)/5_5_revision_placed.odb: $(ECO2_SLICE_DIR)/pcc_slice_ss.lib $(ECO2_SLICE_DIR)/pcc_slice_ff.lib
 

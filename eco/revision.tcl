@@ -32,7 +32,7 @@ global_route -start_incremental
 
 # PATCH
 set names_before {}
-foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
+foreach inst [$block getInsts] { dict set names_before [$inst getName] [[$inst getMaster] getName] }
 set created {}
 set nets_made {}
 proc new_net {name} {
@@ -84,6 +84,7 @@ set lines [split [read $patch] \n]
 close $patch
 set flops {}
 set roots {}
+set renamed 0
 foreach line $lines {
   if {$line eq ""} continue
   set kind [lindex $line 0]
@@ -109,6 +110,19 @@ foreach line $lines {
       }
     }
     root { lappend roots [lrange $line 1 2] }
+    rename {
+      lassign $line kind old new
+      if {![dict exists $registers $old]} { error "eco: no register $old to rename" }
+      set inst [dict get $registers $old]
+      set before [$inst getName]
+      if {![$inst rename [db_name $new]]} { error "eco: register $old cannot take the name $new" }
+      # The legalizer locks a cell only under its name at the start, so the entry moves to the new
+      # name and the register stays where it stands.
+      if {[dict exists $placed_at_start $before]} {
+        dict set placed_at_start [$inst getName] [dict get $placed_at_start $before]
+      }
+      incr renamed
+    }
     remove { error "eco: the patch removes register [lindex $line 1], which this stage does not do" }
     default { error "eco: unread line $line" }
   }
@@ -146,7 +160,7 @@ foreach root $roots {
   $iterm connect $net
 }
 puts "eco: [llength $created] cells and [dict size $nets_made] nets added, [llength $roots] inputs rewired\
-  ($unchanged already on their net)"
+  ($unchanged already on their net), $renamed registers renamed"
 
 # DEAD LOGIC
 # Cells behind the old nets whose outputs no longer reach a load are removed, back to registers, blocks
@@ -335,6 +349,22 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilizat
 hold_scan_enable
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffer_removal
 foreach object $touched { $object setDoNotTouch 0 }
+
+# Repair may size a free cell of the start or swap its flavour. The cell takes its master back, so that
+# the legalizer holds it in its place and orientation, and its nets are routed again, since repair may
+# have cut their wires.
+set restored 0
+set swapped_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $names_before $name] || [[$inst getMaster] getName] eq [dict get $names_before $name]} continue
+  $inst swapMaster [[ord::get_db] findMaster [dict get $names_before $name]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set swapped_nets [[$iterm getNet] getName] 1 }
+  }
+  incr restored
+}
+puts "eco: $restored cells of the start given back their master after repair"
 set created [lmap inst [$block getInsts] { expr {[dict exists $names_before [$inst getName]] ? [continue] : $inst} }]
 puts "eco: [llength $created] cells after repair"
 
@@ -345,17 +375,34 @@ foreach inst $created {
 
 # NETS TO ROUTE
 # The changed nets lose their wires here, and their guides come from the incremental global route.
+# Nets of restored cells and nets that repair left without a wire count as changed.
 set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
+      || [dict exists $swapped_nets $name]
+      || ([$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
     lappend changed $name
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
 puts "eco: [llength $changed] nets changed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
+
+# The incremental global route can drop the wire of a net whose pins did not change, so nets without a
+# wire are looked for again after it, as the ECO pass does.
+set listed {}
+foreach name $changed { dict set listed $name 1 }
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $listed [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend changed [$net getName]
+    incr unwired
+  }
+}
+puts "eco: $unwired more nets without a wire after the global route"
 
 set listing [open $out/${stage}_changed.txt w]
 puts $listing [join $changed \n]
