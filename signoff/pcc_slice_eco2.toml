@@ -30,12 +30,13 @@ plusargs = ["+seed=1"]
 # REVISION B
 # The ECO is a patch on the routed base slice, which revision A leaves as it is. Placement holds the
 # banks and every other start cell in place, so the cells that the patch removes are listed under
-# except beside the new flops.
+# except beside the new flops. They are named as in the base build that the patch ran on
+# (5_5_revision_removed.txt of the revision's folder).
 [frozen]
 start = "build/pcc_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["*overflow*"]
-reason = "revision B adds nine flops, the overflow flag of each ring engine (g_ring_engine[r].u_ring_engine overflow) and the readout's bit 44 (u_readout_mux word_overflow), as new sinks on existing clk leaves; no start cell has overflow in its name"
+except = ["*overflow*", "_62788__357"]
+reason = "revision B adds nine flops, the overflow flag of each ring engine (g_ring_engine[r].u_ring_engine overflow) and the readout's bit 44 (u_readout_mux word_overflow), as new sinks on existing clk leaves; no start cell has overflow in its name. The patch removes _62788__357, the tie cell that held rdo_data bit 44 at 0 behind its port buffer. It is named as in the base build that the patch ran on and must be renewed when the base is rebuilt"
 
 # SCAN
 [[inserted]]

@@ -30,12 +30,14 @@ report = "build/signoff/pcc_slice_eco2/report.json"
 
 # REVISION B
 # The ECO is a patch on revision A's routed top. Placement holds the slices and every other start cell
-# in place, so the cells that the patch removes are listed under except beside the new flops.
+# in place, so the cells that the patch removes are listed under except beside the new flops. They are
+# named as in the build of revision A's top that the patch ran on (5_5_revision_removed.txt of the
+# revision's folder).
 [frozen]
 start = "build/pcc_top_eco1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["*overflow*"]
-reason = "revision B adds seven flops as new sinks on existing leaves: bit 44 of each column's pair of slices (u_readout column_overflow), the sticky flag (u_readout overflow) and its clear (u_cfg_writer overflow_clear) on clk, and the flag's axil_clk copy (u_registers overflow_seen); no start cell has overflow in its name"
+except = ["*overflow*", "_25896_", "_25897_"]
+reason = "revision B adds seven flops as new sinks on existing leaves: bit 44 of each column's pair of slices (u_readout column_overflow), the sticky flag (u_readout overflow) and its clear (u_cfg_writer overflow_clear) on clk, and the flag's axil_clk copy (u_registers overflow_seen); no start cell has overflow in its name. The patch removes _25896_ and _25897_, two gates of the STATUS read data's bit 2. They are named as in the base build that the patch ran on, revision A's top, and must be renewed when that base is rebuilt"
 
 # SCAN
 [[inserted]]
