@@ -215,6 +215,132 @@ Top         18,469    18,414      18,377
 The built instance counts are those of the specification's floorplan tables
 (the routed slice, and the top after its clock tree).
 
+Layout
+------
+
+Each revision is patched into the routed database of the level before it.
+Revision A's top and revision B's slice start from the base, and revision B's
+top starts from revision A's top. The start database is only read. Each level
+has a folder of its own (``build/pcc_top_eco1``, ``build/pcc_slice_eco2`` and
+``build/pcc_top_eco2``), and make takes it through these steps:
+
+1. ``eco/instances.tcl`` lists the instances and masters of the start.
+2. ``eco/cones.py`` writes the patch, ``patch.tcl``.
+3. ``eco/revision.tcl`` applies the patch to the start, removes the logic that
+   no load reaches any more, places and repairs the new cells, joins new flops
+   to the clock and scan, and writes ``5_5_revision_placed.odb`` with the list
+   of nets to route.
+4. ``eco/held.py`` and ``eco/route_held.tcl`` route those nets in a scratch
+   route, and ``eco/route.tcl`` writes their wires into the placed database
+   (``5_5_revision.odb``).
+5. The level's final stage (``flow/common/final.tcl``) adds fill and writes
+   ``6_final`` as database, netlist, DEF and parasitics, and
+   ``flow/common/gds.mk`` writes the GDS. Revision B's slice then gets its LEF
+   and its three Liberty views, each Liberty view written by an OpenROAD run
+   of its own corner.
+
+The bases are ``ECO_TOP_BASE`` and ``ECO_SLICE_BASE``, so the same steps run
+on a rebuilt or copied base without a change to the scripts.
+
+Patch
+~~~~~
+
+Registers keep their names from the RTL to the routed database, and gates and
+nets do not. The changed points (register inputs, block inputs and output
+ports) are therefore found on generic gates of the base and the revision RTL
+(``eco/logic.tcl``). These are synthesised without ABC and with the level's
+kept modules, so logic that the revision leaves alone keeps its structure. The
+mapped netlists cannot serve for this. Two syntheses of the unchanged base top
+through ABC gave different netlists, while two generic netlists of it were the
+same.
+
+The patch is the fan-in cone of each changed point in the revision's mapped
+netlist, down to registers, blocks and ports. A net of that cone is taken from
+the database instead where a net of the netlist behind the database has the
+same function and its driver still stands in the database under its name with
+the same function. Equal structure decides at once. Otherwise the pair must
+agree on 4,096 random patterns and then be proved by a SAT sweep in ABC
+(``&fraig``), and a pair that is not proved is copied. A changed point whose
+new function equals its own old net keeps that net. This is why revision A
+rewires only 10 of the compare's 60 changed register inputs, the 7 of
+``best_angle`` and 3 of ``best_ring``. The 50 of ``best_magnitude`` keep their
+nets, since the magnitude is the same whichever candidate wins a tie.
+
+The base's 7 flops of ``u_compare.best_key`` hold the angle and are
+``u_compare.best_angle`` in revision A's netlist. The patch renames them in
+place (``ECO_RENAME`` in ``eco/eco.mk``), since the equivalence check pairs
+registers by name. Revision B's top starts from the renamed flops and needs no
+rename. A net is compared by the names of its pins, so every net of a renamed
+flop counts as changed and is routed again, two clock leaves among them.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Cells whose outputs reach no load after the rewiring are removed, back to
+  registers, blocks and ports.
+- A new cell is put at the mean place of the cells that it connects.
+- A new flop is the SDFH of its drive. It joins the leaf net of its clock
+  whose flops stand nearest, between two flops of that leaf that follow one
+  another on their chain. No clock buffer is added, and both chain neighbours
+  share its clock arrival. It takes the scan enable of the flop before it.
+- Repair runs on placement parasitics (slew, hold, then setup, with the
+  margins of the ECO pass). Every net whose pins did not change is held by
+  dont_touch, and so is every cell without a pin on a changed net.
+- A cell of the start that repair sized or swapped to another flavour takes
+  its master back, since the legalizer would otherwise be free to move or turn
+  it. Its nets are routed again. This can undo a repair on that cell.
+- The new cells are legalized with every cell of the start locked in its
+  place. A renamed register is locked like the others.
+
+The chain tables of the scan check are traced from the databases, so no chain
+file is edited. ``make eco2-scan-check`` gives the top of revision B the chains
+of revision B's slice.
+
+Routing
+~~~~~~~
+
+A net is routed again when its pins changed, when it belongs to a restored
+cell, or when it has no wire. Nets without a wire are looked for once more
+after the incremental global route, which can drop the wire of an unchanged
+net, as the ECO pass found on the slice (run record "Both levels on the 46%
+outline", section Slice).
+
+We route these nets in a scratch route, a separate OpenROAD run that reads a
+DEF of the patched database. In that DEF every other net is a special net made
+of the rectangles and vias of its wires, which the router keeps as they are.
+Nets whose wires on M1 or M2 pass within 0.1 um of a new cell are routed again
+too, since a held wire there can block the new cell's pins. Supplies and nets
+under a non-default rule (the clock tree) are always held. A new wire
+therefore keeps the technology's spacing from a clock wire, but not the
+doubled spacing of the clock's rule. Signal routes stay on M2 to the level's
+top layer (M7 at the top, M6 in the slice), and the global router's headroom
+layer is left out. The scratch route's wires are then encoded into the patched
+database wire by wire.
+
+In the scratch route the router does not check corner spacing against the
+held shapes, as on the slice's held fix passes (same run record and section).
+
+``ECO_ROUTE`` selects the route. With ``held`` (the default) the route is the
+scratch route above. With ``changed`` the changed nets are routed in the
+patched database itself, whose first pass then works over the whole die. With
+``all`` every signal wire is removed and the level is routed again from the
+guides.
+
+Checks
+~~~~~~
+
+``eco/changes.tcl`` compares a revision's final database with its start. It
+counts added, removed, resized (master changed) and moved instances, with fill
+and decap cells left out, and fails when their sum exceeds 1% of the start's
+instances. ``make eco-changes-fails`` moves every fiftieth cell of the base top
+by one site and must see the check fail.
+
+The cells that a patch removes stand in the [frozen] ``except`` list of the
+revision's configuration beside the new flops, and revision A's list also
+holds the renamed flops under both names. The removed cells are named as in
+the build that the patch ran on (``5_5_revision_removed.txt`` in the
+revision's folder), and the list must be renewed when that build is rebuilt.
+
 Targets
 -------
 
@@ -232,7 +358,22 @@ Target                        Result
                               which must fail
 ``eco2-reset-check``          four-state reset of revision B's synthesised netlists
 ``eco2-reset-check-fails``    the frozen reset bench on revision B's slice, which must fail
+``eco1-layout``               ``build/pcc_top_eco1/6_final.{odb,gds,v,def,spef}``
+``eco2-slice-layout``         ``build/pcc_slice_eco2/6_final.{odb,gds,v,def,spef}``
+``eco2-slice-views``          revision B's ``pcc_slice.lef`` and ``pcc_slice_{ss,tt,ff}.lib``
+``eco2-layout``               ``build/pcc_top_eco2/6_final.{odb,gds,v,def,spef}`` and the
+                              slice's views
+``eco1-changes``,             instances changed against the start, at most 1% of it
+``eco2-slice-changes``,       (``eco-changes`` runs all three)
+``eco2-changes``
+``eco-changes-fails``         the changes check on a top with 2% of its cells moved, which
+                              must fail
+``eco1-scan-check``,          the scan check on each revision's routed levels
+``eco2-scan-check``
 ============================  ==============================================================
+
+The layout targets start from ``ECO_TOP_BASE`` and ``ECO_SLICE_BASE``, which
+are ``build/pcc_top`` and ``build/pcc_slice`` unless set.
 
 A copy is remade only when a frozen source or a patch changes in content, and a
 netlist or bench only when the copy's files do. None of these targets runs in CI.
@@ -270,8 +411,127 @@ in ``symbols``. The revised benches also passed with seeds 21 to 23 for
 ``symbols``, ``ties``, ``random``, ``framing``, ``registers`` and ``resets``,
 and the slice bench with seeds 2 to 5.
 
-The layout part was not run at this stage: no routed database, GDS or
-parasitics of either revision exists yet, so gate simulation, equivalence,
-``rtl``, ``frozen``, structure, crossings, timing, layout, DRC, LVS and levels
-were not run. The reference model in Python knows revision A's order but not
-the overflow flag, which only the bench model predicts.
+The reference model in Python knows revision A's order but not the overflow
+flag, which only the bench model predicts.
+
+Layout runs
+~~~~~~~~~~~
+
+The layout stages have been tried only on the m5 build, the layout of
+m4-slice-signoff and m5-top-nodrc, whose slice is 131.76 x 263.52 um. The base
+top was that build's top after its ECO pass and drive stage. No layout of the
+current outline has been patched, and neither revision is signed off. Every
+OpenROAD run used 4 threads.
+
+The patches, from the log of ``eco/cones.py``:
+
+=============  ===============  ===========  ==========  ===============  ============
+Level          Changed points   New flops    Cells in    Net pairs        Cells added
+                                             the cones   proved equal     by the patch
+=============  ===============  ===========  ==========  ===============  ============
+Top, A         60 (10 rewired)  0            443         190 of 248       61
+Slice, B       1 port           9            1,993       1,222 of 1,249   165
+Top, B         1 (bit 2 of      7            37          6 of 8           14
+               the read data)
+=============  ===============  ===========  ==========  ===============  ============
+
+The stages, from their logs, and their changes against the start
+(``make eco1-changes``, ``eco2-slice-changes`` and ``eco2-changes``):
+
+=============================  ============  ============  ============
+                               Top, A        Slice, B      Top, B
+=============================  ============  ============  ============
+Cells after repair             71            181           69
+Cells without a load removed   24            1             2
+Cells given back their master  1             not counted   2
+Nets changed                   120           366           103
+Nets routed in the scratch     325           909           352
+Violations by iteration        1,060, 282,   3,056, 462,   1,008, 78,
+                               219, 11, 4,   244, 56, 4,   35, 4, 3,
+                               4, 0          4, 0          3, 0
+Pin access in the scratch      37 s          5.1 min       41 s
+Detailed route in the scratch  2.4 min       19.2 min      9.7 min
+Router's peak memory           3.9 GB        20.5 GB       6.5 GB
+Added, removed, resized,       71, 31, 0, 0  181, 1, 0, 0  69, 2, 0, 0
+moved
+Limit (1% of the start)        557           874           558
+Worst setup slack, SS (flow)   -89.4 ps      +11.1 ps      -74.1 ps
+Worst hold slack, FF (flow)    +8.5 ps       -0.4 ps       +8.2 ps
+=============================  ============  ============  ============
+
+The cells after repair are the patch's cells, the new flops and repair's
+buffers, and on revision A's top also the 7 renamed flops. Revision A's
+changes count those flops once as removed and once as added. In the DEFs they
+stand at the base's places and orientations. The slice's patch stage ran
+before the stage gave repaired cells of the start their master back, and its
+changes check found no resized cell. On the tops, the chain from patch to GDS
+took about 7 min (revision A) and 14 min (revision B) by the times of its
+files. The slice's chain ran in parts and was not timed as a whole.
+
+The slacks are those of the final stage's report. The start databases read
+-72.5 ps and +4.9 ps (top) and +12.9 ps and +4.1 ps (slice). On revision A's
+top the worst setup path is the base's, from ``rst_n_q`` to the slices'
+``rst_n`` input, at -89.4 ps against -72.5 ps. Its cells are the same, but its
+launch clock arrives 18.2 ps later (738.1 ps against 719.9 ps), and the cause
+of that shift has not been found. Revision A puts the angle's rank into the
+compare's one-cycle loop, which now misses setup by up to 78.3 ps
+(``best_angle[1]``). The flow's report of the base top does not list that loop
+among its five worst paths, the fifth of which reads -1.5 ps, and sign-off read
+-11.0 ps on it (m5-top-sdc). Repair of the new cells alone does not close it.
+On revision B's top the worst setup path ends at ``best_angle[1]``, at
+-74.1 ps. The slice misses hold by 0.4 ps on a scan path from ``u_seed_unit``
+into a phase lane of ring engine 5, whose net the stage did not route again.
+
+``make eco1-scan-check`` and ``make eco2-scan-check`` passed at both levels.
+Revision A's top has 122,069 flops on its 8 chains over the base slice's
+14,787, and revision B's top has 122,148 over its slice's 14,796.
+
+Sign-off, each run with ``--only`` and ``-j 4`` on the revision's final
+database:
+
+======================  ==============  =====================================================
+Configuration           Checks          Result
+======================  ==============  =====================================================
+``pcc_slice_eco2``      equiv, frozen   pass: 14,796 registers, 560 outputs and 1,168 macro
+                                        inputs proved (61 s), 181 cells added, 1 removed, 0
+                                        moved, 886 nets routed again (93 s)
+``pcc_top_eco1``        equiv, frozen   pass: 3,773 registers, 1,099 outputs and 5,912 macro
+                                        inputs proved (34 s), 71 added, 31 removed, 0 moved,
+                                        338 nets routed again (52 s)
+``pcc_top_eco2``        equiv, frozen   pass: 3,780 registers, 1,099 outputs and 5,912 macro
+                                        inputs proved (36 s), 69 added, 2 removed, 0 moved,
+                                        345 nets routed again (57 s)
+``pcc_slice_eco2``      routing         fail: no open and no short in 84,608 signal nets, none
+                                        above M6, and 151 corner-spacing errors on M2 to M5
+                                        (652 s, 14 GB)
+``pcc_top_eco1``        routing         fail: 1 of 36,686 signal nets open (``_12917_``), 41
+                                        corner-spacing errors on M2 to M4, and the base's 148
+                                        nets on M8, above M7 (475 s, 11 GB)
+======================  ==============  =====================================================
+
+Each of the slice's 151 corner-spacing errors pairs a net of the scratch route
+with a held net. The 41 of revision A's top lie at the compare, between x = 285
+and 290 um. The held route is therefore not clean on either
+level. The run record of the 46% outline names the next step, which is to
+hold those wires as regular fixed nets in the scratch route or to route the
+changed nets' neighbours again with them. Neither has been tried on the
+revisions. The nets on M8 that the report names are held
+nets, and the base top had 148 nets on M8 as well (m5-top-nodrc).
+
+The open net ``_12917_`` joins two cells of the start, ``_25145_`` and
+``_25146_``. It has its wires in the base, it has none in revision A's final
+database, and it was not among the nets that the stage routed. A later run of
+the patch stage listed it among the changed nets, but that run was stopped in
+its scratch route, so no routed database has it yet.
+
+The scripts have changed since these runs, and the changes have not been run
+on the revisions. ``eco/held.py`` now ends each written path at its via, the
+scratch route does nothing when no net is left, the patch stage looks for
+nets without a wire again after the incremental global route, and the
+legalizer keeps a renamed register locked.
+
+Not run on the revision layouts: routing on revision B's top, and on all
+three every other layout check of sign-off, among them gate simulation,
+``rtl``, structure, crossings, timing across corners, parasitics, antenna, DRC,
+LVS, power, IR and levels. The flow's timing above is the only timing of the
+revision layouts.
