@@ -54,6 +54,25 @@ if {$repair} {
   legalize
 }
 
+# DELAY AT NAMED PINS
+# A last hold miss that sign-off names gets one buffer ahead of its pin, where a repair pass would
+# also act on every endpoint that the flow's own view reads short (ECO_DELAY_PINS, unescaped names,
+# and ECO_DELAY_CELL).
+if {[info exists ::env(ECO_DELAY_PINS)]} {
+  set eco_delay_cell $::env(ECO_DELAY_CELL)
+  set delayed 0
+  foreach name [regexp -all -inline {\S+} $::env(ECO_DELAY_PINS)] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} { error "eco: no pin $name to delay" }
+    # Without names of its own, insert_buffer crashed while naming the buffer
+    insert_buffer -buffer_cell [lindex [get_lib_cells $eco_delay_cell] 0] -load_pins $pin \
+      -buffer_name eco_${stage}_delay$delayed -net_name eco_${stage}_delay_net$delayed
+    incr delayed
+  }
+  legalize
+  puts "eco: $delayed pins delayed by $eco_delay_cell"
+}
+
 # NETS TO REROUTE
 # Repair and the incremental global route also drop the wires of some nets whose pins end up as they
 # were, so nets left without a wire are counted with the changed ones, after the global route.
@@ -71,6 +90,16 @@ foreach net [$block getNets] {
   } elseif {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unwired
     lappend reroute $name
+  }
+}
+# Neighbours that sign-off found too close to a net of the pass are routed again with it
+# (ECO_REROUTE_NETS, unescaped names).
+if {[info exists ::env(ECO_REROUTE_NETS)]} {
+  foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)] {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq "NULL"} { set net [$block findNet $name] }
+    if {$net eq "NULL"} { error "eco: no net $name to route again" }
+    if {[lsearch -exact $reroute [$net getName]] < 0} { lappend reroute [$net getName] }
   }
 }
 

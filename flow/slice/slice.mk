@@ -90,7 +90,24 @@ $(eval $(call held_eco,$(SLICE_DIR),5_5_fix,5_4_fix,constraints/pcc_slice.func.s
 $(eval $(call held_eco,$(SLICE_DIR),5_6_fix,5_5_fix,constraints/pcc_slice.func.sdc,$(SLICE_ENV) ECO_REPAIR=0,\
   $(SLICE_STAGE),,$(SLICE_SETTINGS)))
 
-SLICE_FINAL_INPUT ?= 5_6_fix
+# The held passes leave corner spacing between their rerouted nets and the wires that they held, which
+# the scratch session's router does not check. The slice is then routed again from its guides
+# (flow/common/drc_repair.tcl), cells unchanged.
+$(SLICE_DIR)/5_7_drc.odb: $(SLICE_DIR)/5_6_fix.odb flow/common/drc_repair.tcl $(SLICE_STAGE)
+	STAGE_INPUT=5_6_fix.odb ECO_STAGE=5_7_drc $(SLICE_ENV) $(OPENROAD) \
+	  -log $(SLICE_DIR)/logs/5_7_drc.log flow/common/drc_repair.tcl
+
+# The route again read one hold miss at sign-off (dl_in[84] into its bus register, -1.3 ps at FF), and
+# it gets one buffer at the register, routed beside every other wire. That route left one corner
+# spacing at sign-off (m6-slice-signoff-5), against a net that is then routed again with it.
+SLICE_DELAY_PINS = u_bus_stage.dl_out[84]$$$$_DFF_P_/D
+SLICE_REROUTE_NETS = g_ring_engine[4].u_ring_engine/_3324_
+$(eval $(call held_eco,$(SLICE_DIR),5_8_hold,5_7_drc,constraints/pcc_slice.func.sdc,\
+  $(SLICE_ENV) ECO_REPAIR=0 ECO_DELAY_PINS='$(SLICE_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
+  ECO_REROUTE_NETS='$(SLICE_REROUTE_NETS)',\
+  $(SLICE_STAGE),,$(SLICE_SETTINGS)))
+
+SLICE_FINAL_INPUT ?= 5_8_hold
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/$(SLICE_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(SLICE_STAGE)
 	STAGE_INPUT=$(SLICE_FINAL_INPUT).odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log flow/common/final.tcl
 
