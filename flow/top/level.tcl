@@ -37,12 +37,50 @@ proc before_legalize {} { move_off_slices }
 # width of 0.032 um such a wire has 3.9 kOhm and 75 fF, and its far end missed the slew limit behind
 # any driver (0.640 ns behind a BUFx12f). The WIDTHTABLE allows 0.16 um, a fifth of the resistance,
 # and the spacing table wants 0.072 um beside it, so the rule takes four M7 tracks. Every signal net
-# whose pins reach past both the north and the south edge of a slice within its columns gets it.
+# whose pins reach past both the north and the south edge of a slice row gets it, wherever it passes
+# the row: a net from the south strip to the spine that ran 255 um down the middle channel on the lower
+# layers (res_ready into the sequencer) missed setup by 104.9 ps at the global route.
 # The global router stops with GRT-0229 (edge usage past its limit) when these nets carry the rule,
 # and its incremental routes during repair drop the rule net by net (GRT-0273), several seconds each.
 # It therefore routes every net at the default width, and the rule is set for the detailed router.
 # For the repair after the global route, M7 takes the wide wire's resistance instead, since the top's
-# long M7 wires are those across the slices.
+# long M7 wires are those across the slices. The global router takes some of these nets down a
+# channel or margin on M3 and M5 instead of over the slice (106 of 861 with more than 100 um there).
+# Such a net gets no rule and stays free, so that repair puts repeaters on it in the channel.
+proc crossing_nets {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $ys] < 2} continue
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $boxes {
+      if {$y0 > [$box yMin] || $y1 < [$box yMax]} continue
+      lappend nets $net
+      break
+    }
+  }
+  return $nets
+}
+
 proc assign_crossing_rule {} {
   global crossing_width crossing_spacing
   set block [ord::get_db_block]
@@ -51,49 +89,58 @@ proc assign_crossing_rule {} {
     create_ndr -name slice_crossing -width [list M7 $crossing_width] -spacing [list M7 $crossing_spacing]
     set rule [$block findNonDefaultRule slice_crossing]
   }
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
-  }
   set assigned 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      lappend xs $x
-      lappend ys $y
+  set low 0
+  foreach net [crossing_nets] {
+    set m7 0
+    set all 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set length [expr {max([$box dx], [$box dy])}]
+      incr all $length
+      if {[[$guide getLayer] getName] eq "M7"} { incr m7 $length }
     }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$all > 0 && 2 * $m7 < $all} {
+      incr low
+      continue
     }
-    if {[llength $xs] < 2} continue
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
-    foreach box $boxes {
-      if {$x1 < [$box xMin] || $x0 > [$box xMax]} continue
-      if {$y0 > [$box yMin] || $y1 < [$box yMax]} continue
-      if {[$net getNonDefaultRule] ne $rule} {
-        $net setNonDefaultRule $rule
-        incr assigned
-      }
-      $net setDoNotTouch 0
-      break
+    if {[$net getNonDefaultRule] ne $rule} {
+      $net setNonDefaultRule $rule
+      incr assigned
     }
+    $net setDoNotTouch 0
   }
   set total 0
   foreach net [$block getNets] { if {[$net getNonDefaultRule] eq $rule} { incr total } }
-  puts "slice crossing rule: $assigned nets newly assigned, $total in all"
+  puts "slice crossing rule: $assigned nets newly assigned, $total in all, $low routed mostly below M7 left free"
+}
+
+# STRONG DRIVERS
+# The wide wire has a fifth of the resistance but more capacitance, and a buffer sized for a short
+# segment then drives the whole crossing: on the 131.76 um slices, behind a BUFx2, 259 pins read up
+# to 862 ps of slew after the ECO pass at the minimum width, and the drive stage that swapped them
+# routed every net again. Each buffer that drives a crossing net becomes the drive buffer before the
+# repair after the global route, so that the repair and the legalizer see it. Held from resizing, the
+# buffers also kept repair from buffering the nets, and 111 pins read up to 869 ps at the global route.
+proc strong_crossing_drivers {} {
+  global eco_drive_buffer
+  set strong [[ord::get_db] findMaster $eco_drive_buffer]
+  if {$strong eq "NULL"} { error "no master $eco_drive_buffer" }
+  set swapped 0
+  set others {}
+  foreach net [crossing_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { lappend others "[$net getName] (port)"; continue }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx(\d+)} $master -> size]} { lappend others "[$net getName] ($master)"; continue }
+    if {$size < 12} {
+      $inst swapMaster $strong
+      incr swapped
+    }
+  }
+  puts "slice crossing drivers: $swapped buffers to $eco_drive_buffer, [llength $others] nets driven otherwise"
+  foreach entry $others { puts "slice crossing drivers: left $entry" }
 }
 
 # While the rule is off, its nets are held from repair, so that an ECO pass keeps their wires and
@@ -123,8 +170,15 @@ proc crossing_wire_rc {} {
 }
 
 proc before_route {} { clear_crossing_rule }
-proc after_route {} { assign_crossing_rule }
-proc before_repair {} { crossing_wire_rc }
+proc after_route {} {
+  global crossing_rule
+  if {$crossing_rule} { assign_crossing_rule }
+}
+proc before_repair {} {
+  global crossing_rule
+  if {$crossing_rule} { crossing_wire_rc }
+  strong_crossing_drivers
+}
 
 # The top's own flops on chains 0 to 6 stand in the north strip, the spine and the middle channel, none
 # in the south strip, so a scan_out pin on the south edge ended its chain about 280 um from the nearest
