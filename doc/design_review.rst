@@ -194,13 +194,19 @@ last column.
        its far end missed the slew limit (0.640 ns on 138 pins), and five
        slice inputs missed setup by up to 72.5 ps (m5-top-nodrc).
      - serious
-     - Every net whose pins reach past a slice's north and south edges within
-       its columns carries a 0.16 um M7 rule with 0.072 um spacing (a fifth
-       of the resistance, four tracks). Repair after the global route
-       estimates M7 at that resistance, and an ECO pass keeps those wires.
-     - 1,073 nets carry the rule on the 46% top. The route and sign-off of
-       that top have not run yet, so the slew and setup rows stay in
-       ``signoff/pending``.
+     - Every net whose pins reach past a slice row's north and south edges
+       gets a BUFx12f driver ahead of the repair after the global route. A
+       0.16 um M7 rule with 0.072 um spacing (a fifth of the resistance, four
+       tracks) is scripted but off: with it on 983 nets the detailed router
+       reached 40% of its first pass in 64 minutes with 13,463 violations,
+       and with M7 held back to a quarter in the global route, which the
+       detailed router then took cleanly, the global router sent 106 to 109
+       of the nets down the channels on M3 and M5, where repair cannot
+       buffer them (up to 869 ps of slew and -72.7 ps at the global route,
+       -204.7 ps in a second build).
+     - Open. The slew and setup rows stay in ``signoff/pending`` with the
+       figures of the top's sign-off on this outline (run record "Closure on
+       the 46% outline").
    * - R20
      - The top's ECO pass and drive stage routed with the global router's
        headroom layer still in the detailed router's range, and 148 nets ran

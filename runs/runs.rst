@@ -682,6 +682,72 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 13,463 at 40%
      - n/a
      - n/a
+   * - m6-slice-route-2
+     - 6fe25a2
+     - pcc_slice
+     - route again from the guides after the held fix passes (5_7_drc), 30 min, 29.5 GB
+     - +16.0
+     - 0
+     - -22.8 (flow's view)
+     - n/a
+     - 0
+     - 14,749
+     - 45.8%
+   * - m6-slice-signoff-5
+     - 6fe25a2
+     - pcc_slice
+     - sign-off after the route again and one hold buffer (5_8_hold): FAIL on one corner spacing on M3 against a held neighbour, and on the pending deck row that no longer fails; every other check passes
+     - +16.0
+     - 0
+     - +2.6
+     - n/a
+     - 1
+     - 14,749
+     - 45.8%
+   * - m6-slice-signoff-6
+     - 6fe25a2
+     - pcc_slice
+     - sign-off with that neighbour routed again in the held pass: no marker in the router's rules or the deck; FAIL only on the two pending rows that no longer fail
+     - +16.0
+     - 0
+     - +2.6
+     - n/a
+     - 0
+     - 14,749
+     - 45.8%
+   * - m6-slice-signoff-7
+     - 13c3ed4
+     - pcc_slice
+     - full sign-off with the slice's pending rows removed: SIGNOFF PASS, recorded in signoff.csv
+     - +16.0
+     - 0
+     - +2.6
+     - n/a
+     - 0
+     - 14,749
+     - 45.8%
+   * - m6-top-grt-3
+     - (work tree)
+     - pcc_top
+     - global route with M7 held back to a quarter and the crossing rule on: 106 to 109 crossing nets sent down the channels on M3 and M5; rule turned off
+     - -72.7
+     - n/a
+     - -106.0 (not repaired)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - m6-top-route-2
+     - (work tree)
+     - pcc_top
+     - detailed route after m6-top-grt-2 was routed globally again with M7 held back to a quarter and the rule on 983 nets: 10% of the first pass in 10.5 min with 125 violations, 20% in 19 min with 1,148; stopped for machine time
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,148 at 20%
+     - n/a
+     - n/a
 
 Records:
 
@@ -698,5 +764,7 @@ Records:
   smaller outline.
 - ``m6_outline.rst``: both levels on the 46% outline, the slice's held fix passes, the
   top's channels and the nets across the slices.
+- ``m6_closure.rst``: the slice routed again after its held passes and signed off, and
+  the top's nets across the slices routed at the minimum width.
 - ``flat_timing_m6.rst``: flat timing of the m5 layout against the top's sign-off, the
   slice's views with their derates, and the top's tree target for the slices.

@@ -120,8 +120,7 @@ proc assign_crossing_rule {} {
 # segment then drives the whole crossing: on the 131.76 um slices, behind a BUFx2, 259 pins read up
 # to 862 ps of slew after the ECO pass at the minimum width, and the drive stage that swapped them
 # routed every net again. Each buffer that drives a crossing net becomes the drive buffer before the
-# repair after the global route, so that the repair and the legalizer see it. Held from resizing, the
-# buffers also kept repair from buffering the nets, and 111 pins read up to 869 ps at the global route.
+# repair after the global route, so that the repair and the legalizer see it.
 proc strong_crossing_drivers {} {
   global eco_drive_buffer
   set strong [[ord::get_db] findMaster $eco_drive_buffer]

@@ -64,8 +64,9 @@ set grt_iterations 30
 # 40% of its first pass after 64 minutes with 13,463 violations. With M7 held back to a quarter in the
 # global route it started cleanly, but the global router then took 106 to 109 of the nets down the
 # channels on M3 and M5, where the repair's buffers on the Steiner points over the slice cannot serve
-# them (up to 1.24 ns of slew and -204.7 ps at the global route). The rule is off until one of the two
-# is solved, and the nets run at the minimum width behind strong drivers.
+# them (111 pins up to 869 ps of slew and -72.7 ps at the global route, and -204.7 ps in a second
+# build). The rule is off until one of the two is solved, and the nets run at the minimum
+# width behind strong drivers.
 set crossing_rule 0
 set crossing_width 0.16
 set crossing_spacing 0.072
