@@ -77,3 +77,56 @@ built at 6fe25a2, and wrote its figures to ``signoff.csv``. IR drop is 0.860%
 on VDD and 1.022% on VSS, power 95.1 mW at TT, and the deck ran on 68 of the
 die's 338 windows, as sign-off draws them. The layout picture is
 ``pcc_slice_final_m6.png``.
+
+Top
+---
+
+About 900 top nets cross a slice row (983 in the m6-top-grt-2 build). They
+include the lower row's pilot beats (north strip to the spine, spine to the
+lower slices' pins), the configuration broadcast and the resets. Each runs about 255 um of M7 over a slice,
+where no cell can stand. Sign-off's extraction of the m5 top gave such a wire
+3.86 to 3.89 kOhm and 56 to 75 fF at the minimum width, which put its far end
+at 0.47 to 0.64 ns of slew against the limit of 0.32 ns.
+
+The 0.16 um M7 rule (a fifth of the resistance, four tracks a wire) did not
+get through the detailed router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Rule
+     - Detailed route, first pass
+     - Slack at the global route
+   * - M7 at the common adjustment (0.25)
+     - on 983 nets
+     - 10% in 16:49 min with 2,175 violations, 40% in 64 min with 13,463; stopped
+     - -104.9 ps (res_ready down the middle channel)
+   * - M7 held back to 0.75
+     - on 983 nets
+     - 10% in 10:29 min with 125 violations, 20% in 19 min with 1,148; stopped for machine time
+     - -72.7 ps, 111 pins up to 869 ps of slew
+   * - M7 held back to 0.75, second build
+     - on 819 nets
+     - not run
+     - -204.7 ps, up to 1.24 ns of slew
+
+The global router counts M7 at the minimum width, so at the common
+adjustment it packs six or seven crossing nets into a 0.57 um gcell column
+that holds two wide wires. Held back to a quarter, M7 gave guides that the
+detailed router could follow, but the global router then sent 106 to 109 of
+the nets down the channels on M3 and M5 (net15780: 115 um of M3 and 153 um of
+M5, 7 um of M7), where the repair's buffers, placed on the Steiner points over
+the slice, are moved to the slice's edge and cannot serve the route. A
+regional adjustment over the slices only read back a capacity 5.6 times the
+layer's own (-460.65% in the router's report) and was not used.
+
+The rule is therefore off (``crossing_rule 0``), and the crossing nets run at
+the minimum width behind BUFx12f drivers, set before the repair after the
+global route (181 buffers). The test for a crossing net now takes any net
+whose pins span a slice row, since res_ready ran 255 um down the middle
+channel without the rule. The top was built again on the signed-off slice's
+views: placed at +6.6 ps (TNS 0), global route with no overflow at -87.2 ps
+(TNS -515 ps, cfg_data[10] across the slices to all eight slices), and its
+detailed route was running when this record was written. Its held ECO pass,
+final stage and sign-off have not run.

@@ -748,6 +748,28 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 1,148 at 20%
      - n/a
      - n/a
+   * - m6-top-place-4
+     - 46432c4
+     - pcc_top
+     - placement on the signed-off slice's views, channels blocked to logic
+     - +6.6
+     - 0
+     - +14.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m6-top-grt-4
+     - 46432c4
+     - pcc_top
+     - global route with the crossing rule off and BUFx12f drivers on the nets across the slice rows (hold repaired in the ECO pass)
+     - -87.2
+     - -515
+     - -57.4 (not repaired)
+     - 0
+     - n/a
+     - n/a
+     - 84% (slices included)
 
 Records:
 

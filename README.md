@@ -10,26 +10,19 @@ It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 
 The slice has been rebuilt on the outline of the specification's 46%
 utilization, 127.44 x 254.88 um (from 131.76 x 263.52 um), and routes at
-45.8%. Its full `signoff run` after three held fix passes (m6-slice-signoff-4)
-passes setup (+14.2 ps), hold (+4.6 ps), slew, port skew, LVS, parasitics, IR,
-power, coverage, mutants and equivalence, but reads **SIGNOFF FAIL** on corner
-spacing: 38 M2, 209 M3 and 1 M4 markers in the router's check (9 M2.S.6 and 35
-M3.S.6 in the deck), between the nets that the held passes routed again and
-the wires that they held as fixed shapes. The slice is **not signed off** on
-this outline; its last SIGNOFF PASS was on the 131.76 x 263.52 um outline
-(m4-slice-signoff). The earlier run (m6-slice-signoff-3) also found one net
-left unrouted and shapes lost in reordered wires, both now mended.
+45.8%. After its ECO pass and held fix passes it is routed again from its
+guides, and one last held pass mends a hold miss of 1.3 ps. Its full
+`signoff run` reads **SIGNOFF PASS** (m6-slice-signoff-7, commit 13c3ed4, on
+the databases built at 6fe25a2): setup +16.0 ps, hold +2.6 ps, no marker in
+the router's rules or the deck, IR 0.860% and 1.022%.
 
 The design as a whole is **not signed off**. The top has been floorplanned
 again on the new slice (554.04 x 574.56 um, against the 330,000 um2 goal) with
-7.56 um channels kept free of logic, and nets that cross a slice now carry a
-0.16 um M7 rule. It has been taken through its global route with no overflow,
-but not yet through its detailed route, ECO pass and sign-off on this outline,
-so its items stand in `signoff/pending`. The last sign-off of a top
-(m5-top-nodrc, on the 131.76 um slices) read SIGNOFF FAIL on `routing` and was
-open on setup and slew across the slices. The M8 routes and the narrow wires
-across the slices are addressed in the scripts (runs/m6_outline.rst), which
-have not been run to sign-off.
+7.56 um channels kept free of logic. Nets that cross a slice row run at the
+minimum width on M7 behind BUFx12f drivers, since the wide M7 rule did not
+route in the time at hand (runs/m6_closure.rst), so the top's slew and setup
+across the slices stay open in `signoff/pending`. See "What is closed and
+open" for the top's state at this commit.
 
 The RTL is frozen at commit 2f40d2d (the `rtl/` tree is unchanged since).
 Later RTL changes need a reason from a report, a review row or a failing
@@ -38,10 +31,12 @@ test.
 ## Targets and results
 
 Slice figures come from the slice of this outline, built in the work tree at
-commits 8bea857 (placement to the full ECO pass) and 5ee8d7d (the three held
-fix passes, final and GDS), and from its full `signoff run` (m6-slice-signoff-4).
-Top figures on this outline come from its placement, tree and global route at
-cc58539 (m6-top-grt-2). Top sign-off figures are those of the last top signed
+commits 8bea857 (placement to the full ECO pass), 5ee8d7d (the three held fix
+passes) and 6fe25a2 (the route again, the hold pass, final and GDS), and from
+its full `signoff run` at 13c3ed4 (m6-slice-signoff-7).
+Top figures on this outline come from its placement, tree and global route
+built in the work tree at 46432c4 on the signed-off slice's views
+(m6-top-grt-4). Top sign-off figures are those of the last top signed
 on the 131.76 um slices (m5-top-nodrc, config fc42203), since no top of this
 outline has reached sign-off. Other figures name their run in `runs/runs.rst`,
 and the runs are recorded in `runs/`. Placed slack is at SS with placement
@@ -54,16 +49,16 @@ only view are estimates.
 | Slice outline | at most 32,500 um2 (locked goal) | 127.44 x 254.88 um, 32,482 um2 | `pcc_slice.lef` |
 | Slice utilization | 46%, from 45 to 47% routed | 45.8% routed (43.2% placed) | `make targets-check`, m6-slice-place |
 | Slice setup WNS at SS, placed | within 5% of the period (-47 ps) | -9.5 ps, TNS -18.8 ps | m6-slice-place |
-| Slice setup, sign-off (SS, FF, TT) | 0 ps or better | +14.2 ps | m6-slice-signoff-4 |
-| Slice hold, sign-off | 0 ps or better | +4.6 ps | m6-slice-signoff-4 |
-| Slice slew and port register skew | 0.32 ns, 47 ps | no pin over; port registers within 36.0 ps of the mean at SS | m6-slice-signoff-4 |
-| Slice router markers, DRC, LVS | none beyond stock classes | lvs and parasitics pass; corner spacing fails (router 38 M2, 209 M3, 1 M4; deck 9 M2.S.6, 35 M3.S.6), from the held fix passes (pending) | m6-slice-signoff-4 |
-| Slice IR drop | 2.0% | 0.860% VDD, 1.022% VSS | m6-slice-signoff-4 |
+| Slice setup, sign-off (SS, FF, TT) | 0 ps or better | +16.0 ps | m6-slice-signoff-7 |
+| Slice hold, sign-off | 0 ps or better | +2.6 ps | m6-slice-signoff-7 |
+| Slice slew and port register skew | 0.32 ns, 47 ps | no pin over (worst 0.307 ns); port registers within 32.2 ps of the mean at SS | m6-slice-signoff-7 |
+| Slice router markers, DRC, LVS | none beyond stock classes | none; lvs and parasitics pass | m6-slice-signoff-7 |
+| Slice IR drop | 2.0% | 0.860% VDD, 1.022% VSS | m6-slice-signoff-7 |
 | Top outline | at most 330,000 um2 (locked goal) | 554.04 x 574.56 um, 318,330 um2 | m6-top-grt-2 |
 | Inter-slice channels | 12 um at most | 7.56 um (7.536 and 7.584 um as placed) | floorplan check, CI |
-| Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -51.2 ps, misses (channels blocked to logic; +1.7 ps with logic in them, which then overflowed in global route) | m6-top-grt-2, m6-top-grt-1 |
-| Top global route | no overflow | 0 after 10 iterations | m6-top-grt-2 |
-| Top setup, sign-off | 0 ps or better | not run on this outline; -104.9 ps at its global route; -72.5 ps on five slice inputs on the m5 top (pending) | m6-top-grt-2, m5-top-nodrc |
+| Top setup WNS at SS, placed | within 5% of the period (-47 ps) | +6.6 ps, TNS 0, on the signed-off slice's views (-51.2 ps on the views of the slice's first route) | m6-top-grt-4, m6-top-grt-2 |
+| Top global route | no overflow | 0 | m6-top-grt-4 |
+| Top setup, sign-off | 0 ps or better | not run on this outline; -87.2 ps at its global route (cfg_data across the slices); -72.5 ps on five slice inputs on the m5 top (pending) | m6-top-grt-4, m5-top-nodrc |
 | Top hold, sign-off | 0 ps or better | not run on this outline (repaired in the ECO pass); met on the m5 top | m5-top-nodrc |
 | Top slew | 0.32 ns at most | not run on this outline; 0.640 ns on 138 pins on the m5 top (pending) | m5-top-nodrc |
 | Top routing, DRC, LVS | none beyond stock classes, M7 at most | not run on this outline; 148 nets on M8 on the m5 top (pending) | m5-top-nodrc |
@@ -76,7 +71,7 @@ only view are estimates.
 | Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench); top 90% and 85%; every survivor caught by the activity check or proved equivalent | `signoff run --only mutants`, `make activity-check`, `make mutant-proofs` |
 | Scan shift through every chain | every flop on a chain, shifts through | passes on both routed levels of the m5 build (122,069 flops); not run on this outline | `make scan-check` |
 | Reset, four-state | no control output unknown after reset | passes on both routed levels of the m5 build; not run on this outline | `make reset-check-routed` |
-| Full sign-off | SIGNOFF PASS | slice FAIL on this outline (m6-slice-signoff-4, corner spacing of the held routes); PASS on the 131.76 um outline (m4-slice-signoff); top not run on this outline | m6-slice-signoff-4 |
+| Full sign-off | SIGNOFF PASS | slice PASS on this outline; top not signed off (see below) | m6-slice-signoff-7 |
 
 ### Size
 
@@ -112,26 +107,30 @@ Closed:
   (`make mutant-proofs`). Both are seen to fail on caught mutants.
 - Constraints for both levels in both modes. `signoff run --early` passes on
   the placed slice and the placed top in CI.
-- The slice on the 46% outline, through its full ECO pass and two held fix
-  passes that route only their changed nets beside every other wire. Its
-  timing, electrical, clock, LVS, IR and power checks pass in sign-off.
+- The slice on the 46% outline, signed off (SIGNOFF PASS, m6-slice-signoff-7)
+  after its full ECO pass, three held fix passes, a route again from its
+  guides (which clears the corner spacing that the held routes leave) and one
+  held pass for a last hold miss.
 - The utilization check holds the routed slice from 45 to 47%, and every own
   check has a failure demonstration (`...-fails` targets).
 - The top's floorplan on the new slice: 7.56 um channels on a 5.4 um column
-  grid, kept free of logic, and a global route with no overflow.
+  grid, kept free of logic, placed within 5% of the period (+6.6 ps) and
+  routed globally with no overflow.
 - The hand-off target (`make handoff`), which packages each revision's views
   with a manifest and fails on any missing or unsigned input.
 
 Open:
-- The top on the 46% outline: detailed route, ECO pass, final, sign-off and the
-  own checks on it (scan shift, reset, flat timing, targets). Its items stand
-  in `signoff/pending`. The crossing rule covers nets whose pins span a slice;
-  a net that runs the length of a slice in a channel (the worst setup path at
-  global route, -104.9 ps) does not carry it yet. A first detailed route
-  with the rule reached 40% of its first pass in 64 minutes with 13,463
-  violations and was stopped.
-- Placed WNS of the top misses 5% of the period (-51.2 ps) once the channels
-  are kept free of logic.
+- The top on the 46% outline. It has been placed, given its tree and routed
+  globally with no overflow on the signed-off slice (setup -87.2 ps and hold
+  -57.4 ps at the global route, before the ECO pass), and its detailed route
+  was running at this commit. Its ECO pass (held, reading its route's SPEF),
+  final stage, sign-off and the own checks on it (scan shift, reset, flat
+  timing, targets) have not run, and its items stand in `signoff/pending`.
+- Nets across a slice row. They run at the minimum width on M7 behind BUFx12f
+  drivers, and their slew (0.640 ns on 138 pins on the m5 top) and setup stay
+  open. The 0.16 um M7 rule is scripted but off: with it the detailed router
+  did not converge, and with M7 held back in the global route 106 to 109 of
+  the nets went down the channels on M3 and M5 (runs/m6_closure.rst).
 - Flat timing: the difference from the top's sign-off is explained and its
   fixes are in the views and the tree step (runs/flat_timing_m6.rst), but no
   top has been built with them.
