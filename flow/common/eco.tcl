@@ -103,6 +103,25 @@ if {[info exists ::env(ECO_REROUTE_NETS)]} {
   }
 }
 
+# Nets that the input's own route left in violation (ECO_DRC_REPORT, the router's final report) are
+# routed again with them. The top's route ended with shorts on M6 between channel nets and the slices'
+# edge straps, which its last passes did not clear.
+if {[info exists ::env(ECO_DRC_REPORT)]} {
+  set source [open $::env(ECO_DRC_REPORT)]
+  set text [read $source]
+  close $source
+  set marked 0
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[lsearch -exact $reroute [$net getName]] < 0} {
+      lappend reroute [$net getName]
+      incr marked
+    }
+  }
+  puts "eco: $marked nets of the route's violations routed again"
+}
+
 # HELD ROUTE
 # With ECO_ROUTE=held only the nets to reroute lose their wires, and they are routed in a scratch
 # session beside every other wire (eco/held.py, eco/route_held.tcl, eco/route.tcl).

@@ -69,8 +69,8 @@ only view are estimates.
 | Top power (TT, workload) | not specified | 773.0 mW on the m5 top (estimate) | m5-top-nodrc |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
 | Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench); top 90% and 85%; every survivor caught by the activity check or proved equivalent | `signoff run --only mutants`, `make activity-check`, `make mutant-proofs` |
-| Scan shift through every chain | every flop on a chain, shifts through | passes on both routed levels of the m5 build (122,069 flops); not run on this outline | `make scan-check` |
-| Reset, four-state | no control output unknown after reset | passes on both routed levels of the m5 build; not run on this outline | `make reset-check-routed` |
+| Scan shift through every chain | every flop on a chain, shifts through | passes on the signed-off slice of this outline (`make scan-check-slice`); the top passed on the m5 build (122,069 flops) and has not run on this outline | `make scan-check` |
+| Reset, four-state | no control output unknown after reset | passes on the signed-off slice of this outline (`make reset-check-routed-slice`); the top passed on the m5 build and has not run on this outline | `make reset-check-routed` |
 | Full sign-off | SIGNOFF PASS | slice PASS on this outline; top not signed off (see below) | m6-slice-signoff-7 |
 
 ### Size
