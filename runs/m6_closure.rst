@@ -127,6 +127,15 @@ global route (181 buffers). The test for a crossing net now takes any net
 whose pins span a slice row, since res_ready ran 255 um down the middle
 channel without the rule. The top was built again on the signed-off slice's
 views: placed at +6.6 ps (TNS 0), global route with no overflow at -87.2 ps
-(TNS -515 ps, cfg_data[10] across the slices to all eight slices), and its
-detailed route was running when this record was written. Its held ECO pass,
-final stage and sign-off have not run.
+(TNS -515 ps, cfg_data[10] across the slices to all eight slices). Its
+detailed route took 1 h 37 min and ended with two shorts on M6, where nets in
+the channels met the slices' edges (net21262 at g_slice[1], net22326 at
+g_slice[4])::
+
+    [INFO DRT-0199]   Number of violations = 7339.   (first pass)
+    [INFO DRT-0199]   Number of violations = 7.      (after 30 passes)
+    [INFO DRT-0199]   Number of violations = 2.      (after 64)
+
+The held ECO pass routes those nets again with its own (``ECO_DRC_REPORT``).
+That pass, the final stage and the top's sign-off were running when this
+record was written.

@@ -770,6 +770,17 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - n/a
      - n/a
      - 84% (slices included)
+   * - m6-top-route-3
+     - 46432c4
+     - pcc_top
+     - detailed route of m6-top-grt-4, nets across the slices at the minimum width: 7,339 violations after the first pass, 7 after 30, 2 M6 shorts left after 64 (channel nets against slice edges); 1 h 37 min on 8 threads beside a CI run and a slice sign-off, 23.6 GB peak
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2
+     - n/a
+     - n/a
 
 Records:
 

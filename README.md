@@ -121,11 +121,12 @@ Closed:
 
 Open:
 - The top on the 46% outline. It has been placed, given its tree and routed
-  globally with no overflow on the signed-off slice (setup -87.2 ps and hold
-  -57.4 ps at the global route, before the ECO pass), and its detailed route
-  was running at this commit. Its ECO pass (held, reading its route's SPEF),
-  final stage, sign-off and the own checks on it (scan shift, reset, flat
-  timing, targets) have not run, and its items stand in `signoff/pending`.
+  on the signed-off slice (setup -87.2 ps and hold -57.4 ps at the global
+  route, before the ECO pass; the detailed route ended with two M6 shorts at
+  slice edges, m6-top-route-3). Its held ECO pass, final stage and sign-off
+  were running at this commit and have no result here, and the own checks on
+  it (scan shift, reset, flat timing, targets) have not run. Its items stand
+  in `signoff/pending`.
 - Nets across a slice row. They run at the minimum width on M7 behind BUFx12f
   drivers, and their slew (0.640 ns on 138 pins on the m5 top) and setup stay
   open. The 0.16 um M7 rule is scripted but off: with it the detailed router
