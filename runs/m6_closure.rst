@@ -137,5 +137,15 @@ g_slice[4])::
     [INFO DRT-0199]   Number of violations = 2.      (after 64)
 
 The held ECO pass routes those nets again with its own (``ECO_DRC_REPORT``).
-That pass, the final stage and the top's sign-off were running when this
-record was written.
+It did not get that far. On the route's SPEF, written by a session of its own
+(``flow/common/extract.tcl``) since a held pass must not extract, the pass read
+-487.9 ps of setup and -457.8 ps of hold before any repair, at the readout's
+registers (``5_3_eco_before.txt``), against -87.2 and -57.4 ps at the global
+route. Hold repair then stopped with RSZ-0060 after 17,025 buffers::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 17025 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The cause is not found. The final stage and the top's sign-off have not run
+on this outline.

@@ -781,6 +781,17 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 2
      - n/a
      - n/a
+   * - m6-top-eco-1
+     - c239c84
+     - pcc_top
+     - held ECO pass on m6-top-route-3 reading the route's SPEF: -487.9 ps setup and -457.8 ps hold before repair (cause not found); hold repair stopped with RSZ-0060 after 17,025 buffers
+     - -487.9
+     - -486,482
+     - -457.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
