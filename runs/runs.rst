@@ -784,7 +784,7 @@ bank macro has only a typical view, so slack on its pins is an estimate.
    * - m6-top-eco-1
      - c239c84
      - pcc_top
-     - held ECO pass on m6-top-route-3 reading the route's SPEF: -487.9 ps setup and -457.8 ps hold before repair (cause not found); hold repair stopped with RSZ-0060 after 17,025 buffers
+     - held ECO pass on m6-top-route-3 reading the route's SPEF: -487.9 ps setup and -457.8 ps hold before repair, from one clock branch 274 um down the middle channel with no buffer; hold repair stopped with RSZ-0060 after 17,025 buffers
      - -487.9
      - -486,482
      - -457.8

@@ -127,9 +127,11 @@ Open:
   with RSZ-0060 after 17,025 buffers: on the route's SPEF, read from a
   session of its own, the pass saw -487.9 ps of setup and -457.8 ps of hold
   at the readout's registers before any repair, against -87.2 and -57.4 ps
-  at the global route. The cause is not found, and the final stage, sign-off
-  and the own checks on the top (scan shift, reset, flat timing, targets)
-  have not run on this outline. Its items stand in `signoff/pending`.
+  at the global route. The cause is one clock branch of the tree
+  (clknet_4_0_0_clk_regs) that runs 274 um down the middle channel with no
+  buffer, 593 ps to its leaf. The final stage, sign-off and the own checks on
+  the top (scan shift, reset, flat timing, targets) have not run on this
+  outline. Its items stand in `signoff/pending`.
 - Nets across a slice row. They run at the minimum width on M7 behind BUFx12f
   drivers, and their slew (0.640 ns on 138 pins on the m5 top) and setup stay
   open. The 0.16 um M7 rule is scripted but off: with it the detailed router
