@@ -152,8 +152,9 @@ database, so the SPEF is not the cause. The worst hold path shows it: the
 capture register's leaf buffer, clkbuf_leaf_181_clk_regs, reads 593 ps, most
 of it the wire of clknet_4_0_0_clk_regs before it. The tree builder put that
 branch's buffer in the spine and its 15 sinks in the south strip, 274 um
-apart down the middle channel (x from 279 to 306 um), with no buffer between,
-and the route took it partly off M7 there. The launch register's leaf sits at
-570 ps, so hold reads -457.8 ps and setup the mirror of it. Buffering such
-clock branches in the channel is the next step. The final stage and the top's
+apart down the middle channel (x from 279 to 306 um), with no buffer between.
+The launch register's leaf sits at 570 ps, so hold reads -457.8 ps. Setup
+reads -487.9 ps at the readout's sums (g_component[1].total), whose launch
+registers are likely on the same late branch, which was not traced. Buffering
+such clock branches in the channel is the next step. The final stage and the top's
 sign-off have not run on this outline.
