@@ -81,7 +81,7 @@ $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/common/extract.tcl $(TO
 	STAGE_INPUT=5_2_route.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_2_route_spef.log flow/common/extract.tcl
 
 $(eval $(call held_eco,$(TOP_DIR),5_3_eco,5_2_route,constraints/pcc_top.func.sdc,\
-  $(TOP_STAGE_ENV) ECO_DRC_REPORT=$(TOP_DIR)/reports/5_2_route_drc.rpt,\
+  $(TOP_STAGE_ENV) ECO_DRC_REPORT=$(TOP_DIR)/reports/5_2_route_drc.rpt ECO_CLOCK_SPAN=120,\
   $(TOP_STAGE) $(TOP_DIR)/5_2_route.spef,\
   $(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
 

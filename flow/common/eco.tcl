@@ -35,6 +35,46 @@ global_route -start_incremental
 # Port registers that the tree left early against the mean arrival get a later leaf (port_skew.tcl),
 # ahead of the repairs, which then see the new clock.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+
+# LONG CLOCK BRANCHES
+# The top's tree builder left a branch from the spine to the south strip, 274 um down the middle channel,
+# with no buffer (593 ps to its leaf). Each clock net whose pins span more than ECO_CLOCK_SPAN um up the
+# die gets BUFx12f repeaters spread along it at the x of its westmost pin, ahead of the repairs.
+if {[info exists ::env(ECO_CLOCK_SPAN)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$::env(ECO_CLOCK_SPAN) * $dbu}]
+  set repeater [lindex [get_lib_cells BUFx12f_ASAP7_75t_R] 0]
+  set added 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
+    set box [$net getTermBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {$height <= $span} continue
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set from_top [expr {$driver_y > ([$box yMin] + [$box yMax]) / 2}]
+    set count [expr {int($height / $span)}]
+    set name [$net getName]
+    for {set k 1} {$k <= $count} {incr k} {
+      set step [expr {$k * $height / ($count + 1)}]
+      set y [expr {$from_top ? [$box yMax] - $step : [$box yMin] + $step}]
+      set next eco_clock_${added}
+      insert_buffer -buffer_cell $repeater -net [get_nets $name] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${next}_buf -net_name ${next}_net
+      # insert_buffer appends a number to the names that it is given
+      set buffer NULL
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[string match ${next}_buf* [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
+      }
+      if {$buffer eq "NULL"} { error "eco: no repeater ${next}_buf on $name" }
+      set name [[[$buffer findITerm Y] getNet] getName]
+      incr added
+    }
+    puts "eco: clock net [$net getName] spans [expr {$height / $dbu}] um, $count repeaters"
+  }
+  if {$added > 0} { legalize }
+}
 if {$repair && [info exists eco_port_skew_clock] && $stage ne "5_4_eco_shift"} {
   source flow/common/port_skew.tcl
   delay_leaves [early_port_leaves $eco_port_skew_clock $eco_port_skew_window $eco_port_skew_margin]
