@@ -158,3 +158,36 @@ reads -487.9 ps at the readout's sums (g_component[1].total), whose launch
 registers are likely on the same late branch, which was not traced. Buffering
 such clock branches in the channel is the next step. The final stage and the top's
 sign-off have not run on this outline.
+
+A second ECO pass (commit f78ae18) puts BUFx12f repeaters on clock nets that
+span more than 120 um up the die, ahead of the repairs: three branches got
+five repeaters. Hold at the start of hold repair then read -147.5 ps, and the
+repair ended at -129.5 ps (rst_n_q) with 854 buffers, setup at -15.7 ps in the
+flow's view. Its held route of 2,442 nets ended with 7 violations in the
+scratch route, and the final stage and GDS were built on it.
+
+Sign-off's timing, electrical, clock and routing groups on that top
+(m6-top-timing-1, ``--only``, so no sign-off) read far worse than the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup, func SS
+     - -912.8 ps, 816 of 13,416 endpoints (spine_data[453] into g_slice[6] pil_data[133])
+   * - hold, func FF
+     - -208.1 ps, 397 endpoints (readout scan inputs)
+   * - output setup, func SS
+     - -541.7 ps, 7 of 1,081 (res_data)
+   * - slew, func SS
+     - 699 pins over 0.32 ns, worst 2.054 ns (wire20946/A)
+   * - port skew, clk SS
+     - 208.3 ps against 47.1 ps, 54 of 203 port registers
+   * - routing
+     - no open, no short, no net above M7; 475 corner spacing (81 M2, 385 M3, 7 M4, 1 M5, 1 M6) and 5 other M2 markers from the held route
+
+The held route is the likely cause of the slew and setup collapse (crossing
+nets that it routed again with detours), but that was not traced. The top is
+far from sign-off on this outline. The M8 routes of the m5 top are gone, so
+that pending row is removed.

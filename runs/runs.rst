@@ -792,6 +792,28 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - n/a
      - n/a
      - n/a
+   * - m6-top-eco-2
+     - f78ae18
+     - pcc_top
+     - held ECO pass with repeaters on three long clock branches: hold repair ended at -129.5 ps with 854 buffers (flow's view); held route of 2,442 nets ended with 7 violations; final and GDS built
+     - -15.7
+     - -7,373
+     - -129.5
+     - n/a
+     - 7
+     - n/a
+     - n/a
+   * - m6-top-timing-1
+     - f78ae18
+     - pcc_top
+     - sign-off's slack, electrical, clocks and routing groups on m6-top-eco-2 (--only): setup -912.8 ps (816 endpoints), hold -208.1 ps at FF, slew 2.054 ns on 699 pins, port skew 208.3 ps, 475 corner spacing markers, no opens, shorts or nets above M7
+     - -912.8
+     - -189,900
+     - -208.1
+     - n/a
+     - 480
+     - n/a
+     - n/a
 
 Records:
 

@@ -61,7 +61,7 @@ only view are estimates.
 | Top setup, sign-off | 0 ps or better | not run on this outline; -87.2 ps at its global route (cfg_data across the slices); -72.5 ps on five slice inputs on the m5 top (pending) | m6-top-grt-4, m5-top-nodrc |
 | Top hold, sign-off | 0 ps or better | not run on this outline (repaired in the ECO pass); met on the m5 top | m5-top-nodrc |
 | Top slew | 0.32 ns at most | not run on this outline; 0.640 ns on 138 pins on the m5 top (pending) | m5-top-nodrc |
-| Top routing, DRC, LVS | none beyond stock classes, M7 at most | not run on this outline; 148 nets on M8 on the m5 top (pending) | m5-top-nodrc |
+| Top routing, DRC, LVS | none beyond stock classes, M7 at most | no net above M7, no open or short; 475 corner-spacing markers from the held route; DRC deck and LVS not run on this outline | m6-top-timing-1 |
 | Flat timing across the hierarchy | 0 ps or better | not run on this outline; on the m5 layout func SS setup -92.4 ps, func FF hold -13.8 ps, shift FF hold -6.0 ps, explained in runs/flat_timing_m6.rst | `make flat-timing` |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
@@ -129,9 +129,13 @@ Open:
   at the readout's registers before any repair, against -87.2 and -57.4 ps
   at the global route. The cause is one clock branch of the tree
   (clknet_4_0_0_clk_regs) that runs 274 um down the middle channel with no
-  buffer, 593 ps to its leaf. The final stage, sign-off and the own checks on
-  the top (scan shift, reset, flat timing, targets) have not run on this
-  outline. Its items stand in `signoff/pending`.
+  buffer, 593 ps to its leaf. A second pass with repeaters on such branches
+  (m6-top-eco-2) ran to a final database, but sign-off's timing groups on it
+  (m6-top-timing-1, not a full run) read setup -912.8 ps, hold -208.1 ps,
+  slew 2.054 ns on 699 pins, port skew 208 ps and 475 corner-spacing markers
+  from its held route. The top is far from sign-off on this outline, and the
+  own checks on it (scan shift, reset, flat timing, targets) have not run.
+  Its items stand in `signoff/pending`.
 - Nets across a slice row. They run at the minimum width on M7 behind BUFx12f
   drivers, and their slew (0.640 ns on 138 pins on the m5 top) and setup stay
   open. The 0.16 um M7 rule is scripted but off: with it the detailed router
