@@ -214,7 +214,8 @@ last column.
      - serious
      - Every detailed route of the top, in the ECO pass and the drive stage
        too, sets the range to M2 to M7 first.
-     - The ``routing`` check of the top's next sign-off run, not run yet.
+     - The ``routing`` check of m6-top-timing-1 (sign-off's routing group on
+       the top of the 46% outline): no net above M7.
    * - R21
      - With 2.16 um channels, which the slices' halos fill, the top's clock
        trunk to the north strip crossed an upper slice unbuffered. The pilot
