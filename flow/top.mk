@@ -72,29 +72,21 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/common/grt.tcl $(TOP_STAGE)
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/common/droute.tcl $(TOP_STAGE)
 	STAGE_INPUT=5_1_grt.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_2_route.log flow/common/droute.tcl
 
-# The routed top goes through a held ECO pass: repair on the extracted wires and the port registers'
-# leaves, with only the changed nets routed again beside every other wire, and the crossing nets held
-# with their rule. The drive stage's strong buffers are set ahead of the repair after the global route
-# (level.tcl), so its full route again is gone. The top is then routed again from its guides, which
-# clears the corner spacing that the held route leaves (flow/common/drc_repair.tcl).
-$(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/common/extract.tcl $(TOP_STAGE)
-	STAGE_INPUT=5_2_route.odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_2_route_spef.log flow/common/extract.tcl
-
-$(eval $(call held_eco,$(TOP_DIR),5_3_eco,5_2_route,constraints/pcc_top.func.sdc,\
-  $(TOP_STAGE_ENV) ECO_DRC_REPORT=$(TOP_DIR)/reports/5_2_route_drc.rpt ECO_CLOCK_SPAN=120,\
-  $(TOP_STAGE) $(TOP_DIR)/5_2_route.spef,\
-  $(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
-
-$(TOP_DIR)/5_4_drc.odb: $(TOP_DIR)/5_3_eco.odb flow/common/drc_repair.tcl $(TOP_STAGE)
-	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_drc $(TOP_STAGE_ENV) $(OPENROAD) \
-	  -log $(TOP_DIR)/logs/5_4_drc.log flow/common/drc_repair.tcl
+# The routed top goes through one ECO pass: repair on its extracted wires, repeaters on long clock
+# branches and later leaves for early port registers, with the crossing nets held (level.tcl). Every
+# signal wire is then removed and the top is routed again from its guides. The held route of earlier
+# passes left 475 corner-spacing markers beside its special shapes, and the stage that routed the top
+# again after it doubled the time.
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/common/eco.tcl flow/common/port_skew.tcl $(TOP_STAGE)
+	STAGE_INPUT=5_2_route.odb ECO_STAGE=5_3_eco ECO_SDC=constraints/pcc_top.func.sdc ECO_CLOCK_SPAN=120 \
+	  $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_3_eco.log flow/common/eco.tcl
 
 # The shift-mode pass stays out of the chain: 'make $(TOP_DIR)/5_4_eco_shift.odb' runs a full pass.
 $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_DIR)/5_3_eco.odb flow/common/eco.tcl constraints/pcc_top.shift.sdc $(TOP_STAGE)
 	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_eco_shift ECO_SDC=constraints/pcc_top.shift.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
 	  -log $(TOP_DIR)/logs/5_4_eco_shift.log flow/common/eco.tcl
 
-TOP_FINAL_INPUT ?= 5_4_drc
+TOP_FINAL_INPUT ?= 5_3_eco
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
 	STAGE_INPUT=$(TOP_FINAL_INPUT).odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
 

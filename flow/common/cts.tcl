@@ -6,9 +6,13 @@ source flow/common/clock_report.tcl
 # CLOCK TREE
 set detached [detach_macro_clocks $tree_detached_masters $tree_detached_pins]
 repair_clock_inverters
+# A level may build its own trunk and name the nets below its taps, each of which gets a tree.
+set tree_nets {}
+if {[info commands before_tree] ne ""} { set tree_nets [before_tree] }
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}]
 attach_macro_clocks $detached $tree_attach
 legalize
 source flow/common/scan_reorder.tcl
@@ -40,6 +44,7 @@ if {[info exists ::env(BLOCK_CLOCK_REPORT)]} {
   }]
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $block_mean}]
   foreach {clock port} $tree_delayed_clocks { delay_tree_to $clock $port $target }
+  if {[info commands balance_tree] ne ""} { balance_tree $target }
   set level_mean [mean_register_arrival clk]
   foreach inst [get_cells $tree_block_instances] { delay_block_to $inst clk $level_mean $block_mean }
   legalize

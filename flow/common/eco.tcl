@@ -90,7 +90,11 @@ if {$repair} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
     -max_buffer_percent $max_hold_buffer_percent
   if {$stage ne "5_4_eco_shift"} { hold_scan_enable }
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffer_removal
+  # Pin swaps and clones disconnect pins of held nets, which stops the pass (ODB-0372), so a level
+  # that holds nets leaves them out (eco_setup_options).
+  set setup_options [expr {[info exists eco_setup_options] ? $eco_setup_options : {}}]
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffer_removal \
+    {*}$setup_options
   legalize
 }
 

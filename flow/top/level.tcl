@@ -168,7 +168,23 @@ proc crossing_wire_rc {} {
   puts [format "slice crossing rule: M7 estimated at %.3g per um" [expr {$resistance * $width / $crossing_width}]]
 }
 
-proc before_route {} { clear_crossing_rule }
+# With the rule off, an ECO pass holds every crossing net too. Repair buffered 545 of them at the
+# slice edges, where no buffer serves a wire over the slice, and the incremental global route took the
+# new nets down the channels on M3 (140 crossing nets ran mostly below M7 before that pass, 435 after).
+proc hold_crossing_nets {} {
+  set held 0
+  foreach net [crossing_nets] {
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "slice crossing nets: $held held from repair"
+}
+
+proc before_route {} {
+  global crossing_rule
+  clear_crossing_rule
+  if {!$crossing_rule && [info exists ::env(ECO_STAGE)]} { hold_crossing_nets }
+}
 proc after_route {} {
   global crossing_rule
   if {$crossing_rule} { assign_crossing_rule }
@@ -241,4 +257,172 @@ proc scan_outs_north {pilot_lo pilot_hi} {
     puts "scan_out\[$index\]: north edge at x = [format %.2f $x] um, tail [$north getName]"
   }
   puts "scan outs north: $moved pins moved"
+}
+
+# CLOCK TRUNK
+# The tree builder rooted the register tree in the spine and reached the south strip, 255 um away, by
+# branches down the middle channel: one ran 274 um with no buffer, 593 ps to its leaf, and the south
+# strip's registers came 216 ps after the mean. The top therefore gets its own trunk. From the clock
+# pin it runs up the middle channel with a repeater every tree_trunk_pitch um. The south strip is
+# tapped at the pin, the spine and the slices at the lower end of the upper row and the north strip at
+# the trunk's end, and the tree builder builds one tree below each tap. Each tap's registers are then
+# pushed back to the slices' insertion by a delay chain of their own (balance_tree).
+proc trunk_channel_x {} {
+  set block [ord::get_db_block]
+  set middle [expr {[[$block getDieArea] xMax] / 2}]
+  set best ""
+  foreach west [$block getInsts] {
+    if {![[$west getMaster] isBlock]} continue
+    set x0 [[$west getBBox] xMax]
+    set x1 ""
+    foreach east [$block getInsts] {
+      if {![[$east getMaster] isBlock] || [[$east getBBox] yMin] != [[$west getBBox] yMin]} continue
+      set edge [[$east getBBox] xMin]
+      if {$edge > $x0 && ($x1 eq "" || $edge < $x1)} { set x1 $edge }
+    }
+    if {$x1 eq ""} continue
+    set centre [expr {($x0 + $x1) / 2}]
+    if {$best eq "" || abs($centre - $middle) < abs($best - $middle)} { set best $centre }
+  }
+  if {$best eq ""} { error "clock trunk: no channel between two slices" }
+  return $best
+}
+
+proc trunk_buffer {name net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_trunk_buffer] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${name}_out]
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  return $out
+}
+
+proc before_tree {} {
+  global tree_trunk_clock tree_trunk_pitch tree_trunk_taps
+  if {![info exists tree_trunk_clock]} { return {} }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [clock_root_net $tree_trunk_clock]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend rows [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
+  }
+  set rows [lsort -integer -unique $rows]
+  lassign $rows lower_bottom lower_top upper_bottom upper_top
+
+  # SINKS BY TAP
+  set tap_sinks {south {} spine {} north {} slices {}}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend tap_sinks slices $iterm
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y < $lower_bottom} {
+      dict lappend tap_sinks south $iterm
+    } elseif {$y >= $upper_top} {
+      dict lappend tap_sinks north $iterm
+    } else {
+      dict lappend tap_sinks spine $iterm
+    }
+  }
+  foreach iterm [$root getITerms] { if {[$iterm isInputSignal]} { $iterm disconnect } }
+
+  # TRUNK
+  set x [trunk_channel_x]
+  set port [$block findBTerm $tree_trunk_clock]
+  set port_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2}]
+  set ends [dict create south [expr {($port_y + $lower_bottom) / 2}] \
+    spine [expr {($lower_top + $upper_bottom) / 2}] north [expr {($upper_top + [[$block getDieArea] yMax]) / 2}]]
+  set pitch [expr {$tree_trunk_pitch * $dbu}]
+  set net $root
+  set y [dict get $ends south]
+  set repeaters 0
+  set tap_nets {}
+  foreach tap {south spine north} {
+    set end [dict get $ends $tap]
+    set count [expr {max(0, int(ceil(($end - $y) / double($pitch))) - 1)}]
+    for {set k 1} {$k <= $count} {incr k} {
+      set net [trunk_buffer clk_trunk_$repeaters $net $x [expr {$y + $k * ($end - $y) / double($count + 1)}]]
+      incr repeaters
+    }
+    set y $end
+    foreach group [dict get $tree_trunk_taps $tap] {
+      set tap_net [trunk_buffer clk_tap_$group $net $x $y]
+      foreach iterm [dict get $tap_sinks $group] { $iterm connect $tap_net }
+      lappend tap_nets [$tap_net getName]
+      puts "clock trunk: tap $group at [expr {$y / double($dbu)}] um, [llength [dict get $tap_sinks $group]] sinks"
+    }
+  }
+  puts "clock trunk: $repeaters repeaters at x [expr {$x / double($dbu)}] um"
+  # The other clocks get their trees from their root nets as before.
+  foreach {clock port} $::tree_delayed_clocks { lappend tap_nets [[clock_root_net $port] getName] }
+  return $tap_nets
+}
+
+# Each tap's registers are pushed back to the target by a chain of delay buffers ahead of the tap.
+proc balance_tree {target} {
+  global tree_trunk_clock tree_trunk_taps
+  if {![info exists tree_trunk_clock]} return
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::tree_delay_buffer]
+  foreach group [concat {*}[dict values $tree_trunk_taps]] {
+    if {$group eq "slices"} continue
+    set tap [$block findInst clk_tap_$group]
+    set pins {}
+    foreach pin [all_registers -clock $tree_trunk_clock -clock_pins] {
+      if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend pins $pin }
+    }
+    # The tap's own registers: those whose clock traces back to it
+    set own {}
+    foreach pin $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        if {[$driver getInst] eq $tap} { lappend own $pin; break }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+      }
+    }
+    if {![llength $own]} { error "clock trunk: no registers behind clk_tap_$group" }
+    set chain 0
+    set step $::tree_delay_step
+    set mean [tree_mean $own]
+    puts [format "clock trunk: tap %s, %d registers at %.1f ps, target %.1f ps" $group [llength $own] $mean $target]
+    while {$mean < $target - $step / 2 && $chain < $::tree_trunk_delay_limit} {
+      set count [expr {$chain == 0 ? 1 : max(1, int(round(($target - $mean) / $step)))}]
+      for {set k 0} {$k < $count && $chain < $::tree_trunk_delay_limit} {incr k} {
+        set input [$tap findITerm A]
+        set net [$input getNet]
+        set buffer [odb::dbInst_create $block $master clk_tap_${group}_delay_$chain]
+        $buffer setLocation {*}[$tap getLocation]
+        $buffer setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block clk_tap_${group}_delayed_$chain]
+        $delayed setSigType CLOCK
+        $input disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $input connect $delayed
+        incr chain
+      }
+      estimate_parasitics -placement
+      set previous $mean
+      set mean [tree_mean $own]
+      if {$chain == 1} { set step [expr {max(5.0, $mean - $previous)}] }
+    }
+    puts [format "clock trunk: tap %s at %.1f ps after %d delay buffers" $group $mean $chain]
+  }
+}
+
+proc tree_mean {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
 }

@@ -100,7 +100,13 @@ set macro_clock_buffer BUFx4_ASAP7_75t_R
 # The top's trees are delayed to the slices' insertion, clk at its registers and axil_clk at the
 # crossing registers alike.
 set tree_block_instances {g_slice*}
-set tree_delayed_clocks {clk clk axil_clk axil_clk}
+set tree_delayed_clocks {axil_clk axil_clk}
+# clk runs on the top's own trunk (level.tcl), whose taps are balanced one by one.
+set tree_trunk_clock clk
+set tree_trunk_pitch 45                 ;# um between trunk repeaters
+set tree_trunk_buffer BUFx12f_ASAP7_75t_R
+set tree_trunk_taps {south {south} spine {spine slices} north {north}}
+set tree_trunk_delay_limit 40
 set tree_delay_buffer BUFx4_ASAP7_75t_R
 set tree_delay_step 20
 set tree_delay_limit 40
@@ -108,6 +114,7 @@ set hold_margin 10
 set max_hold_buffer_percent 30
 set eco_hold_margin 5
 set eco_setup_margin 15
+set eco_setup_options {-skip_pin_swap -skip_gate_cloning}
 set eco_slew_margin 20                  ;# percent
 # Sign-off's window for port registers is 5% of the period about the mean arrival; leaves whose port
 # registers come earlier than 10 ps inside it are delayed by one buffer in the ECO pass.
