@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. Rows R13 to R16 came from a second reading of the plan, row R17 from
-flat timing of the m5 layout, and rows R18 to R22 from the runs that took both
+flat timing of the m5 layout, and rows R18 to R23 from the runs that took both
 levels to the 46% outline. A row whose coverage has not run yet says so in the
 last column.
 
@@ -226,8 +226,9 @@ last column.
        5.4 um column grid), so clock and repair buffers stand between the
        slices, and soft blockages keep other logic out of them.
      - The top's tree stage: +1.2 ps setup and +5.0 ps hold with 7.56 um
-       channels (run record "Both levels on the 46% outline"). The global
-       route of that top still overflowed (501), so the route has not run.
+       channels (run record "Both levels on the 46% outline"). With soft
+       blockages over the channels the top then routed globally with no
+       overflow and in detail with no violation (m6-top-route-4).
    * - R22
      - The slice's clock insertion is 418 ps at SS routed and the top's tree
        then reaches about 790 ps, so 5% OCV acts on a long uncommon part and
@@ -240,3 +241,16 @@ last column.
        open.
      - ``make pcc_slice-clock-tree`` and the run record "Depth of the slice's
        clock tree".
+   * - R23
+     - The tree builder rooted the top's register tree in the spine and fed
+       the strips through the middle channel. One branch ran 274 um to the
+       south strip with no buffer, its leaf buffers read 1.1 ns of slew once
+       routed, and the top's ECO pass then needed 17,025 hold buffers and
+       stopped (m6-top-eco-1).
+     - serious
+     - ``clk`` runs on a trunk of repeaters up the middle channel with taps
+       for the south strip, the spine, the slices and the north strip. Each
+       tap gets its own tree and a delay chain to the slices' insertion.
+     - The top's tree stage: registers at 880 to 971 ps at SS, hold +5.8 ps
+       after the tree, and 2,450 hold buffers to +1.6 ps in the ECO pass
+       (run record "The top's clock trunk and ECO pass").

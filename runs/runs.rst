@@ -814,6 +814,72 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 480
      - n/a
      - n/a
+   * - m6-top-tree-2
+     - 849c894
+     - pcc_top
+     - clock tree on the top's own trunk (12 repeaters up the middle channel, taps for the south strip, spine, slices and north strip, one tree and one delay chain a tap) on m6-top-place-4: registers at 880 to 971 ps at SS, slices' pins at 451 to 540 ps
+     - -53.4
+     - -1,471
+     - +5.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m6-top-grt-5
+     - 849c894
+     - pcc_top
+     - global route of m6-top-tree-2, crossing rule off (hold repaired in the ECO pass; the worst hold is at two south-strip input registers)
+     - -60.2
+     - -390
+     - -65.8 (not repaired)
+     - 0
+     - n/a
+     - n/a
+     - 84% (slices included)
+   * - m6-top-grt-ndr
+     - 849c894
+     - pcc_top
+     - global route of m6-top-tree-2 with the 0.16 um M7 rule on 1,410 crossing nets before routing: 51 extra iterations in 52 min, the rule dropped on 14 nets (GRT-0273); stopped
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - n/a
+     - n/a
+   * - m6-top-route-4
+     - 849c894
+     - pcc_top
+     - detailed route of m6-top-grt-5: 7,902 violations after the first pass, 0 after the sixth; 1 h 13 min on 8 threads, 19.1 GB peak
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - m6-top-eco-3
+     - 849c894
+     - pcc_top
+     - ECO pass with 1,136 crossing nets held, then routed again from the guides: before repair -124.7 ps and hold -71.9 ps; 155 slew buffers, 2,450 hold buffers (+1.6 ps), setup repair to -32.2 ps (flow's view); route 0 violations; final and GDS built
+     - -32.2
+     - -45
+     - +1.6
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - m6-top-signoff-8
+     - 849c894
+     - pcc_top
+     - sign-off on m6-top-eco-3, every layout group but the DRC deck (--only): setup -316.9 ps at SS on 89 endpoints (one BUFx2 behind 233 um of M7), -90.0 ps at TT, met at FF; hold met everywhere (+8.6 ps at FF); slew 335 pins, worst 1.372 ns; port skew 60.1 ps; clock slew 99.1 ps at TT on 52 pins; routing, IR (0.43%) and LVS pass
+     - -316.9
+     - -1,881
+     - +8.6
+     - n/a
+     - 0
+     - 4,851
+     - 84% (slices included)
 
 Records:
 
@@ -834,3 +900,5 @@ Records:
   the top's nets across the slices routed at the minimum width.
 - ``flat_timing_m6.rst``: flat timing of the m5 layout against the top's sign-off, the
   slice's views with their derates, and the top's tree target for the slices.
+- ``m6_top_trunk.rst``: the top's clock trunk, its ECO pass with the crossing nets
+  held, and its sign-off without the DRC deck.

@@ -171,13 +171,33 @@ proc crossing_wire_rc {} {
 # With the rule off, an ECO pass holds every crossing net too. Repair buffered 545 of them at the
 # slice edges, where no buffer serves a wire over the slice, and the incremental global route took the
 # new nets down the channels on M3 (140 crossing nets ran mostly below M7 before that pass, 435 after).
+# The repair after the global route also put buffers in the channels beside a slice row, so a net can
+# run from such a buffer across most of the row: wire28013 at 529 um in the middle channel drove 233 um
+# of M7 into the spine, and the ECO pass then moved a BUFx2 for it to the north strip, which left a full
+# crossing behind the BUFx2 (1.37 ns of slew). Every signal net that lies over more than half of a slice
+# row's height is held.
 proc hold_crossing_nets {} {
-  set held 0
-  foreach net [crossing_nets] {
-    $net setDoNotTouch 1
-    incr held
+  set block [ord::get_db_block]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend rows [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] }
   }
-  puts "slice crossing nets: $held held from repair"
+  set rows [lsort -unique $rows]
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set box [$net getTermBBox]
+    foreach row $rows {
+      lassign $row y0 y1
+      set overlap [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+      if {2 * $overlap > $y1 - $y0} {
+        $net setDoNotTouch 1
+        incr held
+        break
+      }
+    }
+  }
+  puts "slice crossing nets: $held nets over half a slice row or more held from repair"
 }
 
 proc before_route {} {
