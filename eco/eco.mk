@@ -238,6 +238,33 @@ $(ECO2_DIR)/logic/pcc_slice.v: $(ECO2_SLICE_RTL) eco/logic.tcl $(SLICE_COMMON)
 $(ECO2_DIR)/logic/pcc_top.v: $(ECO2_TOP_RTL) eco/logic.tcl $(TOP_COMMON)
 	$(call eco_logic,$@,$(ECO2_TOP_RTL),pcc_top,pcc_slice,$(TOP_SETTINGS))
 
+# HELD ROUTE IN BANDS
+# The detailed router keeps the memory of every worker of a pass until the pass ends. With changed nets
+# all over the slice its first pass grew to 20 GB, so the nets are routed in ECO_ROUTE_BANDS bands of
+# equal count, by the mean height of their cells, each in a session of its own. A band's session holds
+# the wires of the bands below it, and the nets of the bands above it without wires.
+ECO_ROUTE_BANDS ?= 3
+ECO_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# Route a scratch DEF: folder, stage, block LEFs, settings, groups of nets that share a band
+define held_bands
+	rm -f $(1)/$(2)_wires.txt.new
+	previous=$(1)/$(2)_scratch.def; \
+	for band in $$(seq $(ECO_ROUTE_BANDS)); do \
+	  $(PYTHON) eco/bands.py --def $$previous --source $(1)/$(2)_scratch.def --nets $(1)/$(2)_routed.txt \
+	    --bands $(ECO_ROUTE_BANDS) --band $$band $(if $(5),--together $(5)) --tech-lef $(ECO_TECH_LEF) \
+	    --listing $(1)/$(2)_band$$band.txt --output $(1)/$(2)_band$$band.def || exit 1; \
+	  ECO_STAGE=$(2)_band$$band ECO_SCRATCH_DEF=$(1)/$(2)_band$$band.def \
+	    ECO_ROUTED_DEF=$(1)/$(2)_band$${band}_routed.def ECO_BLOCK_LEFS="$(strip $(3))" OUT_DIR=$(1) \
+	    SETTINGS=$(strip $(4)) $(OPENROAD) -log $(1)/logs/$(2)_scratch_$$band.log eco/route_held.tcl || exit 1; \
+	  $(PYTHON) eco/held.py wires --def $(1)/$(2)_band$${band}_routed.def --changed $(1)/$(2)_band$$band.txt \
+	    --tech-lef $(ECO_TECH_LEF) --output $(1)/$(2)_band$$band.wires || exit 1; \
+	  cat $(1)/$(2)_band$$band.wires >> $(1)/$(2)_wires.txt.new; \
+	  previous=$(1)/$(2)_band$${band}_routed.def; \
+	done
+	mv $(1)/$(2)_wires.txt.new $(1)/$(2)_wires.txt
+endef
+
 # One revision of one level: folder, start database, level, prefix, generic base, generic revision,
 # mapped revision, mapped netlists in the start database, LEFs, settings, SDC, environment of the stages,
 # block LEFs, renamed registers
@@ -264,13 +291,8 @@ $(1)/5_5_revision_scratch.def: $(1)/5_5_revision_placed.odb eco/held.py
 	  --cells $(1)/5_5_revision_cells.txt --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  --routed $(1)/5_5_revision_routed.txt --output $$@
 
-$(1)/5_5_revision_routed.def: $(1)/5_5_revision_scratch.def eco/route_held.tcl $(10)
-	ECO_STAGE=5_5_revision ECO_SCRATCH_DEF=$$< ECO_ROUTED_DEF=$$@ ECO_BLOCK_LEFS="$(strip $(13))" OUT_DIR=$(1) \
-	  SETTINGS=$(strip $(10)) $(OPENROAD) -log $(1)/logs/5_5_revision_scratch.log eco/route_held.tcl
-
-$(1)/5_5_revision_wires.txt: $(1)/5_5_revision_routed.def eco/held.py
-	$(PYTHON) eco/held.py wires --def $$< --changed $(1)/5_5_revision_routed.txt \
-	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $$@
+$(1)/5_5_revision_wires.txt: $(1)/5_5_revision_scratch.def eco/bands.py eco/held.py eco/route_held.tcl $(10)
+	$$(call held_bands,$(1),5_5_revision,$(13),$(10))
 
 $(1)/5_5_revision.odb: $(1)/5_5_revision_placed.odb eco/route.tcl \
     $(if $(filter held,$(ECO_ROUTE)),$(1)/5_5_revision_wires.txt)
