@@ -2,7 +2,7 @@
 import argparse
 import re
 
-from held import Net, entries, read_layers, rules, sections, shapes, via_metals
+from held import SPECIAL as SUPPLIES, Net, entries, read_layers, rules, sections, shapes, via_metals
 
 
 def heights(text, names):
@@ -73,9 +73,13 @@ def band(args):
     source = open(args.source).read()
     text = open(args.def_file).read()
     names = set(open(args.nets).read().split())
-    together = [line.split() for line in open(args.together)] if args.together else []
-    groups = band_nets(source, names, args.bands, together)
-    this = set(groups[args.band - 1])
+    released = set()
+    if args.only:
+        this = set(open(args.only).read().split()) - SUPPLIES
+        released = this - names
+    else:
+        together = [line.split() for line in open(args.together)] if args.together else []
+        this = set(band_nets(source, names, args.bands, together)[args.band - 1])
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     widths = read_layers(args.tech_lef)
     net_rules = rules(text, units)
@@ -84,7 +88,14 @@ def band(args):
     # Nets of earlier bands are held with their wires, and nets of later bands are held without any, so
     # that their pins belong to them and no other net takes them.
     nets, specials = sections(text)
-    held = [entry for entry in entries(specials.group(1)) if entry.split()[1] not in this] if specials else []
+    held = []
+    kept = []
+    for entry in entries(specials.group(1)) if specials else []:
+        if entry.split()[1] not in this:
+            held.append(entry)
+        elif entry.split()[1] in released:
+            # A held net that a band's route left in violation is routed again from its pins.
+            kept.append(re.match(r"-\s+\S+(\s+\(\s*\S+\s+\S+\s*\))*", entry).group(0) + " ;")
     wired = 0
     for entry in entries(nets.group(1)):
         net = Net(entry)
@@ -96,9 +107,9 @@ def band(args):
         held.append(special(net, rects, vias))
         wired += bool(net.statements)
     source_nets, _ = sections(source)
-    kept = [entry for entry in entries(source_nets.group(1)) if Net(entry).name in this]
+    kept += [entry for entry in entries(source_nets.group(1)) if Net(entry).name in this]
     if len(kept) != len(this):
-        raise SystemExit(f"bands: {len(this) - len(kept)} nets of band {args.band} are not in {args.source}")
+        raise SystemExit(f"bands: {len(this) - len(kept)} nets to route are not in {args.source}")
 
     special_text = f"SPECIALNETS {len(held)} ;\n" + "\n".join(held) + "\nEND SPECIALNETS\n"
     nets_text = f"NETS {len(kept)} ;\n" + "".join(f"    {entry}\n" for entry in kept) + "END NETS\n"
@@ -111,7 +122,8 @@ def band(args):
         output.write(result)
     with open(args.listing, "w") as listing:
         listing.write("\n".join(sorted(this)) + "\n")
-    print(f"bands: band {args.band} of {args.bands} routes {len(kept)} nets, {wired} routed nets of the band before held")
+    where = "the last session" if args.only else f"band {args.band} of {args.bands}"
+    print(f"bands: {where} routes {len(kept)} nets, {wired} routed nets of the session before held")
 
 
 def main():
@@ -120,8 +132,9 @@ def main():
                         help="the scratch DEF for the first band, else the routed DEF of the band before")
     parser.add_argument("--source", required=True, help="the scratch DEF, with every net to route")
     parser.add_argument("--nets", required=True, help="names of the nets to route, one a line")
-    parser.add_argument("--bands", type=int, required=True)
-    parser.add_argument("--band", type=int, required=True, help="counted from 1 at the bottom of the die")
+    parser.add_argument("--bands", type=int, default=1)
+    parser.add_argument("--band", type=int, default=1, help="counted from 1 at the bottom of the die")
+    parser.add_argument("--only", help="route these nets of the list, in place of a band")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--together", help="nets that must be routed in one band, a group a line")
     parser.add_argument("--listing", required=True, help="names of this band's nets are written here")

@@ -197,6 +197,7 @@ ECO_TOP_BASE ?= $(TOP_DIR)
 ECO_SLICE_BASE ?= $(SLICE_DIR)
 ECO1_TOP_DIR ?= build/pcc_top_eco1
 ECO2_SLICE_DIR ?= build/pcc_slice_eco2
+ECO2_SLICE_FINAL_INPUT ?= 5_6_repair
 ECO2_TOP_DIR ?= build/pcc_top_eco2
 PYTHON ?= python3
 
@@ -242,7 +243,9 @@ $(ECO2_DIR)/logic/pcc_top.v: $(ECO2_TOP_RTL) eco/logic.tcl $(TOP_COMMON)
 # The detailed router keeps the memory of every worker of a pass until the pass ends. With changed nets
 # all over the slice its first pass grew to 20 GB, so the nets are routed in ECO_ROUTE_BANDS bands of
 # equal count, by the mean height of their cells, each in a session of its own. A band's session holds
-# the wires of the bands below it, and the nets of the bands above it without wires.
+# the wires of the bands below it, and the nets of the bands above it without wires. A net of one band
+# can then be left shorted to a held wire of a band below, and every net that a band's session leaves
+# in violation is routed again in one last session, beside the wires of all others.
 ECO_ROUTE_BANDS ?= 3
 ECO_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
@@ -262,12 +265,24 @@ define held_bands
 	  cat $(1)/$(2)_band$$band.wires >> $(1)/$(2)_wires.txt.new; \
 	  previous=$(1)/$(2)_band$${band}_routed.def; \
 	done
+	sed -n 's/.*srcs: //p' $(1)/reports/$(2)_band*_scratch_drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' | sort -u \
+	  > $(1)/$(2)_left.txt
+	if [ -s $(1)/$(2)_left.txt ]; then \
+	  $(PYTHON) eco/bands.py --def $(1)/$(2)_band$(ECO_ROUTE_BANDS)_routed.def --source $(1)/$(2)_scratch.def \
+	    --nets $(1)/$(2)_routed.txt --only $(1)/$(2)_left.txt --tech-lef $(ECO_TECH_LEF) --listing $(1)/$(2)_last.txt \
+	    --output $(1)/$(2)_last.def && \
+	  ECO_STAGE=$(2)_last ECO_SCRATCH_DEF=$(1)/$(2)_last.def ECO_ROUTED_DEF=$(1)/$(2)_last_routed.def \
+	    ECO_BLOCK_LEFS="$(strip $(3))" OUT_DIR=$(1) SETTINGS=$(strip $(4)) $(OPENROAD) -log $(1)/logs/$(2)_scratch_last.log \
+	    eco/route_held.tcl && \
+	  $(PYTHON) eco/held.py wires --def $(1)/$(2)_last_routed.def --changed $(1)/$(2)_last.txt --tech-lef $(ECO_TECH_LEF) \
+	    --output $(1)/$(2)_last.wires && \
+	  cat $(1)/$(2)_last.wires >> $(1)/$(2)_wires.txt.new; fi
 	mv $(1)/$(2)_wires.txt.new $(1)/$(2)_wires.txt
 endef
 
 # One revision of one level: folder, start database, level, prefix, generic base, generic revision,
 # mapped revision, mapped netlists in the start database, LEFs, settings, SDC, environment of the stages,
-# block LEFs, renamed registers
+# block LEFs, renamed registers, stage before the final one
 define eco_layout
 $(1)/instances.txt: $(2) eco/instances.tcl
 	@mkdir -p $(1)/logs $(1)/reports
@@ -302,8 +317,8 @@ $(1)/5_5_revision.odb: $(1)/5_5_revision_placed.odb eco/route.tcl \
 	  ECO_SDC=$(strip $(11)) OUT_DIR=$(1) SETTINGS=$(strip $(10)) SDC_FILE=$(strip $(11)) $(12) \
 	  $(OPENROAD) -log $(1)/logs/5_5_revision.log eco/route.tcl
 
-$(1)/6_final.odb: $(1)/5_5_revision.odb flow/common/final.tcl flow/common/vt_share.tcl flow/common/clock_report.tcl
-	STAGE_INPUT=5_5_revision.odb OUT_DIR=$(1) SETTINGS=$(strip $(10)) SDC_FILE=$(strip $(11)) $(12) \
+$(1)/6_final.odb: $(1)/$(15).odb flow/common/final.tcl flow/common/vt_share.tcl flow/common/clock_report.tcl
+	STAGE_INPUT=$(15).odb OUT_DIR=$(1) SETTINGS=$(strip $(10)) SDC_FILE=$(strip $(11)) $(12) \
 	  $(OPENROAD) -log $(1)/logs/6_final.log flow/common/final.tcl
 endef
 
@@ -313,7 +328,7 @@ $(eval $(call eco_layout,$(ECO1_TOP_DIR),$(ECO_TOP_BASE)/6_final.odb,pcc_top,rev
   $(ECO_TOP_BASE)/1_synth.v,$(ECO_CELL_LEFS) $(ECO_SLICE_BASE)/pcc_slice.lef,\
   $(TOP_SETTINGS),constraints/pcc_top.func.sdc,\
   BLOCK_LIB_SLOW=$(ECO_SLICE_BASE)/pcc_slice_ss.lib BLOCK_LIB_FAST=$(ECO_SLICE_BASE)/pcc_slice_ff.lib,\
-  $(ECO_SLICE_BASE)/pcc_slice.lef,$(ECO_RENAME)))
+  $(ECO_SLICE_BASE)/pcc_slice.lef,$(ECO_RENAME),5_5_revision))
 
 $(ECO1_TOP_DIR)/6_final.gds: $(ECO1_TOP_DIR)/6_final.odb $(ECO_SLICE_BASE)/6_final.gds $(ECO_SLICE_BASE)/pcc_slice.lef \
     flow/common/gds.mk
@@ -325,7 +340,36 @@ eco1-layout: $(ECO1_TOP_DIR)/6_final.gds
 # REVISION B, SLICE
 $(eval $(call eco_layout,$(ECO2_SLICE_DIR),$(ECO_SLICE_BASE)/6_final.odb,pcc_slice,rev_b_,\
   $(ECO2_DIR)/logic/base_slice.v,$(ECO2_DIR)/logic/pcc_slice.v,$(ECO2_DIR)/pcc_slice/1_synth.v,\
-  $(ECO_SLICE_BASE)/1_synth.v,$(ECO_CELL_LEFS),$(SLICE_SETTINGS),$(SLICE_SDC),,))
+  $(ECO_SLICE_BASE)/1_synth.v,$(ECO_CELL_LEFS),$(SLICE_SETTINGS),$(SLICE_SDC),,,,$(ECO2_SLICE_FINAL_INPUT)))
+
+# REPAIR ON THE ROUTED REVISION
+# On the routed revision the patch missed setup on new paths, and its loads on nets of the start slowed
+# paths of the start. A last pass repairs the patch's own cells on the routed parasitics (eco/repair.tcl)
+# and routes its changed nets in bands beside every other wire. The held route does not check corner
+# spacing against the wires that it holds, so the pairs that sign-off's routing check found are routed
+# again in the same pass, both nets of a pair in one band (ECO2_SLICE_SPACING, a pair a line, named as in
+# m6-revb-slice-routing-1, to be renewed with it).
+ECO2_SLICE_SPACING ?= eco/eco2/slice_spacing.txt
+ECO2_SLICE_REPAIR = $(ECO2_SLICE_DIR)/5_6_repair
+
+$(ECO2_SLICE_REPAIR)_placed.odb: $(ECO2_SLICE_DIR)/5_5_revision.odb $(ECO2_SLICE_SPACING) eco/repair.tcl
+	STAGE_INPUT=5_5_revision.odb ECO_STAGE=5_6_repair ECO_SDC=$(SLICE_SDC) ECO_INSTANCES=$(ECO2_SLICE_DIR)/instances.txt \
+	  ECO_REROUTE_NETS='$(shell cat $(ECO2_SLICE_SPACING))' OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) \
+	  SDC_FILE=$(SLICE_SDC) $(OPENROAD) -log $(ECO2_SLICE_DIR)/logs/5_6_repair_placed.log eco/repair.tcl
+
+$(ECO2_SLICE_REPAIR)_scratch.def: $(ECO2_SLICE_REPAIR)_placed.odb eco/held.py
+	$(PYTHON) eco/held.py hold --def $(ECO2_SLICE_REPAIR)_placed.def --changed $(ECO2_SLICE_REPAIR)_changed.txt \
+	  --cells $(ECO2_SLICE_REPAIR)_cells.txt --tech-lef $(ECO_TECH_LEF) --routed $(ECO2_SLICE_REPAIR)_routed.txt \
+	  --output $@
+
+$(ECO2_SLICE_REPAIR)_wires.txt: $(ECO2_SLICE_REPAIR)_scratch.def eco/bands.py eco/held.py eco/route_held.tcl \
+    $(SLICE_SETTINGS)
+	$(call held_bands,$(ECO2_SLICE_DIR),5_6_repair,,$(SLICE_SETTINGS),$(ECO2_SLICE_SPACING))
+
+$(ECO2_SLICE_REPAIR).odb: $(ECO2_SLICE_REPAIR)_wires.txt eco/route.tcl
+	STAGE_INPUT=5_6_repair_placed.odb ECO_STAGE=5_6_repair ECO_ROUTE=held ECO_CHANGED=$(ECO2_SLICE_REPAIR)_routed.txt \
+	  ECO_WIRES=$< ECO_SDC=$(SLICE_SDC) OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
+	  $(OPENROAD) -log $(ECO2_SLICE_DIR)/logs/5_6_repair.log eco/route.tcl
 
 $(ECO2_SLICE_DIR)/6_final.gds: $(ECO2_SLICE_DIR)/6_final.odb flow/common/gds.mk
 	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(ECO2_SLICE_DIR) GDS_DESIGN=pcc_slice
@@ -348,7 +392,7 @@ $(eval $(call eco_layout,$(ECO2_TOP_DIR),$(ECO1_TOP_DIR)/6_final.odb,pcc_top,rev
   $(ECO_TOP_BASE)/1_synth.v $(ECO1_DIR)/pcc_top/1_synth.v=rev_a_,$(ECO_CELL_LEFS) $(ECO2_SLICE_DIR)/pcc_slice.lef,\
   $(TOP_SETTINGS),constraints/pcc_top.func.sdc,\
   BLOCK_LIB_SLOW=$(ECO2_SLICE_DIR)/pcc_slice_ss.lib BLOCK_LIB_FAST=$(ECO2_SLICE_DIR)/pcc_slice_ff.lib,\
-  $(ECO2_SLICE_DIR)/pcc_slice.lef,))
+  $(ECO2_SLICE_DIR)/pcc_slice.lef,,5_5_revision))
 
 $(ECO2_TOP_DIR)/5_5_revision_placed.odb: $(ECO2_SLICE_DIR)/pcc_slice_ss.lib $(ECO2_SLICE_DIR)/pcc_slice_ff.lib
 
