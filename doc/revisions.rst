@@ -230,10 +230,14 @@ has a folder of its own (``build/pcc_top_eco1``, ``build/pcc_slice_eco2`` and
    no load reaches any more, places and repairs the new cells, joins new flops
    to the clock and scan, and writes ``5_5_revision_placed.odb`` with the list
    of nets to route.
-4. ``eco/held.py`` and ``eco/route_held.tcl`` route those nets in a scratch
-   route, and ``eco/route.tcl`` writes their wires into the placed database
-   (``5_5_revision.odb``).
-5. The level's final stage (``flow/common/final.tcl``) adds fill and writes
+4. ``eco/held.py``, ``eco/bands.py`` and ``eco/route_held.tcl`` route those
+   nets in scratch routes, and ``eco/route.tcl`` writes their wires into the
+   placed database (``5_5_revision.odb``).
+5. On revision B's slice, ``eco/repair.tcl`` repairs the patch's cells on the
+   routed parasitics, and the nets that it changes are routed as in step 4,
+   with the pairs of nets that sign-off found at corner spacing
+   (``5_6_repair.odb``).
+6. The level's final stage (``flow/common/final.tcl``) adds fill and writes
    ``6_final`` as database, netlist, DEF and parasitics, and
    ``flow/common/gds.mk`` writes the GDS. Revision B's slice then gets its LEF
    and its three Liberty views, each Liberty view written by an OpenROAD run
@@ -317,8 +321,26 @@ top layer (M7 at the top, M6 in the slice), and the global router's headroom
 layer is left out. The scratch route's wires are then encoded into the patched
 database wire by wire.
 
+The router builds every worker of a pass before it starts and keeps each
+worker's memory until its batch ends, so its peak follows how far the changed
+nets spread over the die. One scratch route of revision B's slice took
+20.5 GB. The nets are therefore routed in ``ECO_ROUTE_BANDS`` bands (three
+unless set), each of about equal count by the mean height of its nets' cells
+and each in a session of its own. A band's session holds the wires of the
+bands below it and the nets of the bands above it without wires. A file of
+groups, one a line, keeps nets that must meet in one session in one band.
+
 In the scratch route the router does not check corner spacing against the
 held shapes, as on the slice's held fix passes (same run record and section).
+Revision B's slice therefore takes one more pass, ``eco/repair.tcl``, whose
+routes include both nets of every pair that sign-off's routing check found
+(``eco/eco2/slice_spacing.txt``, a pair a line, in one band each). The
+pairs are named as in the run that found them and must be renewed with the
+layout. The same pass repairs setup on the routed parasitics, which the patch
+stage could only estimate. Where a net of the start that the patch now loads
+is within the setup margin at its own loads, one BUFx2 takes the patch's
+loads off it. Repair then works on the cells that the start did not have,
+with every other cell and every net that such a cell does not drive held.
 
 ``ECO_ROUTE`` selects the route. With ``held`` (the default) the route is the
 scratch route above. With ``changed`` the changed nets are routed in the
@@ -417,11 +439,78 @@ flag, which only the bench model predicts.
 Layout runs
 ~~~~~~~~~~~
 
-The layout stages have been tried only on the m5 build, the layout of
-m4-slice-signoff and m5-top-nodrc, whose slice is 131.76 x 263.52 um. The base
-top was that build's top after its ECO pass and drive stage. No layout of the
-current outline has been patched, and neither revision is signed off. Every
-OpenROAD run used 4 threads.
+Revision B's slice has been laid out on the base slice of the 46% outline,
+signed off in m6-slice-signoff-7. The tops of both revisions have been laid
+out only on the m5 build, and no top of the current outline has been patched.
+Every OpenROAD run used 4 threads.
+
+Revision B's slice
+^^^^^^^^^^^^^^^^^^
+
+The patch is the one found on the m5 build: 1 changed port, 9 new flops, 1,993
+cells in the cones, 1,222 of 1,249 net pairs proved equal and 165 cells added
+(m6-revb-slice-layout-1). The stage removes the same tie cell,
+``_62788__357``. The runs are recorded in ``runs/revb_slice_m6.rst``.
+
+=================================  ==========================  ==========================
+                                   5_5_revision                5_6_repair
+=================================  ==========================  ==========================
+Run                                m6-revb-slice-layout-1      m6-revb-slice-layout-2
+Cells added by the stage           181 after repair            8 buffers for the patch's
+                                                               loads, 5 cells resized
+Nets routed in the scratch         1,006 in bands of 335,      402 in bands of 134, 136
+                                   335 and 336                 and 132, then 4
+Router's peak memory               12.4 GB                     14.4 GB
+Violations left by the route       1 short                     none
+Worst setup slack, SS (flow)       -35.4 ps                    -44.2 ps
+Worst hold slack, FF (flow)        -21.2 ps                    -21.1 ps
+Cell area                          14,769 um2, 46%             14,769 um2, 46%
+=================================  ==========================  ==========================
+
+Both setup misses end at ring 1's new overflow flop. The flow's hold figure is
+its own view of the input ports into the bus stage, which reads -22.8 ps on the
+base slice too, and sign-off read +2.8 ps on the first layout
+(m6-revb-slice-timing-1). Sign-off's routing check of the first layout found
+203 corner-spacing markers (33 on M2, 165 on M3, 5 on M4) and one short, each
+between a rerouted net and a held wire (m6-revb-slice-routing-1). The second
+pass routes both nets of each pair again and mends the readout paths that the
+patch's loads had slowed, but it timed its own changed nets without
+parasitics, and a buffer that it put on the overflow path took that path from
+-35.4 to -44.2 ps.
+
+``make eco2-slice-changes`` on the second layout:
+
+.. code-block:: text
+
+   changes: added 191, removed 1, resized 0, moved 0 against 89485 instances of the base
+   ok  changes: 192 instances changed, within 1% of the base (895)
+
+The scan check of ``eco2-scan-check`` needs revision B's top, which has no
+layout on this outline, so its slice half was run alone on the second layout
+(``make scan-check-slice SLICE_DB=build/pcc_slice_eco2/6_final.odb``). It
+passed with all 14,796 flops on the four chains (3,700, 3,697, 3,698 and
+3,701). The slice's LEF and three Liberty views were written
+(``make eco2-slice-views``).
+
+The full ``signoff run`` on the second layout (m6-revb-slice-signoff-1,
+``-j 2``) was ended after 1,163 s by the machine's memory guard, when the
+machine as a whole fell below 3 GB free, so it gave no verdict. By then
+lock, size, structure, grid, design, placement, equiv, crossings, frozen,
+lvs, macros, rtl, coverage and bench had passed (the frozen check with 9
+clock-tree and 1 placement change under ``except``). Run alone, the timing group then read setup
+-44.2 ps at ring 1's overflow flop (1 of 30,097 endpoints) and hold +2.8 ps
+at FF, with parasitics, corners and electrical passing
+(m6-revb-slice-routing-2). The memory guard ended that run as well, in its
+routing check, so the second layout's routing markers are not known. Gate simulation, power,
+IR, the DRC deck, mutants and goals have not run on it, and revision B's
+slice is not signed off.
+
+Tops on the m5 build
+^^^^^^^^^^^^^^^^^^^^
+
+The base was the layout of m4-slice-signoff and m5-top-nodrc, whose slice is
+131.76 x 263.52 um, and the base top was that build's top after its ECO pass and
+drive stage.
 
 The patches, from the log of ``eco/cones.py``:
 
@@ -430,46 +519,43 @@ Level          Changed points   New flops    Cells in    Net pairs        Cells 
                                              the cones   proved equal     by the patch
 =============  ===============  ===========  ==========  ===============  ============
 Top, A         60 (10 rewired)  0            443         190 of 248       61
-Slice, B       1 port           9            1,993       1,222 of 1,249   165
 Top, B         1 (bit 2 of      7            37          6 of 8           14
                the read data)
 =============  ===============  ===========  ==========  ===============  ============
 
 The stages, from their logs, and their changes against the start
-(``make eco1-changes``, ``eco2-slice-changes`` and ``eco2-changes``):
+(``make eco1-changes`` and ``eco2-changes``):
 
-=============================  ============  ============  ============
-                               Top, A        Slice, B      Top, B
-=============================  ============  ============  ============
-Cells after repair             71            181           69
-Cells without a load removed   24            1             2
-Cells given back their master  1             not counted   2
-Nets changed                   120           366           103
-Nets routed in the scratch     325           909           352
-Violations by iteration        1,060, 282,   3,056, 462,   1,008, 78,
-                               219, 11, 4,   244, 56, 4,   35, 4, 3,
-                               4, 0          4, 0          3, 0
-Pin access in the scratch      37 s          5.1 min       41 s
-Detailed route in the scratch  2.4 min       19.2 min      9.7 min
-Router's peak memory           3.9 GB        20.5 GB       6.5 GB
-Added, removed, resized,       71, 31, 0, 0  181, 1, 0, 0  69, 2, 0, 0
+=============================  ============  ============
+                               Top, A        Top, B
+=============================  ============  ============
+Cells after repair             71            69
+Cells without a load removed   24            2
+Cells given back their master  1             2
+Nets changed                   120           103
+Nets routed in the scratch     325           352
+Violations by iteration        1,060, 282,   1,008, 78,
+                               219, 11, 4,   35, 4, 3,
+                               4, 0          3, 0
+Pin access in the scratch      37 s          41 s
+Detailed route in the scratch  2.4 min       9.7 min
+Router's peak memory           3.9 GB        6.5 GB
+Added, removed, resized,       71, 31, 0, 0  69, 2, 0, 0
 moved
-Limit (1% of the start)        557           874           558
-Worst setup slack, SS (flow)   -89.4 ps      +11.1 ps      -74.1 ps
-Worst hold slack, FF (flow)    +8.5 ps       -0.4 ps       +8.2 ps
-=============================  ============  ============  ============
+Limit (1% of the start)        557           558
+Worst setup slack, SS (flow)   -89.4 ps      -74.1 ps
+Worst hold slack, FF (flow)    +8.5 ps       +8.2 ps
+=============================  ============  ============
 
 The cells after repair are the patch's cells, the new flops and repair's
 buffers, and on revision A's top also the 7 renamed flops. Revision A's
 changes count those flops once as removed and once as added. In the DEFs they
-stand at the base's places and orientations. The slice's patch stage ran
-before the stage gave repaired cells of the start their master back, and its
-changes check found no resized cell. On the tops, the chain from patch to GDS
-took about 7 min (revision A) and 14 min (revision B) by the times of its
-files. The slice's chain ran in parts and was not timed as a whole.
+stand at the base's places and orientations. On the tops, the chain from patch
+to GDS took about 7 min (revision A) and 14 min (revision B) by the times of its
+files.
 
-The slacks are those of the final stage's report. The start databases read
--72.5 ps and +4.9 ps (top) and +12.9 ps and +4.1 ps (slice). On revision A's
+The slacks are those of the final stage's report. The start top read -72.5 ps
+and +4.9 ps. On revision A's
 top the worst setup path is the base's, from ``rst_n_q`` to the slices'
 ``rst_n`` input, at -89.4 ps against -72.5 ps. Its cells are the same, but its
 launch clock arrives 18.2 ps later (738.1 ps against 719.9 ps), and the cause
@@ -479,44 +565,34 @@ compare's one-cycle loop, which now misses setup by up to 78.3 ps
 among its five worst paths, the fifth of which reads -1.5 ps, and sign-off read
 -11.0 ps on it (m5-top-sdc). Repair of the new cells alone does not close it.
 On revision B's top the worst setup path ends at ``best_angle[1]``, at
--74.1 ps. The slice misses hold by 0.4 ps on a scan path from ``u_seed_unit``
-into a phase lane of ring engine 5, whose net the stage did not route again.
+-74.1 ps.
 
 ``make eco1-scan-check`` and ``make eco2-scan-check`` passed at both levels.
 Revision A's top has 122,069 flops on its 8 chains over the base slice's
 14,787, and revision B's top has 122,148 over its slice's 14,796.
 
 Sign-off, each run with ``--only`` and ``-j 4`` on the revision's final
-database:
+database (the slice of revision B here is the m5 one):
 
 ======================  ==============  =====================================================
 Configuration           Checks          Result
 ======================  ==============  =====================================================
-``pcc_slice_eco2``      equiv, frozen   pass: 14,796 registers, 560 outputs and 1,168 macro
-                                        inputs proved (61 s), 181 cells added, 1 removed, 0
-                                        moved, 886 nets routed again (93 s)
 ``pcc_top_eco1``        equiv, frozen   pass: 3,773 registers, 1,099 outputs and 5,912 macro
                                         inputs proved (34 s), 71 added, 31 removed, 0 moved,
                                         338 nets routed again (52 s)
 ``pcc_top_eco2``        equiv, frozen   pass: 3,780 registers, 1,099 outputs and 5,912 macro
                                         inputs proved (36 s), 69 added, 2 removed, 0 moved,
                                         345 nets routed again (57 s)
-``pcc_slice_eco2``      routing         fail: no open and no short in 84,608 signal nets, none
-                                        above M6, and 151 corner-spacing errors on M2 to M5
-                                        (652 s, 14 GB)
 ``pcc_top_eco1``        routing         fail: 1 of 36,686 signal nets open (``_12917_``), 41
                                         corner-spacing errors on M2 to M4, and the base's 148
                                         nets on M8, above M7 (475 s, 11 GB)
 ======================  ==============  =====================================================
 
-Each of the slice's 151 corner-spacing errors pairs a net of the scratch route
-with a held net. The 41 of revision A's top lie at the compare, between x = 285
-and 290 um. The held route is therefore not clean on either
-level. The run record of the 46% outline names the next step, which is to
-hold those wires as regular fixed nets in the scratch route or to route the
-changed nets' neighbours again with them. Neither has been tried on the
-revisions. The nets on M8 that the report names are held
-nets, and the base top had 148 nets on M8 as well (m5-top-nodrc).
+The 41 corner-spacing errors of revision A's top lie at the compare, between
+x = 285 and 290 um, each between a net of the scratch route and a held net.
+Revision B's slice routes such pairs again in its repair pass (above), which
+the tops do not have yet. The nets on M8 that the report names are held nets,
+and the base top had 148 nets on M8 as well (m5-top-nodrc).
 
 The open net ``_12917_`` joins two cells of the start, ``_25145_`` and
 ``_25146_``. It has its wires in the base, it has none in revision A's final
@@ -525,13 +601,12 @@ the patch stage listed it among the changed nets, but that run was stopped in
 its scratch route, so no routed database has it yet.
 
 The scripts have changed since these runs, and the changes have not been run
-on the revisions. ``eco/held.py`` now ends each written path at its via, the
+on the tops. ``eco/held.py`` now ends each written path at its via, the
 scratch route does nothing when no net is left, the patch stage looks for
 nets without a wire again after the incremental global route, and the
 legalizer keeps a renamed register locked.
 
-Not run on the revision layouts: routing on revision B's top, and on all
-three every other layout check of sign-off, among them gate simulation,
-``rtl``, structure, crossings, timing across corners, parasitics, antenna, DRC,
-LVS, power, IR and levels. The flow's timing above is the only timing of the
-revision layouts.
+Not run on the tops: routing on revision B's top, and on both every other
+layout check of sign-off, among them gate simulation, ``rtl``, structure,
+crossings, timing across corners, parasitics, antenna, DRC, LVS, power, IR and
+levels. The flow's timing above is the only timing of the tops.

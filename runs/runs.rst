@@ -814,6 +814,72 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 480
      - n/a
      - n/a
+   * - m6-revb-slice-layout-1
+     - 903373f
+     - pcc_slice, revision B
+     - patch of revision B on the base of m6-slice-signoff-7 (ECO_SLICE_BASE), held route of 1,006 nets in three bands (peak 12.4 GB), final and GDS; one short left by the route
+     - -35.4
+     - -45.2
+     - -21.2 (flow's view)
+     - n/a
+     - 1
+     - 14,769
+     - 46%
+   * - m6-revb-slice-timing-1
+     - 903373f
+     - pcc_slice, revision B
+     - sign-off's timing and routing groups on m6-revb-slice-layout-1 (--only, -j 4): setup FAIL at ring 1's overflow flop, 4 of 30,097 endpoints; stopped in the routing check at 17.7 GB
+     - -35.4
+     - -45.2
+     - +2.8
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - m6-revb-slice-routing-1
+     - 903373f
+     - pcc_slice, revision B
+     - sign-off's routing check on m6-revb-slice-layout-1 (--only, -j 2, 18 min, 14.7 GB): 203 corner-spacing markers (33 M2, 165 M3, 5 M4) and one short, each between a rerouted net and a held wire
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 204
+     - n/a
+     - n/a
+   * - m6-revb-slice-layout-2
+     - 4249131
+     - pcc_slice, revision B
+     - repair pass on the routed parasitics (5_6_repair): 8 buffers for the patch's loads, 5 cells resized, 402 nets routed again in three bands with the marker pairs and 4 in a last session (peak 14.4 GB), no violation left; changes 192 of at most 895
+     - -44.2
+     - -44.2
+     - -21.1 (flow's view)
+     - n/a
+     - 0
+     - 14,769
+     - 46%
+   * - m6-revb-slice-signoff-1
+     - 4249131
+     - pcc_slice, revision B
+     - full sign-off of m6-revb-slice-layout-2 (-j 2): ended after 1,163 s by the machine's memory guard, no verdict; lock, size, structure, grid, design, placement, equiv, crossings, frozen, lvs, macros, rtl, coverage and bench passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 14,769
+     - 46%
+   * - m6-revb-slice-routing-2
+     - 4249131
+     - pcc_slice, revision B
+     - sign-off's timing and routing groups on m6-revb-slice-layout-2 (--only, -j 2): setup FAIL at ring 1's overflow flop, 1 of 30,097 endpoints, hold +2.8 ps; ended in the routing check by the machine's memory guard
+     - -44.2
+     - -44.2
+     - +2.8
+     - n/a
+     - not finished
+     - n/a
+     - n/a
 
 Records:
 
@@ -834,3 +900,5 @@ Records:
   the top's nets across the slices routed at the minimum width.
 - ``flat_timing_m6.rst``: flat timing of the m5 layout against the top's sign-off, the
   slice's views with their derates, and the top's tree target for the slices.
+- ``revb_slice_m6.rst``: revision B's slice on the 46% outline, its held route in bands,
+  the repair pass and its sign-off.

@@ -1,0 +1,239 @@
+Revision B on the 46% slice
+===========================
+
+Revision B adds nine flops to the slice: the overflow flag of each ring
+engine and the readout's bit 44. Its layout is a patch on the signed-off base
+slice of m6-slice-signoff-7 (``/work/main/build/pcc_slice/6_final.odb``),
+built by the stages of ``eco/eco.mk`` with ``ECO_SLICE_BASE`` pointed at that
+folder, on 4 threads. These are the first runs of the stages on the 46%
+outline. Slack is at SS and hold at FF, and flow figures come from the flow's
+extraction read back as SPEF, which equals sign-off's.
+
+Patch and held route
+--------------------
+
+The patch is the same as on the m5 build. From the logs of ``eco/cones.py``
+and ``eco/revision.tcl`` (m6-revb-slice-layout-1):
+
+.. code-block:: text
+
+   cones: 1993 cells in their cones, 1249 candidates for equal nets, 1222 proved, 165 cells to add (40 inverters)
+   eco: 174 cells and 174 nets added, 1 inputs rewired (0 already on their net), 0 registers renamed
+   eco: 1 cells without a load removed
+   eco: 181 cells after repair
+   eco: 367 nets changed
+   held: 85829 nets held as 1486729 shapes, 1006 nets left to route, 639 of them only because their wires pass over or beside a new cell
+
+The removed cell is again ``_62788__357``, the TIELOx1 behind the port buffer
+of ``rdo_data[44]``, so the [frozen] ``except`` entry keeps its name.
+
+On the m5 build one scratch session routed all changed nets, and its first
+pass grew to 20.5 GB. The router builds every worker of a pass before it
+starts and keeps each worker's memory until its batch ends, so the peak
+follows how far the changed nets spread over the die more than their number.
+The base slice's first held fix pass, 282 nets on 8 threads, peaked at
+21.2 GB, and its last one, 7 nets, at 4.6 GB. The held route now runs in three
+bands of equal count, by the mean height of each net's cells, each in a
+session of its own (``eco/bands.py``). A band's session holds the
+wires of the bands below it as special nets and the nets of the bands above it
+without wires.
+
+======  ====  ===============================================  =========  ======
+Band    Nets  Violations by iteration                          Peak       Time
+======  ====  ===============================================  =========  ======
+1       335   1,050, 47, 24, 10, 10, 0                         9.8 GB     13 min
+2       335   1,685, 244, 91, 8, 8, 2, then 1 to the last      12.4 GB    24 min
+3       336   1,048, 155, 82, 2, 2, 0                          10.5 GB    13 min
+======  ====  ===============================================  =========  ======
+
+The violation left in band 2 is a short on M2 between ``bank_data[221]``, a
+net of band 1 that band 2's session held, and the patch's net
+``rev_b__33056_``.
+
+``eco/route.tcl`` wrote the wires of all 1,006 nets into the patched database, and the
+final stage read 14,769 um2 of cells, 46% of the core.
+
+Sign-off of the first layout
+----------------------------
+
+The flow's timing of the first layout read setup -35.4 ps (TNS -45.2 ps), and
+sign-off's timing group agreed (m6-revb-slice-timing-1):
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 349 s
+           fail setup/func/SS: -0.035374 ns (at least 0), g_ring_engine[1].u_ring_engine/u_bank.u_macro/rdata_out[29] to g_ring_engine[1].u_ring_engine/overflow$_DFFE_PP_/D; 4 of 30097 endpoints miss, by 0.04516 ns in all
+
+Hold read +2.8 ps at FF. The worst path ends at ring 1's new overflow flop,
+whose leaf (``clknet_leaf_8_clk_regs``) reaches it 62 ps before the clock
+reaches the bank, and two of the patch's cells on the path drive 8 fF each at
+drive 1. The other three misses end at the readout's word register
+(``word[13]`` at -4.8 ps, ``word[35]``, ``word[18]``), on paths of the start
+that the patch slowed by adding four loads to the net of
+``pending_ring[0]``'s buffer.
+
+That run had four tiles of the routing check in memory at once (``-j 4``) and
+was stopped at 17.7 GB. At ``-j 2`` the check peaked at 14.7 GB and took
+18 min (m6-revb-slice-routing-1):
+
+.. code-block:: text
+
+   FAIL  routing      4 of 9 items passed, 1070 s
+           fail rules/Corner_Spacing/M2: 33 in .../routing/violations.txt
+           fail rules/Corner_Spacing/M3: 165 in .../routing/violations.txt
+           fail rules/Corner_Spacing/M4: 5 in .../routing/violations.txt
+           fail shorts: 1 shorts: bank_data[221] to rev_b__33056_ on M2 at 115.641 73.089 um
+
+Every corner-spacing marker pairs a net of the scratch route with a held
+wire. Their boxes are 18 nm wide on adjacent tracks, with 0 to 8 nm between
+the two wire ends along the track, so the corners stand closer than the
+rule's 20 nm while the plain 18 nm spacing holds.
+
+Repair pass
+-----------
+
+The pass ``5_6_repair`` (``eco/repair.tcl``, m6-revb-slice-layout-2) starts
+from the routed revision and its SPEF. Where a net of the start carries loads
+of the patch and its own loads are within the 15 ps setup margin, one BUFx2
+takes the patch's loads. Repair then sizes and buffers only the cells that the
+start did not have. Both nets of every marker pair are routed again in one
+band, except the three clock roots under the tree's non-default rule, which
+the held route cannot write and which stay held.
+
+.. code-block:: text
+
+   eco: 8 nets of the start within the setup margin lose the patch's loads to a buffer
+   [INFO RSZ-0051] Resized 5 instances: 1 up, 0 up match, 0 down, 4 VT
+   eco: 27 nets changed, 0 without a wire, 334 named, 12 cells added, moved or resized
+   held: 86441 nets held as 1511573 shapes, 402 nets left to route, 41 of them only because their wires pass over or beside a new cell
+
+======  ====  ===============================================  =========  ======
+Band    Nets  Violations by iteration                          Peak       Time
+======  ====  ===============================================  =========  ======
+1       134   903, 82, 31, 15, 15, 0                           11.0 GB    14 min
+2       136   978, 140, 86, 34, 31, 31, then 1 to 4 to the     12.1 GB    19 min
+              last
+3       132   1,011, 142, 66, 4, 3, 3, then 1 to the last      14.4 GB    25 min
+Last    4     104, 6, 1, 0                                     4.3 GB     2 min
+======  ====  ===============================================  =========  ======
+
+Bands 2 and 3 each ended on a short on M2 between one of their nets and a
+wire of a band below (``net8354`` against ``_27108_``, ``_26909_`` against
+``u_bus_stage.dl_out[259]``), both at the pins of cells near x = 12 um. The
+held route now routes the nets that a band leaves in violation once more, in
+a last session beside all other wires, and that session ended clean. A first
+try of it routed only the three nets of the list and held ``dl_out[259]``,
+and it kept the short through twelve iterations, so the last session also
+routes a held net of a marker again from its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow, SS
+     - Layout 1 (5_5_revision)
+     - Layout 2 (5_6_repair)
+   * - Worst setup
+     - -35.4 ps, ring 1 overflow flop
+     - -44.2 ps, ring 1 overflow flop
+   * - Readout word[13]
+     - -4.8 ps
+     - +1.3 ps
+   * - Setup TNS
+     - -45.2 ps
+     - -44.2 ps
+   * - Violations left by the held route
+     - 1 short
+     - none
+
+The readout paths are mended, but ring 1's overflow path got worse. One of the
+eight buffers sits on that path (``eco_5_6_repair_load518085``, 56 ps into
+4.1 fF), and repair saw the path met. The pass read the SPEF and then timed
+every net that it created or changed without any wire, since nothing
+estimated their parasitics. The next pass must estimate them, for example
+from the incremental global route (``estimate_parasitics -global_routing``
+after the SPEF's report), and then repair again.
+
+The changes check passes on layout 2:
+
+.. code-block:: text
+
+   changes: added 191, removed 1, resized 0, moved 0 against 89485 instances of the base
+   ok  changes: 192 instances changed, within 1% of the base (895)
+
+Own checks
+----------
+
+At RTL and on revision B's synthesised netlists, in this build:
+
+- ``make eco2-bench``: the twelve runs of the copy's design file and the slice
+  bench pass.
+- ``make eco2-bench-fails``: ``symbols`` fails on revision A's top
+  (``STATUS.overflow is 0, expected 1``) and the slice bench on revision A's
+  slice (``ring 3 angle 0: rdo_data 0fff00200000, expected 1fff00200000``).
+- ``make eco2-reset-check``: both levels pass, and ``eco2-reset-check-fails``
+  sees the frozen reset bench fail on ``rdo_data[47:44]``.
+
+On the second layout, ``make scan-check-slice`` with
+``SLICE_DB=build/pcc_slice_eco2/6_final.odb`` passed with all 14,796 flops
+on the four chains. The top's half of ``eco2-scan-check`` needs revision B's
+top, which has no layout on this outline, and was not run.
+
+Sign-off of the second layout
+-----------------------------
+
+The full run (m6-revb-slice-signoff-1, ``-j 2``) was ended after 1,163 s by
+the machine's memory guard, when the machine as a whole fell below 3 GB
+free while this run held 8 GB. It gave no verdict. The checks that had
+finished all passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 118 s
+   PASS  frozen       7 of 7 items passed, 195 s
+           note: clock_tree: frozen.except allows 9 changes
+           note: placement: frozen.except allows 1 changes
+   PASS  lvs          7 of 7 items passed, 267 s
+   PASS  rtl          6 of 6 items passed, 970 s
+   PASS  bench        4 of 4 items passed, 1163 s
+
+Lock, size, structure, grid, design, placement, crossings, macros and
+coverage passed as well. The timing and routing groups were then run alone
+(m6-revb-slice-routing-2). Parasitics, corners and electrical passed, hold
+read +2.8 ps at FF, and setup failed on the one path that the repair pass
+made worse:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 562 s
+           fail setup/func/SS: -0.044207 ns (at least 0), g_ring_engine[1].u_ring_engine/u_bank.u_macro/rdata_out[29] to g_ring_engine[1].u_ring_engine/overflow$_DFFE_PP_/D; 1 of 30097 endpoints miss, by 0.04421 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - Layout 1
+     - Layout 2
+   * - Setup, SS
+     - -35.4 ps, 4 endpoints
+     - -44.2 ps, 1 endpoint
+   * - Hold, FF
+     - +2.8 ps
+     - +2.8 ps
+   * - Corner spacing, router's rules
+     - 203
+     - not finished
+   * - Shorts
+     - 1
+     - not finished
+
+The memory guard ended this run too, 11 min into its routing check with 2
+tiles done, when the machine fell below 3 GB free again (the run held
+13.2 GB). The routing markers of the second layout and the clocks, sdc,
+constrained and exceptions checks are therefore not known. The pass routed the 201 pairs of the first
+check together and its scratch sessions ended clean, but the rerouted nets
+are again beside held wires, so new corner-spacing markers are likely.
+
+Not run on revision B's slice: gate simulation, power, IR, the DRC deck,
+mutants, goals and the remaining timing checks of the full run (clocks, sdc,
+constrained, exceptions), and the top's half of the scan check. The slice is
+not signed off. The layout picture is ``pcc_slice_revb_m6.png``.

@@ -147,9 +147,12 @@ Open:
 - The slice's clock tree is still about 420 ps deep. Settings alone did not
   shorten it (runs/clock_tree_m6.rst), and the flow changes it needs (gates on
   the root's net, banks ahead, a buffer at the clock port) are not made.
-- The layout of revisions A and B: their stages are written (`eco/`) and were
-  tried on the m5 databases, but they have not been run on this outline or
-  signed off, and the hand-off and release 1.0 wait on them.
+- The layout of revisions A and B. Revision B's slice has been laid out on
+  this outline, from the signed-off slice (runs/revb_slice_m6.rst), but is
+  not signed off: ring 1's new overflow path misses setup by 44.2 ps after the
+  repair pass, and the held route leaves corner spacing against the wires
+  that it holds. The tops were tried only on the m5 databases. The hand-off
+  and release 1.0 wait on both.
 - The shift-mode ECO pass has not run to its end.
 
 ## Building
