@@ -946,6 +946,28 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - not finished
      - n/a
      - n/a
+   * - m6-flat-1
+     - ac10bca
+     - both
+     - flat timing (make flat-timing) on the outputs of m6-top-signoff-8 and m6-slice-signoff-7: func SS setup -316.9 ps (TNS -2,773.5 ps), func FF hold -10.8 ps inside slices 0 and 4 (dl_out[81] scan input), shift SS and FF pass
+     - -316.9
+     - -2,774
+     - -10.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m6-top-checks-1
+     - ac10bca
+     - both
+     - the project's own checks on the signed-off slice and the m6-top-eco-3 top: make scan-check (122,069 flops on the chains, every chain shifts), make scan-inputs-check, make reset-check-routed and make targets-check (TARGETS_TOP on m6-top-signoff-8, 7 of 7) pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 

@@ -16,13 +16,16 @@ guides, and one last held pass mends a hold miss of 1.3 ps. Its full
 the databases built at 6fe25a2): setup +16.0 ps, hold +2.6 ps, no marker in
 the router's rules or the deck, IR 0.860% and 1.022%.
 
-The design as a whole is **not signed off**. The top has been floorplanned
-again on the new slice (554.04 x 574.56 um, against the 330,000 um2 goal) with
-7.56 um channels kept free of logic. Nets that cross a slice row run at the
-minimum width on M7 behind BUFx12f drivers, since the wide M7 rule did not
-route in the time at hand (runs/m6_closure.rst), so the top's slew and setup
-across the slices stay open in `signoff/pending`. See "What is closed and
-open" for the top's state at this commit.
+The design as a whole is **not signed off**. The top has been built again on
+the new slice (554.04 x 574.56 um, against the 330,000 um2 goal) with its
+clock on a trunk of its own up the middle channel, routed with no violation
+and taken through its ECO pass. Sign-off without the DRC deck
+(m6-top-signoff-8) reads hold met at every corner, routing, IR and LVS clean,
+and setup -316.9 ps at SS. Nets that cross a slice row run at the minimum
+width on M7, since the wide M7 rule did not route (runs/m6_closure.rst,
+runs/m6_top_trunk.rst), so the top's slew and setup across the slices stay
+open in `signoff/pending`, with its port skew and clock slew. See "What is
+closed and open" for the top's state at this commit.
 
 The RTL is frozen at commit 2f40d2d (the `rtl/` tree is unchanged since).
 Later RTL changes need a reason from a report, a review row or a failing
@@ -34,11 +37,11 @@ Slice figures come from the slice of this outline, built in the work tree at
 commits 8bea857 (placement to the full ECO pass), 5ee8d7d (the three held fix
 passes) and 6fe25a2 (the route again, the hold pass, final and GDS), and from
 its full `signoff run` at 13c3ed4 (m6-slice-signoff-7).
-Top figures on this outline come from its placement, tree and global route
-built in the work tree at 46432c4 on the signed-off slice's views
-(m6-top-grt-4). Top sign-off figures are those of the last top signed
-on the 131.76 um slices (m5-top-nodrc, config fc42203), since no top of this
-outline has reached sign-off. Other figures name their run in `runs/runs.rst`,
+Top figures on this outline come from its placement built in the work tree
+at 46432c4 on the signed-off slice's views (m6-top-place-4), and from its
+tree, route and ECO pass built at 849c894 (m6-top-tree-2 to m6-top-eco-3),
+with sign-off's layout groups on it at ac10bca (m6-top-signoff-8, the DRC deck
+not run) and flat timing on that sign-off's outputs (m6-flat-1). Other figures name their run in `runs/runs.rst`,
 and the runs are recorded in `runs/`. Placed slack is at SS with placement
 parasitics and ideal clocks. Figures that rest on the bank macro's typical-
 only view are estimates.
@@ -57,20 +60,23 @@ only view are estimates.
 | Top outline | at most 330,000 um2 (locked goal) | 554.04 x 574.56 um, 318,330 um2 | m6-top-grt-2 |
 | Inter-slice channels | 12 um at most | 7.56 um (7.536 and 7.584 um as placed) | floorplan check, CI |
 | Top setup WNS at SS, placed | within 5% of the period (-47 ps) | +6.6 ps, TNS 0, on the signed-off slice's views (-51.2 ps on the views of the slice's first route) | m6-top-grt-4, m6-top-grt-2 |
-| Top global route | no overflow | 0 | m6-top-grt-4 |
-| Top setup, sign-off | 0 ps or better | not run on this outline; -87.2 ps at its global route (cfg_data across the slices); -72.5 ps on five slice inputs on the m5 top (pending) | m6-top-grt-4, m5-top-nodrc |
-| Top hold, sign-off | 0 ps or better | not run on this outline (repaired in the ECO pass); met on the m5 top | m5-top-nodrc |
-| Top slew | 0.32 ns at most | not run on this outline; 0.640 ns on 138 pins on the m5 top (pending) | m5-top-nodrc |
-| Top routing, DRC, LVS | none beyond stock classes, M7 at most | no net above M7, no open or short; 475 corner-spacing markers from the held route; DRC deck and LVS not run on this outline | m6-top-timing-1 |
-| Flat timing across the hierarchy | 0 ps or better | not run on this outline; on the m5 layout func SS setup -92.4 ps, func FF hold -13.8 ps, shift FF hold -6.0 ps, explained in runs/flat_timing_m6.rst | `make flat-timing` |
+| Top global route | no overflow | 0 | m6-top-grt-5 |
+| Top setup, sign-off | 0 ps or better | -316.9 ps at SS on 89 endpoints, -90.0 ps at TT, +60.4 ps at FF (pending: crossing nets, the worst one behind a BUFx2) | m6-top-signoff-8 |
+| Top hold, sign-off | 0 ps or better | met at every mode and corner, +8.6 ps at FF | m6-top-signoff-8 |
+| Top slew | 0.32 ns at most | 335 pins over at SS, worst 1.372 ns (pending) | m6-top-signoff-8 |
+| Top clock slew and port register skew | 60 ps at TT, 47 ps | 99.1 ps on 52 of 3,773 clock pins; 60.1 ps on 26 of 203 port registers (pending) | m6-top-signoff-8 |
+| Top routing, DRC, LVS | none beyond stock classes, M7 at most | no router marker, no net above M7; LVS passes; DRC deck not run | m6-top-signoff-8 |
+| Top IR drop | 2.0% | 0.43% | m6-top-signoff-8 |
+| Flat timing across the hierarchy | 0 ps or better | func SS setup -316.9 ps (the top's own worst path), func FF hold -10.8 ps inside slices 0 and 4 (scan input of a bus register), shift passes at SS and FF | `make flat-timing`, m6-flat-1 |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
 | Bank reads and engine clock edges | as the specification states them | every run of both benches | `make activity-check` |
-| Top power (TT, workload) | not specified | 773.0 mW on the m5 top (estimate) | m5-top-nodrc |
+| Top power (TT, workload) | not specified | 773.6 mW (estimate) | m6-top-signoff-8 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
 | Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench); top 90% and 85%; every survivor caught by the activity check or proved equivalent | `signoff run --only mutants`, `make activity-check`, `make mutant-proofs` |
-| Scan shift through every chain | every flop on a chain, shifts through | passes on the signed-off slice of this outline (`make scan-check-slice`); the top passed on the m5 build (122,069 flops) and has not run on this outline | `make scan-check` |
-| Reset, four-state | no control output unknown after reset | passes on the signed-off slice of this outline (`make reset-check-routed-slice`); the top passed on the m5 build and has not run on this outline | `make reset-check-routed` |
+| Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the m6-top-eco-3 top, 122,069 flops; scan inputs reach only selected SI pins (`make scan-inputs-check`) | `make scan-check`, m6-top-checks-1 |
+| Reset, four-state | no control output unknown after reset | passes on the routed slice and the m6-top-eco-3 top | `make reset-check-routed`, m6-top-checks-1 |
+| Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on m6-slice-signoff-7 and m6-top-signoff-8 | `make targets-check`, m6-top-checks-1 |
 | Full sign-off | SIGNOFF PASS | slice PASS on this outline; top not signed off (see below) | m6-slice-signoff-7 |
 
 ### Size
@@ -120,30 +126,32 @@ Closed:
   with a manifest and fails on any missing or unsigned input.
 
 Open:
-- The top on the 46% outline. It has been placed, given its tree and routed
-  on the signed-off slice (setup -87.2 ps and hold -57.4 ps at the global
-  route, before the ECO pass; the detailed route ended with two M6 shorts at
-  slice edges, m6-top-route-3). Its held ECO pass stopped in hold repair
-  with RSZ-0060 after 17,025 buffers: on the route's SPEF, read from a
-  session of its own, the pass saw -487.9 ps of setup and -457.8 ps of hold
-  at the readout's registers before any repair, against -87.2 and -57.4 ps
-  at the global route. The cause is one clock branch of the tree
-  (clknet_4_0_0_clk_regs) that runs 274 um down the middle channel with no
-  buffer, 593 ps to its leaf. A second pass with repeaters on such branches
-  (m6-top-eco-2) ran to a final database, but sign-off's timing groups on it
-  (m6-top-timing-1, not a full run) read setup -912.8 ps, hold -208.1 ps,
-  slew 2.054 ns on 699 pins, port skew 208 ps and 475 corner-spacing markers
-  from its held route. The top is far from sign-off on this outline, and the
-  own checks on it (scan shift, reset, flat timing, targets) have not run.
-  Its items stand in `signoff/pending`.
+- The top on the 46% outline. The tree builder's register tree had left one
+  branch 274 um down the middle channel with no buffer, and the held ECO
+  passes on that tree ended far from sign-off (m6-top-timing-1: setup
+  -912.8 ps, hold -208.1 ps). The top's `clk` now runs on a trunk of its own
+  up the middle channel, with one tree and one delay chain for each tap
+  (runs/m6_top_trunk.rst). On it the top routed with no violation, and its
+  ECO pass, which now holds the crossing nets from repair and routes the top
+  again from its guides, left no router marker. Sign-off's layout groups
+  (m6-top-signoff-8, DRC deck not run) read hold met at every corner,
+  routing, IR (0.43%) and LVS clean, and four open items: setup -316.9 ps at
+  SS and slew 1.372 ns, both worst on one crossing net that the pass left
+  behind a BUFx2, port skew 60.1 ps (the south strip's tap runs late once
+  routed) and clock slew 99.1 ps at TT on wide leaves of the north strip's
+  tree. A pass that holds every net over half a slice row is being tried.
+  Scan shift, scan inputs, reset and the targets check pass on it
+  (m6-top-checks-1).
 - Nets across a slice row. They run at the minimum width on M7 behind BUFx12f
-  drivers, and their slew (0.640 ns on 138 pins on the m5 top) and setup stay
-  open. The 0.16 um M7 rule is scripted but off: with it the detailed router
-  did not converge, and with M7 held back in the global route 106 to 109 of
-  the nets went down the channels on M3 and M5 (runs/m6_closure.rst).
-- Flat timing: the difference from the top's sign-off is explained and its
-  fixes are in the views and the tree step (runs/flat_timing_m6.rst), but no
-  top has been built with them.
+  drivers, and their slew and setup stay open. The 0.16 um M7 rule is
+  scripted but off: with it the detailed router did not converge, with M7
+  held back in the global route 106 to 109 of the nets went down the channels
+  on M3 and M5 (runs/m6_closure.rst), and with the rule set before the global
+  route that router did not converge either (m6-top-grt-ndr).
+- Flat timing on this outline (m6-flat-1): func SS setup -316.9 ps, the top's
+  own worst path, and func FF hold -10.8 ps on the scan input of a bus
+  register inside slices 0 and 4, where the slice alone reads +2.6 ps. Shift
+  passes at SS and FF.
 - The slice's clock tree is still about 420 ps deep. Settings alone did not
   shorten it (runs/clock_tree_m6.rst), and the flow changes it needs (gates on
   the root's net, banks ahead, a buffer at the clock port) are not made.
