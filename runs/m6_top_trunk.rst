@@ -183,6 +183,61 @@ that its chain of 23 BUFx4 is almost all cell delay, while the other taps'
 long wires were estimated at M5's resistance, but this was not traced. The
 taps need balancing again on the extracted route.
 
+Second ECO pass
+---------------
+
+The pass was run again from the same route with every net over more than half
+a slice row held (1,442 nets, m6-top-eco-4). Slew repair then buffered 114
+nets instead of 227, hold repair ended as before (2,450 buffers, +1.6 ps), and
+the route again ended with no violation (866 violations after its second
+pass, none after its fourth). This database replaces m6-top-eco-3 in the
+build. Its layout picture is ``pcc_top_final_m6.png``, drawn from the GDS by
+``flow/common/gds_image.py``.
+
+.. list-table:: Sign-off without the DRC deck
+   :header-rows: 1
+
+   * - Check
+     - m6-top-signoff-8 (eco-3)
+     - m6-top-signoff-9 (eco-4)
+   * - Setup, func SS
+     - -316.9 ps, 89 endpoints
+     - -178.3 ps, 96 endpoints (TNS -1.148 ns)
+   * - Setup, func TT and FF
+     - -90.0 ps, +60.4 ps
+     - +8.4 ps, +108.9 ps
+   * - Output setup, SS
+     - met
+     - -16.5 ps at ``res_data[17]``, 1 of 1,081
+   * - Hold, every mode and corner
+     - met, +8.6 ps at FF
+     - met, +7.9 ps at FF
+   * - Slew, func SS
+     - 335 pins, worst 1.372 ns
+     - 346 pins, worst 0.781 ns
+   * - Port skew, clk SS
+     - 60.1 ps
+     - 52.1 ps
+   * - Clock slew, TT
+     - 99.1 ps on 52 pins
+     - 99.4 ps on 51 pins
+   * - Routing, IR, LVS
+     - clean, 0.43%, pass
+     - clean, 0.43%, pass
+
+Flat timing on this top and the signed-off slice (m6-flat-2) reads the same
+setup path at SS (-178.3 ps), and hold -10.8 ps at FF on the scan input of
+``u_bus_stage.dl_out[81]`` inside slices 0 and 4, whose launch and capture
+registers sit 87 ps apart on the slice's own tree; the slice alone reads
++2.6 ps there. Shift mode passes at SS and FF. The project's scan shift, scan
+input, four-state reset and targets checks pass on this top (m6-top-checks-2).
+
+The worst setup path now runs from the reset register ``rst_n_q`` in the
+south strip to ``north_valid[4]`` in the north strip, across both slice rows:
+three crossings of 204, 159 and 304 ps behind BUFx12f and BUFx16f drivers at
+the strip edges. The one output miss is a result register of the south strip,
+whose tap runs late (the port skew above).
+
 Open
 ----
 
@@ -194,4 +249,8 @@ Open
   no end in sight, and the run was stopped. Where the overflow stands was not
   read.
 - The slices' tap needs a tree of its own along the spine, and the north
-  strip's leaves a tighter cluster diameter.
+  strip's leaves a tighter cluster diameter. The taps need balancing again on
+  the extracted route, which would also take the output miss.
+- The reset reaches the north strip across both slice rows. Registering
+  ``rst_n`` again beside each row would cut that path, but it is an RTL
+  change and needs its reason from these reports and a review row.

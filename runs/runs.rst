@@ -968,6 +968,50 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - n/a
      - n/a
      - n/a
+   * - m6-top-eco-4
+     - ac10bca
+     - pcc_top
+     - ECO pass of m6-top-eco-3 again with every net over half a slice row held (1,442): 137 slew buffers on 114 nets, 2,450 hold buffers (+1.6 ps), setup repair to -32.2 ps (flow's view); route 0 violations; replaces m6-top-eco-3, final and GDS built
+     - -178.3
+     - -612
+     - +6.9
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - m6-top-signoff-9
+     - ac10bca
+     - pcc_top
+     - sign-off on m6-top-eco-4, every layout group but the DRC deck (--only): setup -178.3 ps at SS on 96 endpoints (rst_n_q to north_valid[4] across both rows), met at TT and FF; output setup -16.5 ps on res_data[17]; hold met everywhere (+7.9 ps at FF); slew 346 pins, worst 0.781 ns; port skew 52.1 ps; clock slew 99.4 ps at TT on 51 pins; routing, IR (0.43%) and LVS pass
+     - -178.3
+     - -1,148
+     - +7.9
+     - n/a
+     - 0
+     - 4,850
+     - 84% (slices included)
+   * - m6-top-checks-2
+     - 4cb19c8
+     - both
+     - the project's own checks on the signed-off slice and the m6-top-eco-4 top: make scan-check (122,069 flops), make scan-inputs-check, make reset-check-routed and make targets-check (TARGETS_TOP on m6-top-signoff-9, 7 of 7) pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m6-flat-2
+     - 4cb19c8
+     - both
+     - flat timing on the outputs of m6-top-signoff-9 and m6-slice-signoff-7: func SS setup -178.3 ps (TNS -2,499.4 ps), func FF hold -10.8 ps inside slices 0 and 4 (dl_out[81] scan input), shift SS and FF pass
+     - -178.3
+     - -2,499
+     - -10.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 

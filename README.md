@@ -8,6 +8,8 @@ It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 
 ![Routed slice on the 46% outline, metal layers M2 to M6](runs/pcc_slice_final_m6.png)
 
+![Routed top on the 46% outline (m6-top-eco-4), metal layers M2 to M7](runs/pcc_top_final_m6.png)
+
 The slice has been rebuilt on the outline of the specification's 46%
 utilization, 127.44 x 254.88 um (from 131.76 x 263.52 um), and routes at
 45.8%. After its ECO pass and held fix passes it is routed again from its
@@ -20,8 +22,8 @@ The design as a whole is **not signed off**. The top has been built again on
 the new slice (554.04 x 574.56 um, against the 330,000 um2 goal) with its
 clock on a trunk of its own up the middle channel, routed with no violation
 and taken through its ECO pass. Sign-off without the DRC deck
-(m6-top-signoff-8) reads hold met at every corner, routing, IR and LVS clean,
-and setup -316.9 ps at SS. Nets that cross a slice row run at the minimum
+(m6-top-signoff-9) reads hold met at every corner, setup met at TT and FF,
+routing, IR and LVS clean, and setup -178.3 ps at SS. Nets that cross a slice row run at the minimum
 width on M7, since the wide M7 rule did not route (runs/m6_closure.rst,
 runs/m6_top_trunk.rst), so the top's slew and setup across the slices stay
 open in `signoff/pending`, with its port skew and clock slew. See "What is
@@ -39,9 +41,10 @@ passes) and 6fe25a2 (the route again, the hold pass, final and GDS), and from
 its full `signoff run` at 13c3ed4 (m6-slice-signoff-7).
 Top figures on this outline come from its placement built in the work tree
 at 46432c4 on the signed-off slice's views (m6-top-place-4), and from its
-tree, route and ECO pass built at 849c894 (m6-top-tree-2 to m6-top-eco-3),
-with sign-off's layout groups on it at ac10bca (m6-top-signoff-8, the DRC deck
-not run) and flat timing on that sign-off's outputs (m6-flat-1). Other figures name their run in `runs/runs.rst`,
+tree and route built at 849c894 (m6-top-tree-2 to m6-top-route-4), its ECO
+pass at ac10bca (m6-top-eco-4), with sign-off's layout groups on it at
+4cb19c8 (m6-top-signoff-9, the DRC deck not run) and flat timing and the own
+checks on that build (m6-flat-2, m6-top-checks-2). Other figures name their run in `runs/runs.rst`,
 and the runs are recorded in `runs/`. Placed slack is at SS with placement
 parasitics and ideal clocks. Figures that rest on the bank macro's typical-
 only view are estimates.
@@ -61,22 +64,22 @@ only view are estimates.
 | Inter-slice channels | 12 um at most | 7.56 um (7.536 and 7.584 um as placed) | floorplan check, CI |
 | Top setup WNS at SS, placed | within 5% of the period (-47 ps) | +6.6 ps, TNS 0, on the signed-off slice's views (-51.2 ps on the views of the slice's first route) | m6-top-grt-4, m6-top-grt-2 |
 | Top global route | no overflow | 0 | m6-top-grt-5 |
-| Top setup, sign-off | 0 ps or better | -316.9 ps at SS on 89 endpoints, -90.0 ps at TT, +60.4 ps at FF (pending: crossing nets, the worst one behind a BUFx2) | m6-top-signoff-8 |
-| Top hold, sign-off | 0 ps or better | met at every mode and corner, +8.6 ps at FF | m6-top-signoff-8 |
-| Top slew | 0.32 ns at most | 335 pins over at SS, worst 1.372 ns (pending) | m6-top-signoff-8 |
-| Top clock slew and port register skew | 60 ps at TT, 47 ps | 99.1 ps on 52 of 3,773 clock pins; 60.1 ps on 26 of 203 port registers (pending) | m6-top-signoff-8 |
-| Top routing, DRC, LVS | none beyond stock classes, M7 at most | no router marker, no net above M7; LVS passes; DRC deck not run | m6-top-signoff-8 |
-| Top IR drop | 2.0% | 0.43% | m6-top-signoff-8 |
-| Flat timing across the hierarchy | 0 ps or better | func SS setup -316.9 ps (the top's own worst path), func FF hold -10.8 ps inside slices 0 and 4 (scan input of a bus register), shift passes at SS and FF | `make flat-timing`, m6-flat-1 |
+| Top setup, sign-off | 0 ps or better | -178.3 ps at SS on 96 endpoints (reset and pilot beats across the slice rows), +8.4 ps at TT, +108.9 ps at FF; output setup -16.5 ps on one result port (pending) | m6-top-signoff-9 |
+| Top hold, sign-off | 0 ps or better | met at every mode and corner, +7.9 ps at FF | m6-top-signoff-9 |
+| Top slew | 0.32 ns at most | 346 pins over at SS, worst 0.781 ns (pending) | m6-top-signoff-9 |
+| Top clock slew and port register skew | 60 ps at TT, 47 ps | 99.4 ps on 51 of 3,773 clock pins; 52.1 ps on 26 of 203 port registers (pending) | m6-top-signoff-9 |
+| Top routing, DRC, LVS | none beyond stock classes, M7 at most | no router marker, no net above M7; LVS passes; DRC deck not run | m6-top-signoff-9 |
+| Top IR drop | 2.0% | 0.43% | m6-top-signoff-9 |
+| Flat timing across the hierarchy | 0 ps or better | func SS setup -178.3 ps (the top's own worst path), func FF hold -10.8 ps inside slices 0 and 4 (scan input of a bus register), shift passes at SS and FF | `make flat-timing`, m6-flat-2 |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
 | Bank reads and engine clock edges | as the specification states them | every run of both benches | `make activity-check` |
-| Top power (TT, workload) | not specified | 773.6 mW (estimate) | m6-top-signoff-8 |
+| Top power (TT, workload) | not specified | 773.6 mW (estimate) | m6-top-signoff-9 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
 | Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench); top 90% and 85%; every survivor caught by the activity check or proved equivalent | `signoff run --only mutants`, `make activity-check`, `make mutant-proofs` |
-| Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the m6-top-eco-3 top, 122,069 flops; scan inputs reach only selected SI pins (`make scan-inputs-check`) | `make scan-check`, m6-top-checks-1 |
-| Reset, four-state | no control output unknown after reset | passes on the routed slice and the m6-top-eco-3 top | `make reset-check-routed`, m6-top-checks-1 |
-| Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on m6-slice-signoff-7 and m6-top-signoff-8 | `make targets-check`, m6-top-checks-1 |
+| Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the m6-top-eco-4 top, 122,069 flops; scan inputs reach only selected SI pins (`make scan-inputs-check`) | `make scan-check`, m6-top-checks-2 |
+| Reset, four-state | no control output unknown after reset | passes on the routed slice and the m6-top-eco-4 top | `make reset-check-routed`, m6-top-checks-2 |
+| Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on m6-slice-signoff-7 and m6-top-signoff-9 | `make targets-check`, m6-top-checks-2 |
 | Full sign-off | SIGNOFF PASS | slice PASS on this outline; top not signed off (see below) | m6-slice-signoff-7 |
 
 ### Size
@@ -134,21 +137,21 @@ Open:
   (runs/m6_top_trunk.rst). On it the top routed with no violation, and its
   ECO pass, which now holds the crossing nets from repair and routes the top
   again from its guides, left no router marker. Sign-off's layout groups
-  (m6-top-signoff-8, DRC deck not run) read hold met at every corner,
-  routing, IR (0.43%) and LVS clean, and four open items: setup -316.9 ps at
-  SS and slew 1.372 ns, both worst on one crossing net that the pass left
-  behind a BUFx2, port skew 60.1 ps (the south strip's tap runs late once
-  routed) and clock slew 99.1 ps at TT on wide leaves of the north strip's
-  tree. A pass that holds every net over half a slice row is being tried.
+  (m6-top-signoff-9, DRC deck not run) read hold met at every corner,
+  routing, IR (0.43%) and LVS clean, and open items: setup -178.3 ps at SS
+  and slew up to 0.781 ns on nets across the slice rows, port skew 52.1 ps
+  and one output miss of 16.5 ps (the south strip's tap runs late once
+  routed), and clock slew 99.4 ps at TT on wide leaves of the north strip's
+  tree. The DRC deck has not run on this top.
   Scan shift, scan inputs, reset and the targets check pass on it
-  (m6-top-checks-1).
+  (m6-top-checks-2).
 - Nets across a slice row. They run at the minimum width on M7 behind BUFx12f
   drivers, and their slew and setup stay open. The 0.16 um M7 rule is
   scripted but off: with it the detailed router did not converge, with M7
   held back in the global route 106 to 109 of the nets went down the channels
   on M3 and M5 (runs/m6_closure.rst), and with the rule set before the global
   route that router did not converge either (m6-top-grt-ndr).
-- Flat timing on this outline (m6-flat-1): func SS setup -316.9 ps, the top's
+- Flat timing on this outline (m6-flat-2): func SS setup -178.3 ps, the top's
   own worst path, and func FF hold -10.8 ps on the scan input of a bus
   register inside slices 0 and 4, where the slice alone reads +2.6 ps. Shift
   passes at SS and FF.
