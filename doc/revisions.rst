@@ -440,9 +440,10 @@ Layout runs
 ~~~~~~~~~~~
 
 Revision B's slice has been laid out on the base slice of the 46% outline,
-signed off in m6-slice-signoff-7. The tops of both revisions have been laid
-out only on the m5 build, and no top of the current outline has been patched.
-Every OpenROAD run used 4 threads.
+signed off in m6-slice-signoff-7, and revision A's top on the base top of that
+outline after its ECO pass (m6-top-eco-4), which is not signed off. Revision
+B's top has been laid out only on the m5 build. Every OpenROAD run used 4
+threads.
 
 Revision B's slice
 ^^^^^^^^^^^^^^^^^^
@@ -504,6 +505,34 @@ at FF, with parasitics, corners and electrical passing
 routing check, so the second layout's routing markers are not known. Gate simulation, power,
 IR, the DRC deck, mutants and goals have not run on it, and revision B's
 slice is not signed off.
+
+Revision A's top
+^^^^^^^^^^^^^^^^
+
+On the base top of m6-top-eco-4 the patch changes 60 points and adds no
+register. Of 248 candidate net pairs in the 443 cells of the cones, 190 are
+proved equal, and 61 cells are added (m6-reva-top-layout-1). The stage removes
+20 gates of the base compare's key logic and two placement buffers, which the
+configuration's ``[frozen]`` list now names. The held route took 241 nets in
+three bands of 80, 80 and 81 and 4 more in a last session, which ended with
+no violation.
+
+.. code-block:: text
+
+   changes: added 68, removed 29, resized 0, moved 0 against 59353 instances of the base
+   ok  changes: 97 instances changed, within 1% of the base (594)
+
+Sign-off's equivalence, frozen, placement, structure, parasitics, corners,
+timing, routing and LVS groups on it (m6-reva-top-signoff-1, ``--only``) pass
+equivalence to the patched RTL, every frozen item and LVS. Routing finds 24
+corner-spacing markers (13 on M2, 11 on M3) between rerouted nets and held
+wires, which the held route does not check. Timing fails on the base top's own open
+items (port skew 50.7 ps, clock slew 99.4 ps at TT, output setup -15.6 ps) and
+on two that the patch made worse: setup -284.3 ps at SS on ``cfg_data[1]``
+into the slices, against -178.3 ps on the base, and slew 0.931 ns at
+``_30675_/A``, a gate beside the removed key logic. One hold miss of 1.4 ps at
+FF stands on a scan input (``u_sequencer.rdo_window``). The cause of the
+``cfg_data[1]`` miss was not traced, and revision A's top is not signed off.
 
 Tops on the m5 build
 ^^^^^^^^^^^^^^^^^^^^

@@ -1012,6 +1012,28 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - n/a
      - n/a
      - n/a
+   * - m6-reva-top-layout-1
+     - 2075217
+     - pcc_top, revision A
+     - patch of revision A on the base top of m6-top-eco-4 (60 points, 61 cells added, 22 removed), held route of 241 nets in three bands and 4 in a last session, no violation; changes 97 of at most 594; final and GDS
+     - -284.3
+     - -2,424
+     - -1.4
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - m6-reva-top-signoff-1
+     - 2075217
+     - pcc_top, revision A
+     - sign-off's equiv, frozen, placement, structure, parasitics, corners, slack, electrical, clocks, routing and lvs groups on m6-reva-top-layout-1 (--only): equivalence, frozen and LVS pass; 24 corner-spacing markers (13 M2, 11 M3) from the held route; setup -284.3 ps at SS (cfg_data[1] into the slices), output setup -15.6 ps, hold -1.4 ps at FF on one scan input, slew worst 0.931 ns, port skew 50.7 ps, clock slew 99.4 ps
+     - -284.3
+     - -3,023
+     - -1.4
+     - n/a
+     - 24
+     - n/a
+     - n/a
 
 Records:
 

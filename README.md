@@ -162,8 +162,12 @@ Open:
   this outline, from the signed-off slice (runs/revb_slice_m6.rst), but is
   not signed off: ring 1's new overflow path misses setup by 44.2 ps after the
   repair pass, and the held route leaves corner spacing against the wires
-  that it holds. The tops were tried only on the m5 databases. The hand-off
-  and release 1.0 wait on both.
+  that it holds. Revision A's top has been laid out on the m6-top-eco-4 top
+  (doc/revisions.rst): it is proved equivalent to the patched RTL, keeps
+  every frozen item and changes 97 instances, but its timing carries the base
+  top's open items and a setup miss of -284.3 ps on ``cfg_data[1]``.
+  Revision B's top was tried only on the m5 databases. The hand-off and
+  release 1.0 wait on them.
 - The shift-mode ECO pass has not run to its end.
 
 ## Building
