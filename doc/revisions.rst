@@ -502,9 +502,15 @@ clock-tree and 1 placement change under ``except``). Run alone, the timing group
 -44.2 ps at ring 1's overflow flop (1 of 30,097 endpoints) and hold +2.8 ps
 at FF, with parasitics, corners and electrical passing
 (m6-revb-slice-routing-2). The memory guard ended that run as well, in its
-routing check, so the second layout's routing markers are not known. Gate simulation, power,
-IR, the DRC deck, mutants and goals have not run on it, and revision B's
-slice is not signed off.
+routing check, so the second layout's routing markers are not known.
+
+A later full run with nothing beside it (m6-revb-slice-signoff-2, ``-j 2``,
+76 minutes) passed 26 groups, among them gate simulation, power, IR, mutants,
+goals, LVS, frozen and equivalence, and failed four: setup -44.2 ps at ring
+1's overflow flop, 96 corner-spacing markers in the router's rules (16 on M2,
+76 on M3, 4 on M4) and 21 in the DRC deck (M2.S.6 and M3.S.6), all beside
+nets of the held route, and the record check, which wants a row of this
+configuration in ``runs/signoff.csv``. Revision B's slice is not signed off.
 
 Revision A's top
 ^^^^^^^^^^^^^^^^

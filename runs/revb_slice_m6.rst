@@ -237,3 +237,18 @@ Not run on revision B's slice: gate simulation, power, IR, the DRC deck,
 mutants, goals and the remaining timing checks of the full run (clocks, sdc,
 constrained, exceptions), and the top's half of the scan check. The slice is
 not signed off. The layout picture is ``pcc_slice_revb_m6.png``.
+
+Full sign-off alone
+-------------------
+
+With nothing else on the machine, the full run on the second layout
+(m6-revb-slice-signoff-2, ``-j 2``, 76 minutes) finished::
+
+    SIGNOFF FAIL pcc_slice_eco2 (not signed off): 26 passed; failed: routing, drc, slack, record
+
+Setup reads -44.2 ps at ring 1's overflow flop (1 of 30,097 endpoints). The
+router's rules find 96 corner-spacing markers (16 on M2, 76 on M3, 4 on M4)
+and the deck 21 corner-to-corner spacings (4 of M2.S.6, 17 of M3.S.6), each
+beside a net of the held route. The record check wants this configuration's
+figures in ``runs/signoff.csv``, written by a run with ``--record``. Gate
+simulation, power, IR, mutants, goals, LVS, frozen and equivalence pass.

@@ -1034,6 +1034,17 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 24
      - n/a
      - n/a
+   * - m6-revb-slice-signoff-2
+     - bbb33a8
+     - pcc_slice, revision B
+     - full sign-off of m6-revb-slice-layout-2 alone (-j 2, 76 min): 26 groups pass (gatesim, power, IR, mutants, goals, lvs, frozen, equiv among them); FAIL on setup -44.2 ps at ring 1's overflow flop, 96 corner-spacing markers (16 M2, 76 M3, 4 M4) and 21 deck markers (M2.S.6, M3.S.6) beside held-route nets, and the record check (no signoff.csv row)
+     - -44.2
+     - -44.2
+     - +2.8
+     - n/a
+     - 96
+     - 14,769
+     - 46%
 
 Records:
 

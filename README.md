@@ -160,9 +160,10 @@ Open:
   the root's net, banks ahead, a buffer at the clock port) are not made.
 - The layout of revisions A and B. Revision B's slice has been laid out on
   this outline, from the signed-off slice (runs/revb_slice_m6.rst), but is
-  not signed off: ring 1's new overflow path misses setup by 44.2 ps after the
-  repair pass, and the held route leaves corner spacing against the wires
-  that it holds. Revision A's top has been laid out on the m6-top-eco-4 top
+  not signed off: its full sign-off (m6-revb-slice-signoff-2) passes 26
+  groups and fails on setup (-44.2 ps at ring 1's new overflow flop) and on
+  96 router and 21 deck corner-spacing markers that the held route leaves
+  against the wires that it holds. Revision A's top has been laid out on the m6-top-eco-4 top
   (doc/revisions.rst): it is proved equivalent to the patched RTL, keeps
   every frozen item and changes 97 instances, but its timing carries the base
   top's open items and a setup miss of -284.3 ps on ``cfg_data[1]``.
