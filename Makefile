@@ -19,10 +19,10 @@ endif
 include flow/slice/slice.mk
 -include flow/top.mk
 -include ci.mk
--include signoff.mk
 -include flow/check/targets.mk
 -include flow/check/checks.mk
 -include eco/eco.mk
+-include signoff.mk
 -include flow/handoff.mk
 -include tests/proofs.mk
 

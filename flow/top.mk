@@ -86,7 +86,13 @@ $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_DIR)/5_3_eco.odb flow/common/eco.tcl constra
 	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_eco_shift ECO_SDC=constraints/pcc_top.shift.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
 	  -log $(TOP_DIR)/logs/5_4_eco_shift.log flow/common/eco.tcl
 
-TOP_FINAL_INPUT ?= 5_3_eco
+# The closure pass (close.tcl) takes the routed top from the ECO pass: the south tap's chain, wide
+# clock leaves, surplus hold buffers and the wide M7 rule on crossing nets that miss the slew limit.
+$(TOP_DIR)/5_4_close.odb: $(TOP_DIR)/5_3_eco.odb flow/top/close.tcl flow/common/port_skew.tcl $(TOP_STAGE)
+	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_close ECO_SDC=constraints/pcc_top.func.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
+	  -log $(TOP_DIR)/logs/5_4_close.log flow/top/close.tcl
+
+TOP_FINAL_INPUT ?= 5_4_close
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
 	STAGE_INPUT=$(TOP_FINAL_INPUT).odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
 

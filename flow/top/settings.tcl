@@ -122,6 +122,16 @@ set eco_port_skew_clock clk
 set eco_port_skew_window [expr {0.05 * $clock_period_ps}]
 set eco_port_skew_margin 10
 set eco_drive_buffer BUFx12f_ASAP7_75t_R  ;# drives a net across a slice
+# Closure pass on the routed top (close.tcl)
+# With the wide rule on the 441 held nets whose far end read more than 250 ps at SS, the detailed
+# router's first pass stood at 16,494 violations at 60% after 50 minutes (m6-top-close-ndr), against
+# 8,335 for the whole first pass without it. The rule then goes only to nets on paths that miss setup.
+set close_rule_slew ""                  ;# ps at SS at a crossing net's far end: wide rule above
+set close_leaf_slew 60                  ;# ps at SS at a leaf's clock pins: split above
+set close_setup_margin 10               ;# ps: endpoints below it at SS give up surplus hold buffers
+set close_hold_keep 12                  ;# ps of hold slack at the fast corner that stay
+set close_slice_clock_buffer BUFx12f_ASAP7_75t_R
+set close_delay_cell BUFx2_ASAP7_75t_R
 
 # FINISH
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
