@@ -7,8 +7,12 @@ set block [ord::get_db_block]
 
 # TIMING OF THE ROUTED REVISION
 # The held route keeps the unchanged wires as they are, so the input stage's own SPEF is read, as in the
-# held passes of flow/common/eco.tcl.
+# held passes of flow/common/eco.tcl. Every net is estimated from placement first and the SPEF then
+# replaces the estimate wherever it has the net. The estimate stays the source for the nets that the
+# pass creates or changes, which repair estimates again as it edits them. Without it they were timed
+# with no wire at all, and repair saw the ring 1 overflow path met at -44 ps.
 set spef $out/[file rootname $::env(STAGE_INPUT)].spef
+estimate_parasitics -placement
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 timing_report $reports/${stage}_before.txt
 
@@ -67,6 +71,102 @@ foreach net [$block getNets] {
 }
 puts "eco: $isolated nets of the start within the setup margin lose the patch's loads to a buffer"
 
+# PLACEMENT OF THE PATCH
+# The patch stage placed each new cell once, at the mean of its neighbours at that time, and the
+# legalizer kept new cells out of the engines' fences. Cells of a path then stood up to 35 um apart in
+# the strip between a bank and its fence. New cells other than flops are moved towards the centre of
+# their nets in a few sweeps, and a new cell of a ring engine is legalized inside the engine's fence.
+proc net_centre {net inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [$other getLocation] x y }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] == 0} { return {} }
+  list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+}
+
+set movable {}
+foreach inst [$block getInsts] {
+  if {![is_new $inst] || [[$inst getMaster] isBlock] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  lappend movable $inst [$inst getLocation]
+}
+for {set sweep 0} {$sweep < 8} {incr sweep} {
+  foreach {inst start_place} $movable {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set centre [net_centre $net $inst]
+      if {$centre eq ""} continue
+      lappend xs [lindex $centre 0]
+      lappend ys [lindex $centre 1]
+    }
+    if {[llength $xs] == 0} continue
+    set box [$inst getBBox]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - [$box getDX] / 2.0)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - [$box getDY] / 2.0)}]
+    $inst setLocation $x $y
+  }
+}
+# A cell that would move by less than a micron stays where it is, and its nets keep their wires.
+set dbu [$block getDbUnitsPerMicron]
+set relocated 0
+foreach {inst start_place} $movable {
+  lassign $start_place x0 y0
+  lassign [$inst getLocation] x y
+  if {abs($x - $x0) + abs($y - $y0) < $dbu} {
+    $inst setLocation $x0 $y0
+  } else {
+    incr relocated
+  }
+}
+puts "eco: $relocated cells of the patch moved towards their nets"
+
+# The flow's legalize takes every cell out of the fences while it runs, so a new cell could not enter
+# one. Here the cells of the start leave their fences and stay locked, and the new cells keep theirs.
+proc legalize_patch {} {
+  global block
+  set loose {}
+  foreach inst [$block getInsts] {
+    if {![is_new $inst] && [$inst getGroup] eq "NULL"} { lappend loose $inst }
+  }
+  join_fences
+  foreach inst $loose {
+    if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+  }
+  set members {}
+  set locked {}
+  foreach group [$block getGroups] {
+    if {[$group getRegion] eq "NULL"} continue
+    foreach inst [$group getInsts] {
+      if {[is_new $inst]} continue
+      $group removeInst $inst
+      lappend members $group $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach {group inst} $members { $group addInst $inst }
+}
+legalize_patch
+
 # REPAIR OF THE PATCH
 # Only the cells that the start did not have are free, with the nets that they drive.
 set touched {}
@@ -84,7 +184,8 @@ foreach net [$block getNets] {
 }
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffer_removal
 foreach object $touched { $object setDoNotTouch 0 }
-legalize
+legalize_patch
+timing_report $reports/${stage}_repaired.txt
 
 # NETS TO REROUTE
 # Changed nets, nets that the incremental global route left without a wire, and the pairs that sign-off
