@@ -67,6 +67,12 @@ foreach net [$block getNets] {
   # Without names of its own, insert_buffer crashed while naming the buffer
   insert_buffer -buffer_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0] -load_pins [lmap iterm $loads { timer_pin $iterm }] \
     -buffer_name eco_${stage}_load$isolated -net_name eco_${stage}_load_net$isolated
+  # The buffer stands at the driver, so that the net of the start keeps a short wire. Placed at its
+  # loads, one buffer hung 45 um of wire on the readout's pending_ring[1] tree (word[35] at -1.0 ps).
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[string match eco_${stage}_load${isolated}* [$buffer getName]]} { $buffer setLocation {*}[[$driver getInst] getLocation] }
+  }
   incr isolated
 }
 puts "eco: $isolated nets of the start within the setup margin lose the patch's loads to a buffer"
@@ -74,8 +80,9 @@ puts "eco: $isolated nets of the start within the setup margin lose the patch's 
 # PLACEMENT OF THE PATCH
 # The patch stage placed each new cell once, at the mean of its neighbours at that time, and the
 # legalizer kept new cells out of the engines' fences. Cells of a path then stood up to 35 um apart in
-# the strip between a bank and its fence. New cells other than flops are moved towards the centre of
-# their nets in a few sweeps, and a new cell of a ring engine is legalized inside the engine's fence.
+# the strip between a bank and its fence. New cells other than flops and the buffers above are moved
+# towards the centre of their nets in a few sweeps, and a new cell of a ring engine is legalized inside
+# the engine's fence.
 proc net_centre {net inst} {
   set xs {}
   set ys {}
@@ -99,6 +106,7 @@ proc net_centre {net inst} {
 set movable {}
 foreach inst [$block getInsts] {
   if {![is_new $inst] || [[$inst getMaster] isBlock] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  if {[string match eco_${stage}_load* [$inst getName]]} continue
   lappend movable $inst [$inst getLocation]
 }
 for {set sweep 0} {$sweep < 8} {incr sweep} {
