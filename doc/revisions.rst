@@ -330,17 +330,30 @@ and each in a session of its own. A band's session holds the wires of the
 bands below it and the nets of the bands above it without wires. A file of
 groups, one a line, keeps nets that must meet in one session in one band.
 
-In the scratch route the router does not check corner spacing against the
-held shapes, as on the slice's held fix passes (same run record and section).
-Revision B's slice therefore takes one more pass, ``eco/repair.tcl``, whose
-routes include both nets of every pair that sign-off's routing check found
+In the scratch route the router checks only plain spacing against the held
+shapes, since they are special wires, and not corner or end-of-line spacing,
+as on the slice's held fix passes (same run record and section). Revision B's
+slice therefore takes one more pass, ``eco/repair.tcl``, whose routes include
+both nets of every pair that sign-off's routing check found
 (``eco/eco2/slice_spacing.txt``, a pair a line, in one band each). The
 pairs are named as in the run that found them and must be renewed with the
 layout. The same pass repairs setup on the routed parasitics, which the patch
-stage could only estimate. Where a net of the start that the patch now loads
-is within the setup margin at its own loads, one BUFx2 takes the patch's
-loads off it. Repair then works on the cells that the start did not have,
-with every other cell and every net that such a cell does not drive held.
+stage could only estimate:
+
+- Every net is first estimated from placement, and the input stage's SPEF then
+  replaces the estimate wherever it has the net. The nets that the pass
+  creates or changes keep the estimate, which repair renews as it edits them.
+- Where a net of the start that the patch now loads is within the setup
+  margin at its own loads, one BUFx2 at the net's driver takes the patch's
+  loads off it.
+- Every other new cell but the flops moves to the centre of its nets in eight
+  sweeps and stays put when the move is under 1 um. The new cells are then
+  legalized with the start's cells locked, and a new cell of a ring engine
+  inside that engine's fence. The flow's own legalization takes every cell
+  out of the fences while it runs, which kept the patch stage's cells out of
+  them.
+- Repair then works on the cells that the start did not have, with every
+  other cell and every net that such a cell does not drive held.
 
 ``ECO_ROUTE`` selects the route. With ``held`` (the default) the route is the
 scratch route above. With ``changed`` the changed nets are routed in the
@@ -453,33 +466,46 @@ cells in the cones, 1,222 of 1,249 net pairs proved equal and 165 cells added
 (m6-revb-slice-layout-1). The stage removes the same tie cell,
 ``_62788__357``. The runs are recorded in ``runs/revb_slice_m6.rst``.
 
-=================================  ==========================  ==========================
-                                   5_5_revision                5_6_repair
-=================================  ==========================  ==========================
-Run                                m6-revb-slice-layout-1      m6-revb-slice-layout-2
-Cells added by the stage           181 after repair            8 buffers for the patch's
-                                                               loads, 5 cells resized
-Nets routed in the scratch         1,006 in bands of 335,      402 in bands of 134, 136
-                                   335 and 336                 and 132, then 4
-Router's peak memory               12.4 GB                     14.4 GB
-Violations left by the route       1 short                     none
-Worst setup slack, SS (flow)       -35.4 ps                    -44.2 ps
-Worst hold slack, FF (flow)        -21.2 ps                    -21.1 ps
-Cell area                          14,769 um2, 46%             14,769 um2, 46%
-=================================  ==========================  ==========================
+=================================  ======================  ======================  ======================
+                                   Layout 1                Layout 2                Layout 3
+=================================  ======================  ======================  ======================
+Run                                m6-revb-slice-layout-1  m6-revb-slice-layout-2  m6-revb-slice-layout-3
+Last stage                         5_5_revision            5_6_repair              5_6_repair
+Cells added by the stage           181 after repair        8 buffers, 5 cells      8 buffers, 2 cells
+                                                           resized                 resized, 181 moved
+Nets routed in the scratch         1,006 in bands of       402 in bands of 134,    1,326 in bands of 442,
+                                   335, 335 and 336        136 and 132, then 4     442, 118 and 324,
+                                                                                   then 2
+Router's peak memory               12.4 GB                 14.4 GB                 13.6 GB
+Violations left by the route       1 short                 none                    none
+Worst setup slack, SS (flow)       -35.4 ps                -44.2 ps                -1.0 ps
+Ring 1 overflow flop, SS (flow)    -35.4 ps                -44.2 ps                +60.6 ps
+Worst hold slack, FF (flow)        -21.2 ps                -21.1 ps                -21.2 ps
+Cell area                          14,769 um2, 46%         14,769 um2, 46%         14,769 um2, 46%
+=================================  ======================  ======================  ======================
 
-Both setup misses end at ring 1's new overflow flop. The flow's hold figure is
-its own view of the input ports into the bus stage, which reads -22.8 ps on the
-base slice too, and sign-off read +2.8 ps on the first layout
-(m6-revb-slice-timing-1). Sign-off's routing check of the first layout found
-203 corner-spacing markers (33 on M2, 165 on M3, 5 on M4) and one short, each
-between a rerouted net and a held wire (m6-revb-slice-routing-1). The second
-pass routes both nets of each pair again and mends the readout paths that the
-patch's loads had slowed, but it timed its own changed nets without
-parasitics, and a buffer that it put on the overflow path took that path from
--35.4 to -44.2 ps.
+The setup misses of the first two layouts end at ring 1's new overflow flop.
+The flow's hold figure is its own view of the input ports into the bus stage,
+which reads -22.8 ps on the base slice too, and sign-off read +2.8 ps on the
+first layout (m6-revb-slice-timing-1). Sign-off's routing check of the first
+layout found 203 corner-spacing markers (33 on M2, 165 on M3, 5 on M4) and one
+short, each between a rerouted net and a held wire (m6-revb-slice-routing-1).
+The second pass routes both nets of each pair again and mends the readout
+paths that the patch's loads had slowed, but it timed its own changed nets
+without parasitics, and a buffer that it put on the overflow path took that
+path from -35.4 to -44.2 ps.
 
-``make eco2-slice-changes`` on the second layout:
+The third layout runs the repair pass with the estimate for its own nets and
+with the patch's cells moved to the centre of their nets, each ring engine's
+cells inside its fence. Ring 1's overflow flop goes from -44.2 to +60.6 ps and
+every overflow flop meets setup by 27 ps or more. The one miss left,
+``word[35]`` at -1.0 ps, is a readout path of the start, onto whose
+``pending_ring[1]`` tree the moves had pulled a buffer of the patch's loads
+45 um from its driver. The pass now keeps those buffers at their drivers,
+which has not been routed yet. The third layout's band 3 was routed in two
+sessions outside make after the machine's memory guard had ended it.
+
+``make eco2-slice-changes`` on the second and the third layout:
 
 .. code-block:: text
 
@@ -487,11 +513,11 @@ parasitics, and a buffer that it put on the overflow path took that path from
    ok  changes: 192 instances changed, within 1% of the base (895)
 
 The scan check of ``eco2-scan-check`` needs revision B's top, which has no
-layout on this outline, so its slice half was run alone on the second layout
-(``make scan-check-slice SLICE_DB=build/pcc_slice_eco2/6_final.odb``). It
-passed with all 14,796 flops on the four chains (3,700, 3,697, 3,698 and
-3,701). The slice's LEF and three Liberty views were written
-(``make eco2-slice-views``).
+layout on this outline, so its slice half was run alone on the second and the
+third layout (``make scan-check-slice SLICE_DB=build/pcc_slice_eco2/6_final.odb``).
+It passed on both with all 14,796 flops on the four chains (3,700, 3,697,
+3,698 and 3,701). The slice's LEF and three Liberty views were written for
+each of the two (``make eco2-slice-views``).
 
 The full ``signoff run`` on the second layout (m6-revb-slice-signoff-1,
 ``-j 2``) was ended after 1,163 s by the machine's memory guard, when the
@@ -510,7 +536,16 @@ goals, LVS, frozen and equivalence, and failed four: setup -44.2 ps at ring
 1's overflow flop, 96 corner-spacing markers in the router's rules (16 on M2,
 76 on M3, 4 on M4) and 21 in the DRC deck (M2.S.6 and M3.S.6), all beside
 nets of the held route, and the record check, which wants a row of this
-configuration in ``runs/signoff.csv``. Revision B's slice is not signed off.
+configuration in ``runs/signoff.csv``.
+
+The full run on the third layout with ``--record`` (m6-revb-slice-signoff-3,
+``-j 2``, 70 minutes) wrote that row and reads SIGNOFF OPEN: 26 groups pass,
+and routing, the deck and slack stand open on their pending rows. Setup reads
+-1.0 ps at the readout's ``word[35]`` (1 of 30,097 endpoints) and hold
++4.4 ps at FF. The held route of 1,326 nets leaves 240 corner-spacing markers
+in the router's rules (52 on M2, 183 on M3, 4 on M4, 1 on M5) and 49 in the
+deck's 68 windows (10 of M2.S.6, 39 of M3.S.6), all beside its nets. Revision
+B's slice is not signed off.
 
 Revision A's top
 ^^^^^^^^^^^^^^^^

@@ -236,7 +236,7 @@ are again beside held wires, so new corner-spacing markers are likely.
 Not run on revision B's slice: gate simulation, power, IR, the DRC deck,
 mutants, goals and the remaining timing checks of the full run (clocks, sdc,
 constrained, exceptions), and the top's half of the scan check. The slice is
-not signed off. The layout picture is ``pcc_slice_revb_m6.png``.
+not signed off.
 
 Full sign-off alone
 -------------------
@@ -252,3 +252,183 @@ and the deck 21 corner-to-corner spacings (4 of M2.S.6, 17 of M3.S.6), each
 beside a net of the held route. The record check wants this configuration's
 figures in ``runs/signoff.csv``, written by a run with ``--record``. Gate
 simulation, power, IR, mutants, goals, LVS, frozen and equivalence pass.
+
+Third layout
+------------
+
+The third layout (m6-revb-slice-layout-3) runs the repair pass again from the
+first layout, with the two causes of the overflow miss removed.
+
+Cause of the overflow miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair pass timed its own nets without wires, as found above. The path
+was slow for a second reason, the place of the patch's cells. The patch stage
+put each new cell once at the mean of its neighbours, and the flow's
+legalizer takes every cell out of the fences while it runs, so it kept all
+new cells out of the engines' fences. Ring 1's path ran through the 2 um strip
+between the bank and the fence, with its NOR3 at y = 74.8 um and its
+neighbours at 109.6 um, and through the buffer that took the patch's loads
+off ``_4231_``, 13 um from that net's driver. The cells that the patch added
+to the path took 243 ps, with 7 to 9 fF on two of them.
+
+Fix
+~~~
+
+``eco/repair.tcl`` now works as follows:
+
+- Every net is estimated from placement and the input stage's SPEF is then
+  read over it, so the start's nets keep their routed parasitics and the nets
+  that the pass creates or changes are timed on the estimate, which repair
+  renews as it edits them. The report before repair still equals the SPEF's
+  (-35.37 ps, TNS -45.16 ps).
+- Every new cell but the flops moves to the centre of its nets in eight
+  sweeps, and the new cells are legalized with the start's cells locked and
+  outside the fences, so that each ring engine's new cells go inside their
+  own fence.
+
+.. code-block:: text
+
+   eco: 8 nets of the start within the setup margin lose the patch's loads to a buffer
+   eco: 181 cells of the patch moved towards their nets
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   eco: 371 nets changed, 0 without a wire, 299 named, 190 cells added, moved or resized
+   held: 85517 nets held as 1471127 shapes, 1326 nets left to route, 656 of them only because their wires pass over or beside a new cell
+
+The pass read +2.4 ps at SS after repair, on the estimate. The moved cells
+stand beside many more held wires than before, so the held route took 1,326
+nets (402 in the second layout):
+
+======  ====  ===============================================  =========  ======
+Band    Nets  Violations by iteration                          Peak       Route
+======  ====  ===============================================  =========  ======
+1       442   1,395, 144, 72, 8, 8, 0                          12.1 GB    12 min
+2       442   1,795, 212, 109, 8, 8, 2, then 1 to 5 to the     13.6 GB    24 min
+              last
+3a      118   402, 26, 21, 2, 2, 0                             11.0 GB    9 min
+3b      324   893, 131, 77, 15, 1, 1, 0                        11.0 GB    10 min
+Last    2     46, 10, 0                                        3.3 GB     1 min
+======  ====  ===============================================  =========  ======
+
+Band 2 again ended on the short between ``_27108_`` and ``net8354``, which the
+last session mended. The machine's memory guard ended band 3 during its pin
+access, when two other runs held 29 GB. Its 442 nets were then routed outside
+make in two sessions of the same scripts (``eco/bands.py --only``, split by
+height with the marker pairs kept together), and the wire list was assembled
+as the held route assembles it.
+
+The flow's extraction of the routed pass reads:
+
+.. code-block:: text
+
+   eco route: wires of 1328 changed nets encoded from the scratch session
+   worst slack max -0.98
+   tns max -0.98
+
+Ring 1's overflow flop now reads +60.6 ps at SS, and the cells that the patch
+added to its path take 148 ps. Every overflow flop meets setup by 27.3 ps or
+more and hold by 28.9 ps or more, and the readout's ``word_overflow`` meets
+setup by 177 ps. The one miss is ``word[35]`` of the readout, at -0.98 ps, on
+a path of the start whose cells the pass did not touch. The move of the
+patch's cells had also taken the buffer in front of the patch's loads on
+``_26622_`` 45 um from that net's driver (``_52808_``), towards its loads, and
+that wire now hangs on the ``pending_ring[1]`` tree. The pass now
+places each such buffer at its driver and leaves it out of the moves. A trial
+of the pass on the same start placed all eight buffers within one row of
+their drivers, but the pass has not been routed again with it.
+
+.. code-block:: text
+
+   changes: added 191, removed 1, resized 0, moved 0 against 89485 instances of the base
+   ok  changes: 192 instances changed, within 1% of the base (895)
+
+Corner spacing
+~~~~~~~~~~~~~~
+
+The router checks only plain spacing against special wires, so a held
+route's nets are not checked for corner or end-of-line spacing against the
+wires that it holds. Every attempt to let the router see those wires as
+ordinary wires grew large in its first pass, most likely because that pass
+prepares every worker that touches a wired ordinary net:
+
+- m6-revb-slice-spacing-1: the 171 nets of the markers of
+  m6-revb-slice-signoff-2 routed again in the second layout's database
+  itself. The memory guard ended the run at 21 GB, past 10% of its first
+  pass.
+- m6-revb-slice-spacing-2: the second layout's 403 rerouted nets with every
+  held net within 0.05 um of them as ordinary wires (14,763 nets) in a scratch
+  session. Stopped at 24.8 GB, 20% into the first pass.
+- m6-revb-slice-spacing-3: the same 403 nets with every other net as a FIXED
+  wire of an ordinary net. Stopped at 11.6 GB before 10% of the first pass.
+- m6-revb-slice-spacing-4: the 170 nets of those markers as ordinary wires,
+  the 9,098 nets within 2 um of a marker as FIXED wires and all others held.
+  Stopped at 22.2 GB, 20% into the first pass.
+
+None of these fits beside the other runs of this machine, and their scripts
+were not kept. The third layout therefore keeps the held route's
+corner-spacing markers (see its sign-off below).
+
+Sign-off of the third layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full run with ``--record`` (m6-revb-slice-signoff-3, ``-j 2``, 70
+minutes) wrote this configuration's figures to ``runs/signoff.csv`` and
+finished::
+
+    SIGNOFF OPEN pcc_slice_eco2 (not signed off): 26 passed; open: routing, drc, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 1568 s
+           fail setup/func/SS: -0.000978 ns (at least 0), u_readout_mux.pending_ring[1]$_DFF_P_/QN to u_readout_mux.word[35]$_DFFE_PP_/D; 1 of 30097 endpoints miss, by 0.000978 ns in all
+   OPEN  routing      5 of 9 items passed, 3226 s
+           fail rules/Corner_Spacing/M2: 52 in .../routing/violations.txt
+           fail rules/Corner_Spacing/M3: 183 in .../routing/violations.txt
+           fail rules/Corner_Spacing/M4: 4 in .../routing/violations.txt
+           fail rules/Corner_Spacing/M5: 1 in .../routing/violations.txt
+   OPEN  drc          3 of 5 items passed, 4216 s
+           fail rule/M2.S.6: 10 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+           fail rule/M3.S.6: 39 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+
+Equivalence, frozen (9 clock-tree and 1 placement change under ``except``),
+LVS, gate simulation, power, IR, bench, coverage, mutants, goals and every
+timing group but slack pass. Sign-off's slack equals the flow's: setup
+-0.98 ps at ``word[35]``, and hold +4.4 ps at FF. The held route now leaves
+240 corner-spacing markers and no short, against 96 on the second layout,
+since it routed 1,326 nets beside held wires instead of 402. The deck ran on
+68 of the die's 338 windows and found 49 of them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - Layout 2 (m6-revb-slice-signoff-2)
+     - Layout 3 (m6-revb-slice-signoff-3)
+   * - Setup, SS
+     - -44.2 ps, ring 1 overflow flop
+     - -1.0 ps, readout word[35]
+   * - Ring 1 overflow flop, SS
+     - -44.2 ps
+     - +60.6 ps (flow)
+   * - Hold, FF
+     - +2.8 ps
+     - +4.4 ps
+   * - Corner spacing, router's rules
+     - 96 (16 M2, 76 M3, 4 M4)
+     - 240 (52 M2, 183 M3, 4 M4, 1 M5)
+   * - Corner spacing, deck
+     - 21 (4 M2.S.6, 17 M3.S.6)
+     - 49 (10 M2.S.6, 39 M3.S.6)
+   * - Changes against the base
+     - 192 of at most 895
+     - 192 of at most 895
+   * - Verdict
+     - FAIL (record check besides)
+     - OPEN, on the three pending rows
+
+Not run or not checked: the repair pass with its buffers at their drivers
+(the trial stopped before the held route), any session that lets the router
+check corner spacing against held wires within the machine's memory, and the
+top's half of the scan check, which needs revision B's top. The slice is not
+signed off. The layout picture ``pcc_slice_revb_m6.png`` is now drawn from the
+third layout's GDS.

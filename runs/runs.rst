@@ -1045,6 +1045,39 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 96
      - 14,769
      - 46%
+   * - m6-revb-slice-spacing-1 to -4
+     - f657c5b
+     - pcc_slice, revision B
+     - four sessions on m6-revb-slice-layout-2 that give the router the held wires beside the held route's nets as ordinary or FIXED wires, so that it checks corner spacing against them (the patched database itself; 14,763 neighbours as ordinary wires; every net FIXED; 9,098 nets within 2 um of the 96 markers FIXED): each grew to 11.6 to 24.8 GB within 20% of its first pass and was stopped, the first by the memory guard
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - m6-revb-slice-layout-3
+     - f657c5b
+     - pcc_slice, revision B
+     - repair pass from m6-revb-slice-layout-1 with the placement estimate under the SPEF and the patch's cells moved to their nets, ring engines' cells inside their fences: 181 cells moved, 1,326 nets routed in bands of 442 and 442 and, after the memory guard ended band 3, 118 and 324 outside make, then 2 (peak 13.6 GB), no violation left; ring 1's overflow flop +60.6 ps; changes 192 of at most 895; scan check passes
+     - -1.0
+     - -1.0
+     - -21.2 (flow's view)
+     - n/a
+     - 0
+     - 14,769
+     - 46%
+   * - m6-revb-slice-signoff-3
+     - 31e9544
+     - pcc_slice, revision B
+     - full sign-off of m6-revb-slice-layout-3 with --record (-j 2, 70 min): SIGNOFF OPEN, 26 groups pass (equiv, frozen, lvs, gatesim, power, IR, mutants, goals among them) and the figures are in signoff.csv; open on setup -1.0 ps at the readout's word[35] (1 of 30,097 endpoints), 240 corner-spacing markers (52 M2, 183 M3, 4 M4, 1 M5) and 49 deck markers (10 M2.S.6, 39 M3.S.6 in 68 of 338 windows) beside held-route nets
+     - -1.0
+     - -1.0
+     - +4.4
+     - n/a
+     - 240
+     - 14,769
+     - 46%
 
 Records:
 
@@ -1068,4 +1101,4 @@ Records:
 - ``m6_top_trunk.rst``: the top's clock trunk, its ECO pass with the crossing nets
   held, and its sign-off without the DRC deck.
 - ``revb_slice_m6.rst``: revision B's slice on the 46% outline, its held route in bands,
-  the repair pass and its sign-off.
+  the repair pass with estimated wires and the patch placed in the fences, and its sign-off.
