@@ -334,8 +334,9 @@ patch's cells had also taken the buffer in front of the patch's loads on
 ``_26622_`` 45 um from that net's driver (``_52808_``), towards its loads, and
 that wire now hangs on the ``pending_ring[1]`` tree. The pass now
 places each such buffer at its driver and leaves it out of the moves. A trial
-of the pass on the same start placed all eight buffers within one row of
-their drivers, but the pass has not been routed again with it.
+of the pass up to its placed database (m6-revb-slice-repair-1, on the same
+start) put all eight buffers within one row of their drivers and moved 173
+cells, but the pass has not been routed again with it.
 
 .. code-block:: text
 

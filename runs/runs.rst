@@ -1067,6 +1067,17 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 0
      - 14,769
      - 46%
+   * - m6-revb-slice-repair-1
+     - 31e9544
+     - pcc_slice, revision B
+     - the repair pass with its buffers of the patch's loads at their drivers, run from m6-revb-slice-layout-1 up to its placed database only: the eight buffers stand within one row of their drivers, 173 cells moved, +2.4 ps at SS on the placement estimate; not routed
+     - +2.4 (estimate)
+     - 0
+     - -21.2 (flow's view)
+     - n/a
+     - not run
+     - n/a
+     - n/a
    * - m6-revb-slice-signoff-3
      - 31e9544
      - pcc_slice, revision B
