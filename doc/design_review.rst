@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. Rows R13 to R16 came from a second reading of the plan, row R17 from
-flat timing of the m5 layout, and rows R18 to R23 from the runs that took both
+flat timing of the m5 layout, and rows R18 to R24 from the runs that took both
 levels to the 46% outline. A row whose coverage has not run yet says so in the
 last column.
 
@@ -203,10 +203,16 @@ last column.
        detailed router then took cleanly, the global router sent 106 to 109
        of the nets down the channels on M3 and M5, where repair cannot
        buffer them (up to 869 ps of slew and -72.7 ps at the global route,
-       -204.7 ps in a second build).
-     - Open. The slew and setup rows stay in ``signoff/pending`` with the
-       figures of the top's sign-off on this outline (run record "Closure on
-       the 46% outline").
+       -204.7 ps in a second build). A third attempt, in the top's closure
+       pass, gave the rule to the 441 nets whose far end read over 250 ps,
+       with guides that count its tracks, and the detailed router's first
+       pass stood at 16,494 violations at 60% when it was stopped. The
+       closure pass now gives the rule only to crossing nets on paths that
+       miss setup.
+     - Open. The slew row stays in ``signoff/pending`` with the figures of
+       the top's sign-off (run records "Closure on the 46% outline" and
+       "Closure pass on the top"). The next attempt routes these nets down
+       the channels with repeaters placed there.
    * - R20
      - The top's ECO pass and drive stage routed with the global router's
        headroom layer still in the detailed router's range, and 148 nets ran
@@ -254,3 +260,17 @@ last column.
      - The top's tree stage: registers at 880 to 971 ps at SS, hold +5.8 ps
        after the tree, and 2,450 hold buffers to +1.6 ps in the ECO pass
        (run record "The top's clock trunk and ECO pass").
+   * - R24
+     - Flat timing read hold -10.8 ps at FF inside slices 0 and 4, where the
+       slice alone reads +2.6 ps on the same path. The slice's clock port
+       feeds two trees, and the top hung three slices on one leaf of 89 fF,
+       so the clock reached the slice's first buffers with 266 to 296 ps of
+       slew against 45 to 78 ps behind the BUFx4 that the slice's own
+       constraints assume. The two first buffers slowed by different amounts.
+     - serious
+     - The top's closure pass replaces the tree below the slices' tap by
+       seven BUFx12f of fixed shape along the spine, one for each column of
+       two slices at 16 um from both clock pins.
+     - Flat timing on the closure pass (m6-flat-3): the same scan input
+       reads +1.8 ps inside slices 2, 4, 6 and 7, and no slice endpoint
+       misses hold (run record "Closure pass on the top").

@@ -1089,6 +1089,94 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 240
      - 14,769
      - 46%
+   * - m6-top-drc-1
+     - e9f2fbf
+     - pcc_top
+     - sign-off's DRC deck alone (--only drc, -j 4, 139 min) on the GDS of m6-top-eco-4: pass, on 650 of the die's 3,248 windows; 217,117 markers in 15 stock rules, not judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - m6-top-ndr-held
+     - e9f2fbf
+     - pcc_top
+     - trial: the 0.16 um M7 rule on the 309 crossing nets over 250 ps at SS of m6-top-eco-4, routed in place beside every other wire; the detailed router's first pass at 6,770 violations at 60% after 44 min; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m6-top-close-ndr
+     - e9f2fbf
+     - pcc_top
+     - closure pass (5_4_close) with the rule on the 441 held nets over 250 ps, guides from an incremental global route that counts the rule (6 nets lost it, GRT-0273), every net routed from its guides: first pass at 16,494 violations at 60% after 50 min; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m6-top-close-1
+     - 1adc540
+     - pcc_top
+     - closure pass with the rule only on the 10 crossing nets of failing paths: 26 hold buffers out on 25 pilot inputs, one stage off the south tap, 9 leaves split, the slices' tree replaced by 7 BUFx12f; first pass of the route 9,617 violations in 63 min, then ended by the memory guard in the second pass when a CI run started beside it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m6-top-close-2
+     - 1adc540
+     - pcc_top
+     - closure pass of m6-top-close-1 again, alone: route from the guides 9,617, 959, then 0 violations (1 h 25 min); flow's view setup -88.8 ps (TNS -213), hold -11.5 ps; final and GDS
+     - -88.8
+     - -213
+     - -11.5
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - m6-top-signoff-10
+     - 1adc540
+     - pcc_top
+     - sign-off on m6-top-close-2, every layout group but the DRC deck (--only): setup -88.8 ps at SS on 22 endpoints, output setup -19.8 ps; hold -9.2 ps at FF (2 endpoints) and -1.7 ps at TT; port skew met; clock slew 143.0 ps at TT on 18 pins; slew 345 pins, worst 0.783 ns; routing, IR and LVS pass, power 773.7 mW
+     - -88.8
+     - -210
+     - -9.2
+     - n/a
+     - 0
+     - 4,850
+     - 84% (slices included)
+   * - m6-top-checks-3
+     - 1adc540
+     - both
+     - the project's own checks on the signed-off slice and the m6-top-close-2 top: make scan-check (122,069 flops), make scan-inputs-check, make reset-check-routed and make targets-check (TARGETS_TOP on m6-top-signoff-10, 7 of 7) pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m6-flat-3
+     - 1adc540
+     - both
+     - flat timing on the outputs of m6-top-signoff-10 and m6-slice-signoff-7: func SS setup -88.8 ps (TNS -1,634.6 ps), top to slice +1.3 ps (from -52.0 ps); func FF hold -9.2 ps, the top's own miss, with no slice endpoint missing (dl_out[81] scan input +1.8 ps, from -10.8 ps); shift modes were running when this was written
+     - -88.8
+     - -1,635
+     - -9.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
@@ -1111,5 +1199,7 @@ Records:
   slice's views with their derates, and the top's tree target for the slices.
 - ``m6_top_trunk.rst``: the top's clock trunk, its ECO pass with the crossing nets
   held, and its sign-off without the DRC deck.
+- ``m6_top_close.rst``: the closure pass on the routed top, its causes, and the third
+  attempt at the wide M7 rule.
 - ``revb_slice_m6.rst``: revision B's slice on the 46% outline, its held route in bands,
   the repair pass with estimated wires and the patch placed in the fences, and its sign-off.

@@ -8,7 +8,7 @@ It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 
 ![Routed slice on the 46% outline, metal layers M2 to M6](runs/pcc_slice_final_m6.png)
 
-![Routed top on the 46% outline (m6-top-eco-4), metal layers M2 to M7](runs/pcc_top_final_m6.png)
+![Routed top on the 46% outline (m6-top-close-2), metal layers M2 to M7](runs/pcc_top_final_m6.png)
 
 The slice has been rebuilt on the outline of the specification's 46%
 utilization, 127.44 x 254.88 um (from 131.76 x 263.52 um), and routes at
@@ -21,12 +21,15 @@ the router's rules or the deck, IR 0.860% and 1.022%.
 The design as a whole is **not signed off**. The top has been built again on
 the new slice (554.04 x 574.56 um, against the 330,000 um2 goal) with its
 clock on a trunk of its own up the middle channel, routed with no violation
-and taken through its ECO pass. Sign-off without the DRC deck
-(m6-top-signoff-9) reads hold met at every corner, setup met at TT and FF,
-routing, IR and LVS clean, and setup -178.3 ps at SS. Nets that cross a slice row run at the minimum
-width on M7, since the wide M7 rule did not route (runs/m6_closure.rst,
-runs/m6_top_trunk.rst), so the top's slew and setup across the slices stay
-open in `signoff/pending`, with its port skew and clock slew. See "What is
+and taken through its ECO pass and a closure pass. Sign-off without the DRC
+deck (m6-top-signoff-10) reads setup met at TT and FF, port register skew
+met, routing, IR and LVS clean, and setup -88.8 ps at SS. Nets that cross a
+slice row run at the minimum width on M7, since the wide M7 rule did not
+route in three attempts (runs/m6_closure.rst, runs/m6_top_trunk.rst,
+runs/m6_top_close.rst), so the top's slew and setup across the slices stay
+open in `signoff/pending`, with one output miss, clock slew and three hold
+misses that the closure pass left. The DRC deck passed on the top before the
+closure pass (m6-top-drc-1) and has not run on it. See "What is
 closed and open" for the top's state at this commit.
 
 The RTL is frozen at commit 2f40d2d (the `rtl/` tree is unchanged since).
@@ -42,9 +45,11 @@ its full `signoff run` at 13c3ed4 (m6-slice-signoff-7).
 Top figures on this outline come from its placement built in the work tree
 at 46432c4 on the signed-off slice's views (m6-top-place-4), and from its
 tree and route built at 849c894 (m6-top-tree-2 to m6-top-route-4), its ECO
-pass at ac10bca (m6-top-eco-4), with sign-off's layout groups on it at
-4cb19c8 (m6-top-signoff-9, the DRC deck not run) and flat timing and the own
-checks on that build (m6-flat-2, m6-top-checks-2). Other figures name their run in `runs/runs.rst`,
+pass at ac10bca (m6-top-eco-4), its closure pass at 1adc540
+(m6-top-close-2), with sign-off's layout groups on it at 1adc540
+(m6-top-signoff-10, the DRC deck not run) and flat timing and the own
+checks on that build (m6-flat-3, m6-top-checks-3). The DRC deck ran on the
+ECO pass's top at e9f2fbf (m6-top-drc-1). Other figures name their run in `runs/runs.rst`,
 and the runs are recorded in `runs/`. Placed slack is at SS with placement
 parasitics and ideal clocks. Figures that rest on the bank macro's typical-
 only view are estimates.
@@ -64,22 +69,22 @@ only view are estimates.
 | Inter-slice channels | 12 um at most | 7.56 um (7.536 and 7.584 um as placed) | floorplan check, CI |
 | Top setup WNS at SS, placed | within 5% of the period (-47 ps) | +6.6 ps, TNS 0, on the signed-off slice's views (-51.2 ps on the views of the slice's first route) | m6-top-grt-4, m6-top-grt-2 |
 | Top global route | no overflow | 0 | m6-top-grt-5 |
-| Top setup, sign-off | 0 ps or better | -178.3 ps at SS on 96 endpoints (reset and pilot beats across the slice rows), +8.4 ps at TT, +108.9 ps at FF; output setup -16.5 ps on one result port (pending) | m6-top-signoff-9 |
-| Top hold, sign-off | 0 ps or better | met at every mode and corner, +7.9 ps at FF | m6-top-signoff-9 |
-| Top slew | 0.32 ns at most | 346 pins over at SS, worst 0.781 ns (pending) | m6-top-signoff-9 |
-| Top clock slew and port register skew | 60 ps at TT, 47 ps | 99.4 ps on 51 of 3,773 clock pins; 52.1 ps on 26 of 203 port registers (pending) | m6-top-signoff-9 |
-| Top routing, DRC, LVS | none beyond stock classes, M7 at most | no router marker, no net above M7; LVS passes; DRC deck not run | m6-top-signoff-9 |
-| Top IR drop | 2.0% | 0.43% | m6-top-signoff-9 |
-| Flat timing across the hierarchy | 0 ps or better | func SS setup -178.3 ps (the top's own worst path), func FF hold -10.8 ps inside slices 0 and 4 (scan input of a bus register), shift passes at SS and FF | `make flat-timing`, m6-flat-2 |
+| Top setup, sign-off | 0 ps or better | -88.8 ps at SS on 22 endpoints (reset and a scan input across the slice rows, pilot inputs at -6.1 ps or better), met at TT and FF; output setup -19.8 ps on one result port (pending) | m6-top-signoff-10 |
+| Top hold, sign-off | 0 ps or better | -9.2 ps at FF on 2 endpoints, -1.7 ps at TT on 1 (pending; +7.9 ps at FF before the closure pass, m6-top-signoff-9) | m6-top-signoff-10 |
+| Top slew | 0.32 ns at most | 345 pins over at SS, worst 0.783 ns (pending) | m6-top-signoff-10 |
+| Top clock slew and port register skew | 60 ps at TT, 47 ps | 143.0 ps on 18 of 3,773 clock pins (pending); port registers within the window at every corner | m6-top-signoff-10 |
+| Top routing, DRC, LVS | none beyond stock classes, M7 at most | no router marker, no net above M7; LVS passes; DRC deck passes on the ECO pass's top (650 of 3,248 windows), not run on the closure pass's | m6-top-signoff-10, m6-top-drc-1 |
+| Top IR drop | 1.0% (3% per rail with the slice) | 0.43% VDD, 0.33% VSS | m6-top-signoff-10 |
+| Flat timing across the hierarchy | 0 ps or better | func SS setup -88.8 ps and func FF hold -9.2 ps, the top's own misses; no miss inside a slice (shift modes of m6-flat-2 passed; m6-flat-3's had not ended at this commit) | `make flat-timing`, m6-flat-3 |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
 | Bank reads and engine clock edges | as the specification states them | every run of both benches | `make activity-check` |
-| Top power (TT, workload) | not specified | 773.6 mW (estimate) | m6-top-signoff-9 |
+| Top power (TT, workload) | not specified | 773.7 mW (estimate) | m6-top-signoff-10 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
 | Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench); top 90% and 85%; every survivor caught by the activity check or proved equivalent | `signoff run --only mutants`, `make activity-check`, `make mutant-proofs` |
-| Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the m6-top-eco-4 top, 122,069 flops; scan inputs reach only selected SI pins (`make scan-inputs-check`) | `make scan-check`, m6-top-checks-2 |
-| Reset, four-state | no control output unknown after reset | passes on the routed slice and the m6-top-eco-4 top | `make reset-check-routed`, m6-top-checks-2 |
-| Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on m6-slice-signoff-7 and m6-top-signoff-9 | `make targets-check`, m6-top-checks-2 |
+| Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the m6-top-close-2 top, 122,069 flops; scan inputs reach only selected SI pins (`make scan-inputs-check`) | `make scan-check`, m6-top-checks-3 |
+| Reset, four-state | no control output unknown after reset | passes on the routed slice and the m6-top-close-2 top | `make reset-check-routed`, m6-top-checks-3 |
+| Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on m6-slice-signoff-7 and m6-top-signoff-10 | `make targets-check`, m6-top-checks-3 |
 | Full sign-off | SIGNOFF PASS | slice PASS on this outline; top not signed off (see below) | m6-slice-signoff-7 |
 
 ### Size
@@ -136,37 +141,45 @@ Open:
   up the middle channel, with one tree and one delay chain for each tap
   (runs/m6_top_trunk.rst). On it the top routed with no violation, and its
   ECO pass, which now holds the crossing nets from repair and routes the top
-  again from its guides, left no router marker. Sign-off's layout groups
-  (m6-top-signoff-9, DRC deck not run) read hold met at every corner,
-  routing, IR (0.43%) and LVS clean, and open items: setup -178.3 ps at SS
-  and slew up to 0.781 ns on nets across the slice rows, port skew 52.1 ps
-  and one output miss of 16.5 ps (the south strip's tap runs late once
-  routed), and clock slew 99.4 ps at TT on wide leaves of the north strip's
-  tree. The DRC deck has not run on this top.
-  Scan shift, scan inputs, reset and the targets check pass on it
-  (m6-top-checks-2).
+  again from its guides, left no router marker. A closure pass on the routed
+  top (runs/m6_top_close.rst) then took a stage off the south tap, split wide
+  clock leaves, gave the slices' clock pins a tree of fixed shape and took
+  surplus hold buffers off the pilot inputs. Sign-off's layout groups on it
+  (m6-top-signoff-10, DRC deck not run) read port skew met, routing, IR
+  (0.43%) and LVS clean, and open items: setup -88.8 ps at SS and slew up
+  to 0.783 ns on nets across the slice rows, one output miss of 19.8 ps,
+  clock slew 143.0 ps at TT on a spine leaf that the pass split unevenly,
+  and hold -9.2 ps at FF on two endpoints that the pass, which runs no
+  repair, left behind. The DRC deck passed on the top before the closure
+  pass (m6-top-drc-1) and has not run on it. Scan shift, scan inputs, reset
+  and the targets check pass on it (m6-top-checks-3).
 - Nets across a slice row. They run at the minimum width on M7 behind BUFx12f
-  drivers, and their slew and setup stay open. The 0.16 um M7 rule is
-  scripted but off: with it the detailed router did not converge, with M7
-  held back in the global route 106 to 109 of the nets went down the channels
-  on M3 and M5 (runs/m6_closure.rst), and with the rule set before the global
-  route that router did not converge either (m6-top-grt-ndr).
-- Flat timing on this outline (m6-flat-2): func SS setup -178.3 ps, the top's
-  own worst path, and func FF hold -10.8 ps on the scan input of a bus
-  register inside slices 0 and 4, where the slice alone reads +2.6 ps. Shift
-  passes at SS and FF.
+  drivers, and their slew and setup stay open. The 0.16 um M7 rule did not
+  route in three attempts: on 983 nets in the detailed route and with M7
+  held back in the global route (runs/m6_closure.rst), set before the global
+  route (m6-top-grt-ndr), and on the 441 nets that miss slew in the closure
+  pass, with guides that count its tracks (m6-top-close-ndr). It now goes
+  only to crossing nets of failing paths (10 nets). The next attempt is a
+  route down the channels with repeaters placed there.
+- Flat timing on this outline (m6-flat-3): func SS setup -88.8 ps and func
+  FF hold -9.2 ps, both the top's own misses. Inside the slices hold now
+  passes (+1.8 ps at the bus register that read -10.8 ps in m6-flat-2), since
+  the slices' clock pins no longer hang on a slow leaf (review row R24).
 - The slice's clock tree is still about 420 ps deep. Settings alone did not
   shorten it (runs/clock_tree_m6.rst), and the flow changes it needs (gates on
   the root's net, banks ahead, a buffer at the clock port) are not made.
 - The layout of revisions A and B. Revision B's slice has been laid out on
   this outline, from the signed-off slice (runs/revb_slice_m6.rst), but is
-  not signed off: its full sign-off (m6-revb-slice-signoff-2) passes 26
-  groups and fails on setup (-44.2 ps at ring 1's new overflow flop) and on
-  96 router and 21 deck corner-spacing markers that the held route leaves
-  against the wires that it holds. Revision A's top has been laid out on the m6-top-eco-4 top
+  not signed off: its full sign-off with `--record` on its third layout
+  (m6-revb-slice-signoff-3, SIGNOFF OPEN) passes 26 groups, and ring 1's
+  overflow flop now meets setup (+60.6 ps in the flow, from -44.2 ps), but
+  one readout path misses by 1.0 ps and the held route leaves 240 router and
+  49 deck corner-spacing markers against the wires that it holds. Revision A's top has been laid out on the m6-top-eco-4 top
   (doc/revisions.rst): it is proved equivalent to the patched RTL, keeps
   every frozen item and changes 97 instances, but its timing carries the base
-  top's open items and a setup miss of -284.3 ps on ``cfg_data[1]``.
+  top's open items and a setup miss of -284.3 ps on ``cfg_data[1]``, behind
+  a crossing net of minimum width. The base top has since taken the closure
+  pass, so revision A must be laid out again on it.
   Revision B's top was tried only on the m5 databases. The hand-off and
   release 1.0 wait on them.
 - The shift-mode ECO pass has not run to its end.
@@ -193,7 +206,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make pcc_slice-clock-tree` | the slice's clock tree by level, buffer and gate |
 | `make eco1-layout`, `make eco2-layout` | layout stages of revisions A and B on the routed base databases |
 | `make handoff` | the hand-off package of each revision, with its manifest |
-| `make signoff` | every level to GDS, `signoff run` on both, then the own checks (hours, outside CI) |
+| `make signoff` | every level to GDS, revisions A and B included, `signoff run` on all six configurations, then the own checks (hours, outside CI) |
 
 The test command is `make ci` (`.ci/run` calls it). Build output goes to
 `build/`.
