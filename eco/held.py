@@ -87,7 +87,7 @@ class Net:
         self.connections = []
         self.use = None
         self.rule = None
-        self.statements = []            # (layer, taper, items)
+        self.statements = []            # (layer, taper or taper rule, items)
         position = 2
         while position < len(tokens) and tokens[position] == "(":
             close = tokens.index(")", position)
@@ -121,7 +121,11 @@ class Net:
                 if word == "TAPER":
                     taper = True
                     position += 1
-                elif word in ("STYLE", "MASK", "TAPERRULE"):
+                elif word == "TAPERRULE":
+                    # A wire of a net that once had the rule keeps the rule's width after it is taken off
+                    taper = tokens[position + 1]
+                    position += 2
+                elif word in ("STYLE", "MASK"):
                     raise SystemExit(f"held: net {self.name} uses {word}, which is not read")
                 elif word == "(":
                     close = tokens.index(")", position)
@@ -155,7 +159,11 @@ def shapes(net, widths, units, net_rules, metals):
 
     def half_width(layer, taper):
         width = round(widths[layer] * units) if layer in widths else 0
-        if net.rule and not taper:
+        if isinstance(taper, str):
+            if taper not in net_rules:
+                raise SystemExit(f"held: net {net.name} tapers to rule {taper}, which the DEF does not define")
+            width = net_rules[taper].get(layer, width)
+        elif net.rule and not taper:
             width = net_rules[net.rule].get(layer, width)
         return width // 2
 

@@ -92,7 +92,25 @@ $(TOP_DIR)/5_4_close.odb: $(TOP_DIR)/5_3_eco.odb flow/top/close.tcl flow/common/
 	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_close ECO_SDC=constraints/pcc_top.func.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
 	  -log $(TOP_DIR)/logs/5_4_close.log flow/top/close.tcl
 
-TOP_FINAL_INPUT ?= 5_4_close
+# The closure pass left clock pins 50 to 150 um from their leaf buffers and one hold miss at the
+# register interface. The trim pass moves those clock pins to nearer leaves of their tap and puts one
+# buffer ahead of the interface's idle flag, and routes the changed nets beside every other wire.
+# Routed again from the guides instead (m6-top-trim-2), the top read 45 ps less setup on the reset's
+# path across both rows, since a few nets across the slices took longer routes.
+TOP_DELAY_PINS = u_registers.idle_seen$$$$_SDFF_PN0_/D
+$(eval $(call held_eco,$(TOP_DIR),5_5_trim,5_4_close,constraints/pcc_top.func.sdc,\
+  $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_CLOCK_SLEW=60 ECO_CLOCK_REACH=30 ECO_DELAY_PINS='$(TOP_DELAY_PINS)' \
+  ECO_DELAY_CELL=BUFx2_ASAP7_75t_R,$(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
+
+# The held route does not check corner spacing against the wires that it holds, and the trim pass left
+# 20 such pairs (m6-top-signoff-11). The held net of each pair is routed again beside the trim pass's
+# wires (TOP_SPACING_NETS, one net a line).
+TOP_SPACING_NETS ?= flow/top/spacing_nets.txt
+$(eval $(call held_eco,$(TOP_DIR),5_6_spacing,5_5_trim,constraints/pcc_top.func.sdc,\
+  $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_REROUTE_NETS='$$(shell cat $(TOP_SPACING_NETS))',\
+  $(TOP_STAGE) $(TOP_SPACING_NETS),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
+
+TOP_FINAL_INPUT ?= 5_6_spacing
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
 	STAGE_INPUT=$(TOP_FINAL_INPUT).odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
 

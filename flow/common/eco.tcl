@@ -98,6 +98,78 @@ if {$repair} {
   legalize
 }
 
+# FAR CLOCK SINKS
+# The tree builder and the closure pass's leaf split left a few registers 50 to 150 um from their leaf
+# buffer, with up to 143 ps of clock slew at TT. A register clock pin whose slew exceeds ECO_CLOCK_SLEW
+# ps at the slow corner and that lies more than ECO_CLOCK_REACH um from its driver moves to a leaf within
+# that reach, of the same tap, whose buffer output arrives closest to its old driver's.
+proc clock_tap {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    if {[regexp {^clk_tap_[a-z]+$} [[$driver getInst] getName]]} { return [[$driver getInst] getName] }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc pin_of {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $sinks]} continue
+    set registers 1
+    foreach iterm $sinks {
+      if {[[[$iterm getInst] getMaster] isBlock] || ![get_property [pin_of $iterm] is_register_clock]} { set registers 0 }
+    }
+    if {!$registers} continue
+    lassign [$driver getAvgXY] found x y
+    set arrival [get_property [pin_of $driver] arrival_max_rise]
+    dict set leaves [$net getName] [list [clock_tap $net] $x $y $arrival $sinks]
+  }
+  set moves {}
+  dict for {name leaf} $leaves {
+    lassign $leaf tap x y arrival sinks
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found sx sy
+      if {abs($sx - $x) + abs($sy - $y) <= $reach} continue
+      set slew [get_property [pin_of $iterm] slew_max]
+      if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+      set best ""
+      dict for {other candidate} $leaves {
+        lassign $candidate other_tap ox oy other_arrival
+        if {$other eq $name || $other_tap ne $tap || abs($sx - $ox) + abs($sy - $oy) > $reach} continue
+        set gap [expr {abs($other_arrival - $arrival)}]
+        if {$best eq "" || $gap < [lindex $best 1]} { set best [list $other $gap] }
+      }
+      if {$best eq ""} {
+        puts [format "eco: clock pin of %s, %.1f ps, no leaf within reach" [[$iterm getInst] getName] $slew]
+        continue
+      }
+      lappend moves [list $iterm $name {*}$best $slew]
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm from to gap slew
+    $iterm disconnect
+    $iterm connect [$block findNet $to]
+    puts [format "eco: clock pin of %s (%.1f ps) moves from %s to %s, driver %.1f ps apart" \
+      [[$iterm getInst] getName] $slew $from $to $gap]
+  }
+  puts "eco: [llength $moves] clock pins moved to nearer leaves"
+}
+
 # DELAY AT NAMED PINS
 # A last hold miss that sign-off names gets one buffer ahead of its pin, where a repair pass would
 # also act on every endpoint that the flow's own view reads short (ECO_DELAY_PINS, unescaped names,
