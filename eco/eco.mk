@@ -322,10 +322,17 @@ $(1)/6_final.odb: $(1)/$(15).odb flow/common/final.tcl flow/common/vt_share.tcl 
 	  $(OPENROAD) -log $(1)/logs/6_final.log flow/common/final.tcl
 endef
 
+# The patch reuses the start database's gates by name, so it reads their connections from the netlist
+# that the database's final stage wrote. The base top's synthesis, written again later from the same
+# inputs, named its gates differently, and a patch that read it failed equivalence on 14 registers
+# (m6-reva-top-signoff-2).
+$(ECO_TOP_BASE)/6_final.v: $(ECO_TOP_BASE)/6_final.odb ;
+$(ECO1_TOP_DIR)/6_final.v: $(ECO1_TOP_DIR)/6_final.odb ;
+
 # REVISION A, TOP
 $(eval $(call eco_layout,$(ECO1_TOP_DIR),$(ECO_TOP_BASE)/6_final.odb,pcc_top,rev_a_,\
   $(ECO1_DIR)/logic/base_top.v,$(ECO1_DIR)/logic/pcc_top.v,$(ECO1_DIR)/pcc_top/1_synth.v,\
-  $(ECO_TOP_BASE)/1_synth.v,$(ECO_CELL_LEFS) $(ECO_SLICE_BASE)/pcc_slice.lef,\
+  $(ECO_TOP_BASE)/6_final.v,$(ECO_CELL_LEFS) $(ECO_SLICE_BASE)/pcc_slice.lef,\
   $(TOP_SETTINGS),constraints/pcc_top.func.sdc,\
   BLOCK_LIB_SLOW=$(ECO_SLICE_BASE)/pcc_slice_ss.lib BLOCK_LIB_FAST=$(ECO_SLICE_BASE)/pcc_slice_ff.lib,\
   $(ECO_SLICE_BASE)/pcc_slice.lef,$(ECO_RENAME),5_5_revision))
@@ -389,7 +396,7 @@ eco2-slice-views: $(ECO2_SLICE_VIEWS)
 # REVISION B, TOP
 $(eval $(call eco_layout,$(ECO2_TOP_DIR),$(ECO1_TOP_DIR)/6_final.odb,pcc_top,rev_b_,\
   $(ECO1_DIR)/logic/pcc_top.v,$(ECO2_DIR)/logic/pcc_top.v,$(ECO2_DIR)/pcc_top/1_synth.v,\
-  $(ECO_TOP_BASE)/1_synth.v $(ECO1_DIR)/pcc_top/1_synth.v=rev_a_,$(ECO_CELL_LEFS) $(ECO2_SLICE_DIR)/pcc_slice.lef,\
+  $(ECO1_TOP_DIR)/6_final.v,$(ECO_CELL_LEFS) $(ECO2_SLICE_DIR)/pcc_slice.lef,\
   $(TOP_SETTINGS),constraints/pcc_top.func.sdc,\
   BLOCK_LIB_SLOW=$(ECO2_SLICE_DIR)/pcc_slice_ss.lib BLOCK_LIB_FAST=$(ECO2_SLICE_DIR)/pcc_slice_ff.lib,\
   $(ECO2_SLICE_DIR)/pcc_slice.lef,,5_5_revision))
