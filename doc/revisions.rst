@@ -234,9 +234,8 @@ has a folder of its own (``build/pcc_top_eco1``, ``build/pcc_slice_eco2`` and
    nets in scratch routes, and ``eco/route.tcl`` writes their wires into the
    placed database (``5_5_revision.odb``).
 5. On revision B's slice, ``eco/repair.tcl`` repairs the patch's cells on the
-   routed parasitics, and the nets that it changes are routed as in step 4,
-   with the pairs of nets that sign-off found at corner spacing
-   (``5_6_repair.odb``).
+   routed parasitics, and ``eco/route.tcl`` then removes every signal wire and
+   routes the slice again from its guides (``5_6_repair.odb``).
 6. The level's final stage (``flow/common/final.tcl``) adds fill and writes
    ``6_final`` as database, netlist, DEF and parasitics, and
    ``flow/common/gds.mk`` writes the GDS. Revision B's slice then gets its LEF
@@ -333,11 +332,11 @@ groups, one a line, keeps nets that must meet in one session in one band.
 In the scratch route the router checks only plain spacing against the held
 shapes, since they are special wires, and not corner or end-of-line spacing,
 as on the slice's held fix passes (same run record and section). Revision B's
-slice therefore takes one more pass, ``eco/repair.tcl``, whose routes include
-both nets of every pair that sign-off's routing check found
-(``eco/eco2/slice_spacing.txt``, a pair a line, in one band each). The
-pairs are named as in the run that found them and must be renewed with the
-layout. The same pass repairs setup on the routed parasitics, which the patch
+slice therefore takes one more pass, ``eco/repair.tcl``, after which every
+signal wire is removed and the slice is routed again from the guides that the
+pass's incremental global route keeps for every net (``ECO_ROUTE=all``), as in
+the base slice's ``5_7_drc``. The router then checks every rule between all
+wires. The same pass repairs setup on the routed parasitics, which the patch
 stage could only estimate:
 
 - Every net is first estimated from placement, and the input stage's SPEF then

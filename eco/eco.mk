@@ -345,30 +345,19 @@ $(eval $(call eco_layout,$(ECO2_SLICE_DIR),$(ECO_SLICE_BASE)/6_final.odb,pcc_sli
 # REPAIR ON THE ROUTED REVISION
 # On the routed revision the patch missed setup on new paths, and its loads on nets of the start slowed
 # paths of the start. A last pass repairs the patch's own cells on the routed parasitics (eco/repair.tcl)
-# and routes its changed nets in bands beside every other wire. The held route does not check corner
-# spacing against the wires that it holds, so the pairs that sign-off's routing check found are routed
-# again in the same pass, both nets of a pair in one band (ECO2_SLICE_SPACING, a pair a line, named as in
-# m6-revb-slice-routing-1, to be renewed with it).
-ECO2_SLICE_SPACING ?= eco/eco2/slice_spacing.txt
+# and then routes every signal net again from its guides, as the base slice's 5_7_drc does. A held route
+# of the changed nets is not checked for corner spacing against the wires that it holds, and on the third
+# layout it left 240 such markers beside the 1,326 nets that it routed.
 ECO2_SLICE_REPAIR = $(ECO2_SLICE_DIR)/5_6_repair
 
-$(ECO2_SLICE_REPAIR)_placed.odb: $(ECO2_SLICE_DIR)/5_5_revision.odb $(ECO2_SLICE_SPACING) eco/repair.tcl
+$(ECO2_SLICE_REPAIR)_placed.odb: $(ECO2_SLICE_DIR)/5_5_revision.odb eco/repair.tcl
 	STAGE_INPUT=5_5_revision.odb ECO_STAGE=5_6_repair ECO_SDC=$(SLICE_SDC) ECO_INSTANCES=$(ECO2_SLICE_DIR)/instances.txt \
-	  ECO_REROUTE_NETS='$(shell cat $(ECO2_SLICE_SPACING))' OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) \
-	  SDC_FILE=$(SLICE_SDC) $(OPENROAD) -log $(ECO2_SLICE_DIR)/logs/5_6_repair_placed.log eco/repair.tcl
+	  OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
+	  $(OPENROAD) -log $(ECO2_SLICE_DIR)/logs/5_6_repair_placed.log eco/repair.tcl
 
-$(ECO2_SLICE_REPAIR)_scratch.def: $(ECO2_SLICE_REPAIR)_placed.odb eco/held.py
-	$(PYTHON) eco/held.py hold --def $(ECO2_SLICE_REPAIR)_placed.def --changed $(ECO2_SLICE_REPAIR)_changed.txt \
-	  --cells $(ECO2_SLICE_REPAIR)_cells.txt --tech-lef $(ECO_TECH_LEF) --routed $(ECO2_SLICE_REPAIR)_routed.txt \
-	  --output $@
-
-$(ECO2_SLICE_REPAIR)_wires.txt: $(ECO2_SLICE_REPAIR)_scratch.def eco/bands.py eco/held.py eco/route_held.tcl \
-    $(SLICE_SETTINGS)
-	$(call held_bands,$(ECO2_SLICE_DIR),5_6_repair,,$(SLICE_SETTINGS),$(ECO2_SLICE_SPACING))
-
-$(ECO2_SLICE_REPAIR).odb: $(ECO2_SLICE_REPAIR)_wires.txt eco/route.tcl
-	STAGE_INPUT=5_6_repair_placed.odb ECO_STAGE=5_6_repair ECO_ROUTE=held ECO_CHANGED=$(ECO2_SLICE_REPAIR)_routed.txt \
-	  ECO_WIRES=$< ECO_SDC=$(SLICE_SDC) OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
+$(ECO2_SLICE_REPAIR).odb: $(ECO2_SLICE_REPAIR)_placed.odb eco/route.tcl
+	STAGE_INPUT=5_6_repair_placed.odb ECO_STAGE=5_6_repair ECO_ROUTE=all ECO_CHANGED=$(ECO2_SLICE_REPAIR)_changed.txt \
+	  ECO_SDC=$(SLICE_SDC) OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
 	  $(OPENROAD) -log $(ECO2_SLICE_DIR)/logs/5_6_repair.log eco/route.tcl
 
 $(ECO2_SLICE_DIR)/6_final.gds: $(ECO2_SLICE_DIR)/6_final.odb flow/common/gds.mk

@@ -66,9 +66,16 @@ switch $::env(ECO_ROUTE) {
     detailed_route {*}$route_args
   }
   all {
+    # The router leaves a net without a guide open, so the route stops on one before it starts.
+    set unguided {}
     foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      if {[$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided [$net getName]
+      }
     }
+    if {[llength $unguided] > 0} { error "eco route: [llength $unguided] nets without a guide, [lrange $unguided 0 9]" }
     detailed_route {*}$route_args
   }
   default { error "eco route: ECO_ROUTE is held, changed or all, not $::env(ECO_ROUTE)" }
