@@ -433,3 +433,120 @@ check corner spacing against held wires within the machine's memory, and the
 top's half of the scan check, which needs revision B's top. The slice is not
 signed off. The layout picture ``pcc_slice_revb_m6.png`` is now drawn from the
 third layout's GDS.
+
+Fourth layout
+-------------
+
+The fourth layout (m6-revb-slice-layout-4, commit 4daaa94) takes the repair
+pass of 31e9544 from the same start, m6-revb-slice-layout-1, and routes the
+whole slice again from its guides instead of holding the unchanged wires.
+
+Cause
+~~~~~
+
+The third layout left two problems. The held route's scratch session saw
+every unchanged net as a special wire, and the router checks only plain
+spacing against special wires, so its 1,326 rerouted nets stood beside 240
+corner-spacing markers of the router's rules and 49 of the deck. Setup
+missed by 1.0 ps at the readout's ``word[35]``, because the moves of the
+repair pass had taken a buffer of the patch's loads 45 um away from its
+driver. The pass of 31e9544 keeps those buffers at their drivers, but had not
+been routed.
+
+Fix
+~~~
+
+We run the repair pass of 31e9544 unchanged and then route every signal net
+of the slice again in the database itself, as the base slice's ``5_7_drc``
+did (``ECO_ROUTE=all`` in ``eco/route.tcl``, stage ``5_6_repair``). The
+router then checks every rule between all wires, so no wire is left beside a
+neighbour that it was not checked against. The pass's incremental global
+routes keep a guide for every net. On the placed database all 86,681 nets of
+two pins or more had guides, 371 of them without wires, and the route now
+stops before it starts if a net lacks a guide. The list of marker pairs that the held route took along
+(``eco/eco2/slice_spacing.txt``) is no longer needed and was removed.
+
+.. code-block:: text
+
+   eco: 8 nets of the start within the setup margin lose the patch's loads to a buffer
+   eco: 173 cells of the patch moved towards their nets
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   eco: 371 nets changed, 0 without a wire, 0 named, 190 cells added, moved or resized
+
+The placed database equals the trial of m6-revb-slice-repair-1 (the same 190
+cells added, moved or resized, +2.4 ps at SS on the estimate).
+
+Route and memory
+~~~~~~~~~~~~~~~~
+
+The route ran on 4 threads and ended clean in its fifth pass:
+
+======  ============  ========  =========
+Pass    Violations    Time      Peak
+======  ============  ========  =========
+0       18,179        22 min    27.5 GB
+1       1,769         24 min    29.2 GB
+2       879           11 min    29.2 GB
+3       30            4 min     29.2 GB
+4       0             16 s      29.2 GB
+======  ============  ========  =========
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 03:55:34, elapsed time = 01:00:55, memory = 27685.40 (MB), peak = 29184.91 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The base slice's ``5_7_drc`` went 18,076, 1,823, 994 and 37 to 0 on 8
+threads in 30 minutes at 29.5 GB. Four threads do not lower the peak. The
+router keeps every worker of a batch until the batch ends, and a batch is a
+quarter of the die's workers, so the memory follows the die and not the
+thread count: 20% into the first pass the route held 18.9 GB on 4 threads,
+where ``5_7_drc`` held 18.7 GB on 8.
+
+Two earlier attempts were stopped. The first (m6-revb-slice-route-1) was
+stopped at 21.8 GB, 20% into its first pass, when the machine's free memory
+fell under 6 GB with a sign-off run of the top beside it. The second
+(m6-revb-slice-route-2) ran with glibc's mmap and trim thresholds at 64 kB,
+grew at the same 1 GB every 15 s, and was stopped at 10.3 GB when the top's
+route started, since the two could not both fit. The memory is held by the
+workers and not lost to the heap. The fourth layout was routed once the top's
+route had ended, with nothing else of size on the machine.
+
+Timing
+~~~~~~
+
+The stage's own report on its extracted SPEF, and the same SPEF read again
+at each corner, give:
+
+.. code-block:: text
+
+   worst slack max 16.59
+   g_ring_engine[0].u_ring_engine/copy_diff[34]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1222.51 1205.92   16.59 (MET)
+   u_readout_mux.word[35]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1260.50 1233.46   27.04 (MET)
+   u_bus_stage.dl_out[81]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  261.39  264.10    2.71 (MET)
+
+Setup meets at SS by 16.6 ps, on a path of ring 0 that the patch does not
+touch, and ``word[35]`` goes from -1.0 to +27.0 ps. Every overflow flop meets
+setup by 43.3 ps or more (ring 1 at +58.1 ps). Between registers, hold at FF
+meets by 2.7 ps at the scan input of ``u_bus_stage.dl_out[81]``. The flow's
+own view of the input ports reads -11.0 ps at FF on ``dl_in[51]``, against
+-10.5 ps on the signed-off base slice and -9.8 ps on the third layout, which
+sign-off read as met. The flow's view of the inputs is not sign-off's port
+budget, so we took no hold pass here and left hold to sign-off.
+
+The final stage read 14,769 um2 of cells, 46% of the core, and 530,755 um of
+wire. The changes check and the slice's scan check pass on the fourth layout,
+and its LEF and three Liberty views were written (``make eco2-slice-views``):
+
+.. code-block:: text
+
+   changes: added 191, removed 1, resized 0, moved 0 against 89485 instances of the base
+   ok  changes: 192 instances changed, within 1% of the base (895)
+   PASS flops: all 14796 on chains
+   scan check: PASS
+
+Moves of cells that the start already had do not count as changes, so the
+route again adds none. The top's half of ``eco2-scan-check`` needs revision
+B's top and was not run.

@@ -1177,6 +1177,39 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - n/a
      - n/a
      - n/a
+   * - m6-revb-slice-route-1
+     - 4daaa94
+     - pcc_slice, revision B
+     - route of every signal net again from the guides of the repair pass of 31e9544 (4 threads): stopped at 21.8 GB, 20% into its first pass, when the machine's free memory fell under 6 GB beside a sign-off run of the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - m6-revb-slice-route-2
+     - 4daaa94
+     - pcc_slice, revision B
+     - the same route with glibc's mmap and trim thresholds at 64 kB: memory grew at the same rate (about 1 GB each 15 s), stopped at 10.3 GB when the top's route started
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - m6-revb-slice-layout-4
+     - 4daaa94
+     - pcc_slice, revision B
+     - repair pass of 31e9544 from m6-revb-slice-layout-1 (buffers of the patch's loads at their drivers, 173 cells moved), then every signal net routed again from its guides in the database on 4 threads: 18,179, 1,769, 879, 30 and 0 violations in 61 min, peak 29.2 GB, no antenna violation; setup +16.6 ps at SS, word[35] +27.0 ps, every overflow flop +43.3 ps or more, register hold +2.7 ps at FF
+     - +16.6
+     - 0
+     - -23.5 (flow's view)
+     - n/a
+     - 0
+     - 14,769
+     - 46%
 
 Records:
 
