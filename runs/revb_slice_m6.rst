@@ -547,6 +547,5 @@ and its LEF and three Liberty views were written (``make eco2-slice-views``):
    PASS flops: all 14796 on chains
    scan check: PASS
 
-Moves of cells that the start already had do not count as changes, so the
-route again adds none. The top's half of ``eco2-scan-check`` needs revision
-B's top and was not run.
+The route moves no cell, so the count is the third layout's. The top's half
+of ``eco2-scan-check`` needs revision B's top and was not run.
