@@ -197,7 +197,7 @@ ECO_TOP_BASE ?= $(TOP_DIR)
 ECO_SLICE_BASE ?= $(SLICE_DIR)
 ECO1_TOP_DIR ?= build/pcc_top_eco1
 ECO2_SLICE_DIR ?= build/pcc_slice_eco2
-ECO2_SLICE_FINAL_INPUT ?= 5_6_repair
+ECO2_SLICE_FINAL_INPUT ?= 5_7_hold
 ECO2_TOP_DIR ?= build/pcc_top_eco2
 PYTHON ?= python3
 
@@ -359,6 +359,15 @@ $(ECO2_SLICE_REPAIR).odb: $(ECO2_SLICE_REPAIR)_placed.odb eco/route.tcl
 	STAGE_INPUT=5_6_repair_placed.odb ECO_STAGE=5_6_repair ECO_ROUTE=all ECO_CHANGED=$(ECO2_SLICE_REPAIR)_changed.txt \
 	  ECO_SDC=$(SLICE_SDC) OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
 	  $(OPENROAD) -log $(ECO2_SLICE_DIR)/logs/5_6_repair.log eco/route.tcl
+
+# HOLD ON THE ROUTED REVISION
+# The route again made the input wire of dl_in[51] faster, and sign-off read hold -0.3 ps at its bus
+# register at SS (m6-revb-slice-signoff-4). One buffer goes ahead of that register, with no repair, and
+# its nets are routed beside every other wire, as in the base slice's 5_8_hold.
+ECO2_SLICE_DELAY_PINS = u_bus_stage.dl_out[51]$$$$_DFF_P_/D
+$(eval $(call held_eco,$(ECO2_SLICE_DIR),5_7_hold,5_6_repair,$(SLICE_SDC),\
+  OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) ECO_REPAIR=0 \
+  ECO_DELAY_PINS='$(ECO2_SLICE_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R,$(SLICE_STAGE),,$(SLICE_SETTINGS)))
 
 $(ECO2_SLICE_DIR)/6_final.gds: $(ECO2_SLICE_DIR)/6_final.odb flow/common/gds.mk
 	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(ECO2_SLICE_DIR) GDS_DESIGN=pcc_slice
