@@ -20,13 +20,13 @@ pcc_slice_eco2,core_area_um2,32206.6
 pcc_slice_eco2,die_area_um2,32481.9
 pcc_slice_eco2,excepted_endpoints,0
 pcc_slice_eco2,exceptions,2
-pcc_slice_eco2,hold_slack_ns,0.004445
+pcc_slice_eco2,hold_slack_ns,-0.000273
 pcc_slice_eco2,period_ns,0.941176
-pcc_slice_eco2,power_mw,95.141
-pcc_slice_eco2,setup_slack_ns,-0.000978
+pcc_slice_eco2,power_mw,95.1413
+pcc_slice_eco2,setup_slack_ns,0.016594
 pcc_slice_eco2,synth_cells,72716
 pcc_slice_eco2,timed_endpoints,61316
-pcc_slice_eco2,wire_length_um,528775
+pcc_slice_eco2,wire_length_um,528181
 pcc_top,bench_cycles,72791
 pcc_top,bench_search_cycles,1208
 pcc_top,cell_area_um2,4361.46
