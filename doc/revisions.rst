@@ -465,23 +465,24 @@ cells in the cones, 1,222 of 1,249 net pairs proved equal and 165 cells added
 (m6-revb-slice-layout-1). The stage removes the same tie cell,
 ``_62788__357``. The runs are recorded in ``runs/revb_slice_m6.rst``.
 
-=================================  ======================  ======================  ======================
-                                   Layout 1                Layout 2                Layout 3
-=================================  ======================  ======================  ======================
-Run                                m6-revb-slice-layout-1  m6-revb-slice-layout-2  m6-revb-slice-layout-3
-Last stage                         5_5_revision            5_6_repair              5_6_repair
-Cells added by the stage           181 after repair        8 buffers, 5 cells      8 buffers, 2 cells
-                                                           resized                 resized, 181 moved
-Nets routed in the scratch         1,006 in bands of       402 in bands of 134,    1,326 in bands of 442,
-                                   335, 335 and 336        136 and 132, then 4     442, 118 and 324,
-                                                                                   then 2
-Router's peak memory               12.4 GB                 14.4 GB                 13.6 GB
-Violations left by the route       1 short                 none                    none
-Worst setup slack, SS (flow)       -35.4 ps                -44.2 ps                -1.0 ps
-Ring 1 overflow flop, SS (flow)    -35.4 ps                -44.2 ps                +60.6 ps
-Worst hold slack, FF (flow)        -21.2 ps                -21.1 ps                -21.2 ps
-Cell area                          14,769 um2, 46%         14,769 um2, 46%         14,769 um2, 46%
-=================================  ======================  ======================  ======================
+=================================  ======================  ======================  ======================  ======================
+                                   Layout 1                Layout 2                Layout 3                Layout 4
+=================================  ======================  ======================  ======================  ======================
+Run                                m6-revb-slice-layout-1  m6-revb-slice-layout-2  m6-revb-slice-layout-3  m6-revb-slice-layout-4
+Last stage                         5_5_revision            5_6_repair              5_6_repair              5_6_repair
+Cells added by the stage           181 after repair        8 buffers, 5 cells      8 buffers, 2 cells      8 buffers at their
+                                                           resized                 resized, 181 moved      drivers, 2 cells
+                                                                                                           resized, 173 moved
+Nets routed                        1,006 in bands of       402 in bands of 134,    1,326 in bands of 442,  every signal net, from
+                                   335, 335 and 336        136 and 132, then 4     442, 118 and 324,       its guides, in the
+                                                                                   then 2                  database
+Router's peak memory               12.4 GB                 14.4 GB                 13.6 GB                 29.2 GB
+Violations left by the route       1 short                 none                    none                    none
+Worst setup slack, SS (flow)       -35.4 ps                -44.2 ps                -1.0 ps                 +16.6 ps
+Ring 1 overflow flop, SS (flow)    -35.4 ps                -44.2 ps                +60.6 ps                +58.1 ps
+Worst hold slack, FF (flow)        -21.2 ps                -21.1 ps                -21.2 ps                -23.5 ps
+Cell area                          14,769 um2, 46%         14,769 um2, 46%         14,769 um2, 46%         14,769 um2, 46%
+=================================  ======================  ======================  ======================  ======================
 
 The setup misses of the first two layouts end at ring 1's new overflow flop.
 The flow's hold figure is its own view of the input ports into the bus stage,
@@ -500,11 +501,17 @@ cells inside its fence. Ring 1's overflow flop goes from -44.2 to +60.6 ps and
 every overflow flop meets setup by 27 ps or more. The one miss left,
 ``word[35]`` at -1.0 ps, is a readout path of the start, onto whose
 ``pending_ring[1]`` tree the moves had pulled a buffer of the patch's loads
-45 um from its driver. The pass now keeps those buffers at their drivers,
-which has not been routed yet. The third layout's band 3 was routed in two
-sessions outside make after the machine's memory guard had ended it.
+45 um from its driver. The third layout's band 3 was routed in two sessions
+outside make after the machine's memory guard had ended it.
 
-``make eco2-slice-changes`` on the second and the third layout:
+The fourth layout keeps the buffers of the patch's loads at their drivers
+and then routes every signal net again from its guides, so that the router
+checks corner spacing between all wires. The route ended with no violation
+after five passes on 4 threads (61 minutes, 29.2 GB, as the base slice's
+``5_7_drc`` on 8 threads). Setup meets by 16.6 ps at SS, ``word[35]`` by
+27.0 ps, and hold between registers by 2.7 ps at FF in the flow.
+
+``make eco2-slice-changes`` on the second, the third and the fourth layout:
 
 .. code-block:: text
 
@@ -512,11 +519,12 @@ sessions outside make after the machine's memory guard had ended it.
    ok  changes: 192 instances changed, within 1% of the base (895)
 
 The scan check of ``eco2-scan-check`` needs revision B's top, which has no
-layout on this outline, so its slice half was run alone on the second and the
-third layout (``make scan-check-slice SLICE_DB=build/pcc_slice_eco2/6_final.odb``).
-It passed on both with all 14,796 flops on the four chains (3,700, 3,697,
-3,698 and 3,701). The slice's LEF and three Liberty views were written for
-each of the two (``make eco2-slice-views``).
+layout on this outline, so its slice half was run alone on the second, the
+third and the fourth layout
+(``make scan-check-slice SLICE_DB=build/pcc_slice_eco2/6_final.odb``). It
+passed on each with all 14,796 flops on the four chains (3,700, 3,697, 3,698
+and 3,701). The slice's LEF and three Liberty views were written for each of
+the three (``make eco2-slice-views``).
 
 The full ``signoff run`` on the second layout (m6-revb-slice-signoff-1,
 ``-j 2``) was ended after 1,163 s by the machine's memory guard, when the
@@ -543,8 +551,20 @@ and routing, the deck and slack stand open on their pending rows. Setup reads
 -1.0 ps at the readout's ``word[35]`` (1 of 30,097 endpoints) and hold
 +4.4 ps at FF. The held route of 1,326 nets leaves 240 corner-spacing markers
 in the router's rules (52 on M2, 183 on M3, 4 on M4, 1 on M5) and 49 in the
-deck's 68 windows (10 of M2.S.6, 39 of M3.S.6), all beside its nets. Revision
-B's slice is not signed off.
+deck's 68 windows (10 of M2.S.6, 39 of M3.S.6), all beside its nets.
+
+The full run on the fourth layout (m6-revb-slice-signoff-4, ``-j 2``, 72
+minutes, ``--record``) finds no marker in the router's rules or in the deck
+and reads setup +16.6 ps at SS, so the three pending rows of the slice were
+removed. It fails on one hold path, ``dl_in[51]`` into its bus register,
+by 0.3 ps at SS in both modes, whose wire the route again had made faster.
+A hold pass, ``5_7_hold``, puts one BUFx2 ahead of that register and routes
+its nets beside every other wire (m6-revb-slice-layout-5). Sign-off's
+timing group then passes on it, with hold +2.6 ps at FF, but its routing
+check finds two corner-spacing markers on M3 between the pass's rerouted
+input net and two held wires (m6-revb-slice-signoff-5). Those neighbours are
+to be routed again with the pass's nets, as on the base slice, before a full
+run. Revision B's slice is not signed off.
 
 Revision A's top
 ^^^^^^^^^^^^^^^^

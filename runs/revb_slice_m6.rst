@@ -549,3 +549,115 @@ and its LEF and three Liberty views were written (``make eco2-slice-views``):
 
 The route moves no cell, so the count is the third layout's. The top's half
 of ``eco2-scan-check`` needs revision B's top and was not run.
+
+Sign-off of the fourth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full run with ``--record`` (m6-revb-slice-signoff-4, ``-j 2``, 72
+minutes) finished::
+
+    SIGNOFF FAIL pcc_slice_eco2 (not signed off): 26 passed; failed: routing, drc, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   FAIL  slack        34 of 37 items passed, 2140 s
+           fail hold/func/SS: -0.000273 ns (at least 0), dl_in[51] to u_bus_stage.dl_out[51]$_DFF_P_/D; 1 of 30097 endpoints miss, by 0.000273 ns in all
+           fail hold/shift/SS: -0.000273 ns (at least 0), dl_in[51] to u_bus_stage.dl_out[51]$_DFF_P_/D; 1 of 30097 endpoints miss, by 0.000273 ns in all
+           fail pending/setup/*: nothing fails under the pending row pcc_slice_eco2:slack:setup/*: remove the row
+   FAIL  routing      6 of 7 items passed, 2224 s
+           fail pending/*: nothing fails under the pending row pcc_slice_eco2:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 4277 s
+           fail pending/*: nothing fails under the pending row pcc_slice_eco2:drc: remove the row
+
+The router's rules now hold everywhere, with no corner-spacing marker, and
+setup meets at every corner, so the pending rows for routing and setup go.
+One input path misses hold by 0.3 ps at SS, in both modes: ``dl_in[51]``
+into its bus register, whose input buffer drives 16 fF of wire. The route
+again made that wire faster, as it made ``dl_in[84]``'s on the base slice.
+
+The deck found no corner-to-corner spacing in its 68 windows either, so its
+pending row goes as well. Routing and the deck fail only on their stale rows,
+and the run's real miss is that one hold path. Equivalence, frozen (9
+clock-tree and 1 placement change under ``except``), LVS, gate simulation,
+power, IR, bench, coverage, mutants, goals and every other timing check
+pass. The run wrote this configuration's figures to ``runs/signoff.csv``
+(setup +16.6 ps, hold -0.3 ps, 528,181 um of wire).
+
+Hold pass
+~~~~~~~~~
+
+The fifth layout (m6-revb-slice-layout-5) adds a stage ``5_7_hold`` after
+the route, as the base slice's ``5_8_hold``: one BUFx2 ahead of
+``u_bus_stage.dl_out[51]``, no repair, and a held route of the buffer's two
+nets with the two neighbours whose wires pass beside it.
+
+.. code-block:: text
+
+   eco: 1 pins delayed by BUFx2_ASAP7_75t_R
+   held: 86840 nets held as 1526432 shapes, 4 nets left to route, 2 of them only because their wires pass over or beside a new cell
+   [INFO DRT-0199]   Number of violations = 0.
+
+The flow reads that register's input path at +23.5 ps at FF (from -11.0 ps)
+and setup unchanged at +16.6 ps at SS.
+
+Sign-off's timing and routing groups on the fifth layout
+(m6-revb-slice-signoff-5, ``--only timing,routing``, ``-j 2``) read:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 624 s
+   FAIL  routing      5 of 6 items passed, 1609 s
+           fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt: clknet_leaf_191_u_seed_unit.stepper_clk and net7406 at 13.851 26.399 um, net7406 and seed_d[9] at 16.587 26.399 um
+
+Setup reads +16.6 ps at SS and hold +2.6 ps at FF, at the scan input of
+``u_bus_stage.dl_out[81]``, and ``dl_in[51]`` now meets hold. The hold
+pass's held route, however, left two corner-spacing markers on M3 between
+``net7406``, the wire from the input buffer of ``dl_in[51]`` to the new
+buffer, and two held wires (``clknet_leaf_191_u_seed_unit.stepper_clk`` and
+``seed_d[9]``), as the base slice's first ``5_8_hold`` left one. The next
+step is the base slice's fix: name those two neighbours in the pass's
+``ECO_REROUTE_NETS``, so that they are routed again with its nets, and run
+the full sign-off on that layout. There was no time left in this session
+for it. The changes
+check counts 193 of at most 895 instances, the slice's scan check passes
+again, and the views were written again from the fifth layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - Layout 3 (m6-revb-slice-signoff-3)
+     - Layout 4 (m6-revb-slice-signoff-4)
+     - Layout 5 (m6-revb-slice-signoff-5)
+   * - Setup, SS
+     - -1.0 ps, readout word[35]
+     - +16.6 ps
+     - +16.6 ps
+   * - Hold
+     - +4.4 ps, FF
+     - -0.3 ps, SS, dl_in[51]
+     - +2.6 ps, FF
+   * - Corner spacing, router's rules
+     - 240 (52 M2, 183 M3, 4 M4, 1 M5)
+     - 0
+     - 2 (M3), beside the hold pass's held route
+   * - Corner spacing, deck
+     - 49 (10 M2.S.6, 39 M3.S.6)
+     - 0
+     - not run
+   * - Changes against the base
+     - 192 of at most 895
+     - 192 of at most 895
+     - 193 of at most 895
+   * - Verdict
+     - OPEN, on the three pending rows
+     - FAIL, on hold and the stale rows
+     - partial run, no verdict; routing fails
+
+Not run or not checked: a full sign-off of the fifth layout, so its DRC deck,
+its record figures and the other groups stand on the fourth layout's run,
+which the hold pass changed only by one buffer and four nets. The timing
+group's clocks, sdc, constrained and exceptions checks of
+m6-revb-slice-signoff-5 had not finished when this was written. The top's half
+of the scan check needs revision B's top and was not run. The slice is not
+signed off until a full run of the fifth layout reads SIGNOFF PASS.

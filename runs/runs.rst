@@ -1210,6 +1210,39 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 0
      - 14,769
      - 46%
+   * - m6-revb-slice-signoff-4
+     - 45348fa
+     - pcc_slice, revision B
+     - full sign-off of m6-revb-slice-layout-4 with --record (-j 2, 72 min): SIGNOFF FAIL; the router's rules and the DRC deck (68 of 338 windows) find no marker and setup meets (+16.6 ps), so the three pending rows of revision B's slice are stale and go; hold misses by 0.3 ps at SS in func and shift on dl_in[51] into its bus register (1 of 30,097 endpoints); 26 groups pass, and the figures are in signoff.csv
+     - +16.6
+     - 0
+     - -0.3
+     - n/a
+     - 0
+     - 14,769
+     - 46%
+   * - m6-revb-slice-layout-5
+     - 3804e85
+     - pcc_slice, revision B
+     - hold pass 5_7_hold on m6-revb-slice-layout-4: one BUFx2 ahead of u_bus_stage.dl_out[51], no repair, held route of 4 nets ending with no violation; the flow reads that path +23.5 ps at FF (from -11.0 ps), setup +16.6 ps at SS
+     - +16.6
+     - 0
+     - -15.7 (flow's view)
+     - n/a
+     - 0
+     - 14,769
+     - 46%
+   * - m6-revb-slice-signoff-5
+     - 3804e85
+     - pcc_slice, revision B
+     - sign-off's timing and routing groups on m6-revb-slice-layout-5 (--only timing,routing, -j 2): slack passes, setup +16.6 ps at SS, hold +2.6 ps at FF and dl_in[51] met; routing fails on 2 corner-spacing markers on M3 between net7406, rerouted by the hold pass, and held wires (clknet_leaf_191_u_seed_unit.stepper_clk, seed_d[9]); changes 193 of 895 and the slice's scan check pass; no full run of this layout
+     - +16.6
+     - 0
+     - +2.6
+     - n/a
+     - 2
+     - 14,769
+     - 46%
 
 Records:
 
@@ -1235,4 +1268,5 @@ Records:
 - ``m6_top_close.rst``: the closure pass on the routed top, its causes, and the third
   attempt at the wide M7 rule.
 - ``revb_slice_m6.rst``: revision B's slice on the 46% outline, its held route in bands,
-  the repair pass with estimated wires and the patch placed in the fences, and its sign-off.
+  the repair pass with estimated wires and the patch placed in the fences, the route
+  again from the guides, the hold pass and their sign-off.

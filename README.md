@@ -170,11 +170,14 @@ Open:
   the root's net, banks ahead, a buffer at the clock port) are not made.
 - The layout of revisions A and B. Revision B's slice has been laid out on
   this outline, from the signed-off slice (runs/revb_slice_m6.rst), but is
-  not signed off: its full sign-off with `--record` on its third layout
-  (m6-revb-slice-signoff-3, SIGNOFF OPEN) passes 26 groups, and ring 1's
-  overflow flop now meets setup (+60.6 ps in the flow, from -44.2 ps), but
-  one readout path misses by 1.0 ps and the held route leaves 240 router and
-  49 deck corner-spacing markers against the wires that it holds. Revision A's top has been laid out on the m6-top-eco-4 top
+  not signed off: its fourth layout, routed again from its guides, has no
+  marker in the router's rules or the deck and meets setup by 16.6 ps, but
+  its full sign-off with `--record` (m6-revb-slice-signoff-4, SIGNOFF FAIL)
+  reads hold -0.3 ps at SS on one input path. A hold pass puts a buffer on
+  that path (m6-revb-slice-layout-5).
+  Timing then passes, but that pass's held route leaves two corner-spacing
+  markers on M3 (m6-revb-slice-signoff-5).
+  Revision A's top has been laid out on the m6-top-eco-4 top
   (doc/revisions.rst): it is proved equivalent to the patched RTL, keeps
   every frozen item and changes 97 instances, but its timing carries the base
   top's open items and a setup miss of -284.3 ps on ``cfg_data[1]``, behind
