@@ -197,7 +197,7 @@ ECO_TOP_BASE ?= $(TOP_DIR)
 ECO_SLICE_BASE ?= $(SLICE_DIR)
 ECO1_TOP_DIR ?= build/pcc_top_eco1
 ECO2_SLICE_DIR ?= build/pcc_slice_eco2
-ECO2_SLICE_FINAL_INPUT ?= 5_6_repair
+ECO2_SLICE_FINAL_INPUT ?= 5_7_hold
 ECO2_TOP_DIR ?= build/pcc_top_eco2
 PYTHON ?= python3
 
@@ -352,31 +352,29 @@ $(eval $(call eco_layout,$(ECO2_SLICE_DIR),$(ECO_SLICE_BASE)/6_final.odb,pcc_sli
 # REPAIR ON THE ROUTED REVISION
 # On the routed revision the patch missed setup on new paths, and its loads on nets of the start slowed
 # paths of the start. A last pass repairs the patch's own cells on the routed parasitics (eco/repair.tcl)
-# and routes its changed nets in bands beside every other wire. The held route does not check corner
-# spacing against the wires that it holds, so the pairs that sign-off's routing check found are routed
-# again in the same pass, both nets of a pair in one band (ECO2_SLICE_SPACING, a pair a line, named as in
-# m6-revb-slice-routing-1, to be renewed with it).
-ECO2_SLICE_SPACING ?= eco/eco2/slice_spacing.txt
+# and then routes every signal net again from its guides, as the base slice's 5_7_drc does. A held route
+# of the changed nets is not checked for corner spacing against the wires that it holds, and on the third
+# layout it left 240 such markers beside the 1,326 nets that it routed.
 ECO2_SLICE_REPAIR = $(ECO2_SLICE_DIR)/5_6_repair
 
-$(ECO2_SLICE_REPAIR)_placed.odb: $(ECO2_SLICE_DIR)/5_5_revision.odb $(ECO2_SLICE_SPACING) eco/repair.tcl
+$(ECO2_SLICE_REPAIR)_placed.odb: $(ECO2_SLICE_DIR)/5_5_revision.odb eco/repair.tcl
 	STAGE_INPUT=5_5_revision.odb ECO_STAGE=5_6_repair ECO_SDC=$(SLICE_SDC) ECO_INSTANCES=$(ECO2_SLICE_DIR)/instances.txt \
-	  ECO_REROUTE_NETS='$(shell cat $(ECO2_SLICE_SPACING))' OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) \
-	  SDC_FILE=$(SLICE_SDC) $(OPENROAD) -log $(ECO2_SLICE_DIR)/logs/5_6_repair_placed.log eco/repair.tcl
+	  OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
+	  $(OPENROAD) -log $(ECO2_SLICE_DIR)/logs/5_6_repair_placed.log eco/repair.tcl
 
-$(ECO2_SLICE_REPAIR)_scratch.def: $(ECO2_SLICE_REPAIR)_placed.odb eco/held.py
-	$(PYTHON) eco/held.py hold --def $(ECO2_SLICE_REPAIR)_placed.def --changed $(ECO2_SLICE_REPAIR)_changed.txt \
-	  --cells $(ECO2_SLICE_REPAIR)_cells.txt --tech-lef $(ECO_TECH_LEF) --routed $(ECO2_SLICE_REPAIR)_routed.txt \
-	  --output $@
-
-$(ECO2_SLICE_REPAIR)_wires.txt: $(ECO2_SLICE_REPAIR)_scratch.def eco/bands.py eco/held.py eco/route_held.tcl \
-    $(SLICE_SETTINGS)
-	$(call held_bands,$(ECO2_SLICE_DIR),5_6_repair,,$(SLICE_SETTINGS),$(ECO2_SLICE_SPACING))
-
-$(ECO2_SLICE_REPAIR).odb: $(ECO2_SLICE_REPAIR)_wires.txt eco/route.tcl
-	STAGE_INPUT=5_6_repair_placed.odb ECO_STAGE=5_6_repair ECO_ROUTE=held ECO_CHANGED=$(ECO2_SLICE_REPAIR)_routed.txt \
-	  ECO_WIRES=$< ECO_SDC=$(SLICE_SDC) OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
+$(ECO2_SLICE_REPAIR).odb: $(ECO2_SLICE_REPAIR)_placed.odb eco/route.tcl
+	STAGE_INPUT=5_6_repair_placed.odb ECO_STAGE=5_6_repair ECO_ROUTE=all ECO_CHANGED=$(ECO2_SLICE_REPAIR)_changed.txt \
+	  ECO_SDC=$(SLICE_SDC) OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
 	  $(OPENROAD) -log $(ECO2_SLICE_DIR)/logs/5_6_repair.log eco/route.tcl
+
+# HOLD ON THE ROUTED REVISION
+# The route again made the input wire of dl_in[51] faster, and sign-off read hold -0.3 ps at its bus
+# register at SS (m6-revb-slice-signoff-4). One buffer goes ahead of that register, with no repair, and
+# its nets are routed beside every other wire, as in the base slice's 5_8_hold.
+ECO2_SLICE_DELAY_PINS = u_bus_stage.dl_out[51]$$$$_DFF_P_/D
+$(eval $(call held_eco,$(ECO2_SLICE_DIR),5_7_hold,5_6_repair,$(SLICE_SDC),\
+  OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) ECO_REPAIR=0 \
+  ECO_DELAY_PINS='$(ECO2_SLICE_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R,$(SLICE_STAGE),,$(SLICE_SETTINGS)))
 
 $(ECO2_SLICE_DIR)/6_final.gds: $(ECO2_SLICE_DIR)/6_final.odb flow/common/gds.mk
 	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(ECO2_SLICE_DIR) GDS_DESIGN=pcc_slice
