@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. Rows R13 to R16 came from a second reading of the plan, row R17 from
-flat timing of the m5 layout, and rows R18 to R24 from the runs that took both
+flat timing of the m5 layout, and rows R18 to R26 from the runs that took both
 levels to the 46% outline. A row whose coverage has not run yet says so in the
 last column.
 
@@ -274,3 +274,34 @@ last column.
      - Flat timing on the closure pass (m6-flat-3): the same scan input
        reads +1.8 ps inside slices 2, 4, 6 and 7, and no slice endpoint
        misses hold (run record "Closure pass on the top").
+   * - R25
+     - The closure pass split each wide leaf at the centre of its far half
+       and left registers on leaves whose buffer stood 50 to 150 um away
+       (one sink of a spine leaf at 149 um). Sign-off read clock slew
+       143.0 ps at TT on 18 clock pins and hold -9.2 ps at FF on a scan
+       input behind that leaf (m6-top-signoff-10).
+     - serious
+     - The trim pass moves every register clock pin over 60 ps of slew at
+       SS and over 30 um from its leaf buffer to a leaf of the same tap
+       within 30 um, the one whose buffer output arrives closest to the old
+       one (29 pins).
+     - Sign-off's layout groups on the trim pass (m6-top-signoff-11): clock
+       slew and hold met at every corner (run record "Closure pass on the
+       top", section "Trim pass").
+   * - R26
+     - The reset register (``rst_n_q``) and the configuration registers
+       stand in the south strip at their pins, and a few paths join that
+       strip to the north strip: the reset into the pilot valid flags, a scan
+       link from ``cfg_data`` into the pilot input, and ``beat_count`` into
+       ``vectors_left``, which the placer put in the south strip. Such a path
+       crosses both slice rows, about 510 um with no cell possible over the
+       slices, and its launch and capture trees share only the clock port,
+       so 5% OCV acts on their whole insertion. The worst reads -88.8 ps at
+       SS (m6-top-signoff-10).
+     - serious
+     - Open. A path may cross one row in a cycle. The fix is in placement:
+       registers that talk to both strips stand in the spine (the reset
+       register behind a pipeline stage for each strip, an RTL change that
+       needs the same review as the plan), the scan chains cross one row at
+       a time, and ``vectors_left`` is placed with the pilot input.
+     - Open, in ``signoff/pending`` under the top's setup row.

@@ -259,9 +259,12 @@ same.
 
 The patch is the fan-in cone of each changed point in the revision's mapped
 netlist, down to registers, blocks and ports. A net of that cone is taken from
-the database instead where a net of the netlist behind the database has the
-same function and its driver still stands in the database under its name with
-the same function. Equal structure decides at once. Otherwise the pair must
+the database instead where a net of the database has the same function and its
+driver still stands there under its name with the same function. The
+database's nets are read from the netlist that its own final stage wrote
+(``6_final.v``). A synthesis of the same base written again later names its
+gates differently, and a patch that read one failed equivalence on 14
+registers (run record "Revision A on the trimmed top"). Equal structure decides at once. Otherwise the pair must
 agree on 4,096 random patterns and then be proved by a SAT sweep in ABC
 (``&fraig``), and a pair that is not proved is copied. A changed point whose
 new function equals its own old net keeps that net. This is why revision A

@@ -161,3 +161,102 @@ is the top's own -9.2 ps. Setup at SS is the top's -88.8 ps.
 The DRC deck ran on the ECO pass's top (m6-top-drc-1, 139 min at four
 threads) and passed on 650 of its 3,248 windows, with 217,117 markers in 15
 stock rules. It has not run on the closure pass's top.
+
+Trim pass
+---------
+
+Clock slew and the hold miss at ``top_middle[17]`` had one cause. The leaf
+split of the closure pass cuts a leaf at the middle of its sinks, and on
+``clknet_leaf_12_clk_tap_spine_out`` the near half kept a sink 149 um from
+its buffer, while nine of its sinks lie within 25 um of it. Seven leaves had
+such strays, 50 to 150 um out, and their clock pins read 60 to 143 ps of
+slew at TT.
+
+The trim pass, ``5_5_trim`` (``flow/common/eco.tcl`` with ``ECO_CLOCK_SLEW``
+and ``ECO_CLOCK_REACH``), takes every register clock pin over 60 ps at SS and
+over 30 um from its leaf buffer to a leaf of the same tap whose buffer is
+within 30 um of it, the one whose output arrives closest to the old
+buffer's. It also puts a BUFx2 ahead of ``idle_seen`` and runs no repair.
+Its 28 changed nets are routed beside the held wires of every other net::
+
+    eco: clock pin of u_readout.g_component\[0\].top_middle\[17\]$_DFF_P_ (154.5 ps) moves from clknet_leaf_12_clk_tap_spine_out to clknet_leaf_13_clk_tap_spine_out, driver 3.7 ps apart
+    eco: clock pin of u_pilot_input.vector_done$_SDFF_PN0_ (116.0 ps) moves from clknet_leaf_10_clk_tap_north_out to clknet_leaf_18_clk_tap_north_out, driver 17.8 ps apart
+    eco: 29 clock pins moved to nearer leaves
+    held: 40853 nets held as 732534 shapes, 28 nets left to route, 7 of them only because their wires pass over or beside a new cell
+    [INFO DRT-0199]   Number of violations = 0.    (2 min 45 s, 4.8 GB)
+
+Sign-off without the deck (m6-top-signoff-11) then read hold and clock slew
+met at every corner and setup as before. The worst hold is +1.0 ps at FF, at
+the scan input of ``in_data[46]`` behind ``vector_done``, whose clock pin
+moved to a leaf 17.8 ps later. The held route left 20 corner spacings
+(4 on M2, 16 on M3) between its rerouted leaves and held neighbours, as the
+held routes of the slice did.
+
+We then tried the route from the guides that the closure pass uses, with a
+BUFx2 ahead of two more inputs within 2.2 ps of hold (m6-top-trim-2, on
+7 threads where the closure pass had 8). It ended clean (8,281 violations
+after the first pass, 31 after the fourth, none after the seventh; 1 h 21 min,
+22.1 GB), but a few nets across the slices took longer routes. Timed with
+sign-off's constraints on the flow's extraction (not a sign-off run), setup
+went from -88.9 to -134.4 ps at ``north_valid[4]``, where the net from
+``place13876`` to ``wire22095`` carries 12 fF more, and two new paths missed, a pilot bus bit into slice 6
+(-55.9 ps, 89.5 fF on ``wire20251``) and ``res_data[23]`` (-29.8 ps, on
+``net13591``, whose wide wires the closure pass's route had kept and this
+route did not). That database was not used, and the base keeps the held
+route of m6-top-trim-1.
+
+The spacing pass, ``5_6_spacing``, routes the held net of each marked pair
+again beside the trim pass's wires (``flow/top/spacing_nets.txt``). With the
+20 held nets alone, 5 pairs were left (m6-top-routing-12), four of them the
+same pairs, since the router again ignores corner spacing against the held
+leaf. Both nets of those five pairs then join the list (25 nets).
+A third round adds the four new neighbours (29 nets). Each round's scratch
+route ends clean (32, 8, 0 and 85, 31, 4, 0 and 82, 31, 4, 0 violations),
+and sign-off's routing group reads:
+
+======================  ===========  ==================================
+Round                   Nets routed  Corner spacings
+======================  ===========  ==================================
+trim pass alone         28           20 (m6-top-signoff-11)
+spacing pass, round 1   20           5 (m6-top-routing-12)
+spacing pass, round 2   25           4 (m6-top-routing-13)
+spacing pass, round 3   29           4 (m6-top-signoff-12b)
+======================  ===========  ==================================
+
+The markers move to new held neighbours, two of the rerouted nets
+(``net13773`` and ``net13774``, in the south strip at the bottom edge) in
+every round, so the rounds were stopped at 4 and the routing item is pending.
+
+Sign-off's layout groups on the third round (m6-top-signoff-12, ended by the
+memory guard after 14 groups, and m6-top-signoff-12b for the rest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - m6-top-signoff-10 (closure pass)
+     - m6-top-signoff-12 and -12b (trim and spacing passes)
+   * - Setup, SS
+     - -88.8 ps, 22 endpoints, TNS -210.5 ps
+     - -88.7 ps, 20 endpoints, TNS -193 ps
+   * - Output setup, SS
+     - -19.8 ps (res_data[17])
+     - -20.1 ps (res_data[17])
+   * - Hold
+     - -9.2 ps at FF on 2 endpoints, -1.7 ps at TT
+     - met at every corner
+   * - Clock slew, TT
+     - 143.0 ps on 18 pins
+     - met
+   * - Slew, SS
+     - 345 pins, worst 0.783 ns
+     - 345 pins, worst 0.783 ns
+   * - Routing
+     - no marker
+     - 4 corner spacings (1 M2, 3 M3)
+   * - IR, LVS
+     - 0.43% and 0.33%, pass
+     - 0.43% and 0.33%, pass
+
+Flat timing, the scan and reset checks and the DRC deck were not run on this
+build.

@@ -1243,6 +1243,116 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 2
      - 14,769
      - 46%
+   * - m6-top-trim-1
+     - fc15c71
+     - pcc_top
+     - trim pass (5_5_trim) on m6-top-close-2: 29 register clock pins moved to nearer leaves of their tap, one BUFx2 ahead of idle_seen, 28 nets routed beside the held wires of every other net (no violation, 2 min 45 s, 4.8 GB); final and GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - m6-top-signoff-11
+     - fc15c71
+     - pcc_top
+     - sign-off on m6-top-trim-1, every layout group but the DRC deck (--only): hold met at every corner (+1.0 ps at FF, +5.4 ps at TT), clock slew met; setup -88.9 ps at SS on 21 endpoints, output setup -19.8 ps, slew 345 pins as before; routing fails on 20 corner spacings (4 M2, 16 M3) between rerouted leaves and held neighbours; IR, LVS and the other groups pass
+     - -88.9
+     - -197
+     - +1.0
+     - n/a
+     - 20
+     - n/a
+     - n/a
+   * - m6-top-trim-2
+     - fc15c71
+     - pcc_top
+     - trial: the trim pass with two more BUFx2 (frame_error_seen, in_data[46] scan input) and the top routed again from its guides on 7 threads: 8,281, 1,388, 1,022, 31, 1, 1, 0 violations (1 h 21 min, 22.1 GB); timed with sign-off's constraints on the flow's extraction (not a sign-off run): setup -134.4 ps at SS, new misses into slice 6 (-55.9 ps) and at res_data[23] (-29.8 ps) behind longer crossing routes, hold met; not used
+     - -134.4
+     - n/a
+     - met
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - m6-top-spacing-1
+     - fc15c71
+     - pcc_top
+     - spacing pass (5_6_spacing) on m6-top-trim-1: the 20 held nets of the marked pairs routed again beside the trim pass's wires (32, 8, then 0 violations); sign-off's routing group alone (m6-top-routing-12, -j 1, 19 min): 5 corner spacings on M3, four of them the same pairs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5
+     - n/a
+     - n/a
+   * - m6-top-spacing-2
+     - fc15c71
+     - pcc_top
+     - spacing pass again with both nets of the 5 pairs left (25 nets): 85, 31, 4, then 0 violations; sign-off's routing group alone (m6-top-routing-13): 4 corner spacings (1 M2, 3 M3), each between a rerouted net and a new held neighbour
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4
+     - n/a
+     - n/a
+   * - m6-top-spacing-3
+     - 6f143fa
+     - pcc_top
+     - spacing pass again with the 4 new neighbours (29 nets): 82, 31, 4, then 0 violations; final and GDS; this is the base top's build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4
+     - n/a
+     - n/a
+   * - m6-top-signoff-12
+     - 6f143fa
+     - pcc_top
+     - sign-off on m6-top-spacing-3, layout groups but the DRC deck (--only), ended by the memory guard after 14 groups: setup -88.7 ps at SS on 20 endpoints (TNS -193 ps), output setup -20.1 ps, hold met at every corner, slew 345 pins (worst 0.783 ns); IR 0.43% and 0.33%, LVS, equivalence, placement, grid and power pass
+     - -88.7
+     - -193
+     - met
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m6-top-signoff-12b
+     - 6f143fa
+     - pcc_top
+     - the groups that m6-top-signoff-12 did not reach (clocks, routing, sdc, constrained, exceptions, antenna, levels): clock slew and port skew met (the pending clock slew row is to be removed), sdc, constrained, exceptions and levels pass, antenna not applicable; routing fails on 4 corner spacings (1 M2, 3 M3) beside nets of the spacing pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4
+     - n/a
+     - n/a
+   * - m6-reva-top-layout-2
+     - fc15c71
+     - pcc_top, revision A
+     - patch of revision A on the trim pass's top, every net routed from its guides (ECO_ROUTE=all): 297 cells added and 26 removed, 8,533 violations after the first pass and none after the seventh (1 h 25 min, 19.7 GB); changes 345 of at most 593; final and GDS. The patch read a base synthesis whose gate names no longer match the database (runs/reva_top_m6.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - m6-reva-top-signoff-2
+     - 6f143fa
+     - pcc_top, revision A
+     - sign-off's equiv, frozen, placement, structure, parasitics, corners, slack, electrical, clocks, routing and lvs groups (--only): frozen, routing (no marker) and LVS pass; equivalence fails on 14 registers of u_compare; setup -971.4 ps at SS into best_angle[6], output setup -24.1 ps, hold -0.1 ps at FF on the in_data[46] scan input, slew 351 pins (worst 1.125 ns); clocks pass (port skew and clock slew met)
+     - -971.4
+     - n/a
+     - -0.1
+     - n/a
+     - 0
+     - n/a
+     - n/a
 
 Records:
 
@@ -1265,8 +1375,10 @@ Records:
   slice's views with their derates, and the top's tree target for the slices.
 - ``m6_top_trunk.rst``: the top's clock trunk, its ECO pass with the crossing nets
   held, and its sign-off without the DRC deck.
-- ``m6_top_close.rst``: the closure pass on the routed top, its causes, and the third
-  attempt at the wide M7 rule.
+- ``m6_top_close.rst``: the closure pass on the routed top, its causes, the third
+  attempt at the wide M7 rule, and the trim and spacing passes after it.
+- ``reva_top_m6.rst``: revision A on the trim pass's top, routed from its guides, and
+  the patch that read a base synthesis other than the database's.
 - ``revb_slice_m6.rst``: revision B's slice on the 46% outline, its held route in bands,
   the repair pass with estimated wires and the patch placed in the fences, the route
   again from the guides, the hold pass and their sign-off.

@@ -21,16 +21,17 @@ the router's rules or the deck, IR 0.860% and 1.022%.
 The design as a whole is **not signed off**. The top has been built again on
 the new slice (554.04 x 574.56 um, against the 330,000 um2 goal) with its
 clock on a trunk of its own up the middle channel, routed with no violation
-and taken through its ECO pass and a closure pass. Sign-off without the DRC
-deck (m6-top-signoff-10) reads setup met at TT and FF, port register skew
-met, routing, IR and LVS clean, and setup -88.8 ps at SS. Nets that cross a
+and taken through its ECO pass, a closure pass, a trim pass and a spacing
+pass. Sign-off without the DRC deck (m6-top-signoff-12 with m6-top-signoff-12b)
+reads hold, clock slew and port register skew met at every corner, setup met
+at TT and FF, IR and LVS clean, and setup -88.7 ps at SS. Nets that cross a
 slice row run at the minimum width on M7, since the wide M7 rule did not
 route in three attempts (runs/m6_closure.rst, runs/m6_top_trunk.rst,
 runs/m6_top_close.rst), so the top's slew and setup across the slices stay
-open in `signoff/pending`, with one output miss, clock slew and three hold
-misses that the closure pass left. The DRC deck passed on the top before the
-closure pass (m6-top-drc-1) and has not run on it. See "What is
-closed and open" for the top's state at this commit.
+open in `signoff/pending`, with one output miss. The trim pass's held route leaves 4 corner spacings
+beside the nets that it and the spacing pass routed again (pending). The DRC deck
+passed on the top before the closure pass (m6-top-drc-1) and has not run on
+it since. See "What is closed and open" for the top's state at this commit.
 
 The RTL is frozen at commit 2f40d2d (the `rtl/` tree is unchanged since).
 Later RTL changes need a reason from a report, a review row or a failing
@@ -46,9 +47,11 @@ Top figures on this outline come from its placement built in the work tree
 at 46432c4 on the signed-off slice's views (m6-top-place-4), and from its
 tree and route built at 849c894 (m6-top-tree-2 to m6-top-route-4), its ECO
 pass at ac10bca (m6-top-eco-4), its closure pass at 1adc540
-(m6-top-close-2), with sign-off's layout groups on it at 1adc540
-(m6-top-signoff-10, the DRC deck not run) and flat timing and the own
-checks on that build (m6-flat-3, m6-top-checks-3). The DRC deck ran on the
+(m6-top-close-2), its trim and spacing passes at fc15c71 (m6-top-trim-1,
+m6-top-spacing-1 to -3, the last with the list of 6f143fa), with sign-off's
+layout groups on it at 6f143fa (m6-top-signoff-12 and -12b, the DRC deck not
+run), and flat timing and the own checks on the closure pass's build
+(m6-flat-3, m6-top-checks-3), not run again on the trim pass's. The DRC deck ran on the
 ECO pass's top at e9f2fbf (m6-top-drc-1). Other figures name their run in `runs/runs.rst`,
 and the runs are recorded in `runs/`. Placed slack is at SS with placement
 parasitics and ideal clocks. Figures that rest on the bank macro's typical-
@@ -69,12 +72,12 @@ only view are estimates.
 | Inter-slice channels | 12 um at most | 7.56 um (7.536 and 7.584 um as placed) | floorplan check, CI |
 | Top setup WNS at SS, placed | within 5% of the period (-47 ps) | +6.6 ps, TNS 0, on the signed-off slice's views (-51.2 ps on the views of the slice's first route) | m6-top-grt-4, m6-top-grt-2 |
 | Top global route | no overflow | 0 | m6-top-grt-5 |
-| Top setup, sign-off | 0 ps or better | -88.8 ps at SS on 22 endpoints (reset and a scan input across the slice rows, pilot inputs at -6.1 ps or better), met at TT and FF; output setup -19.8 ps on one result port (pending) | m6-top-signoff-10 |
-| Top hold, sign-off | 0 ps or better | -9.2 ps at FF on 2 endpoints, -1.7 ps at TT on 1 (pending; +7.9 ps at FF before the closure pass, m6-top-signoff-9) | m6-top-signoff-10 |
-| Top slew | 0.32 ns at most | 345 pins over at SS, worst 0.783 ns (pending) | m6-top-signoff-10 |
-| Top clock slew and port register skew | 60 ps at TT, 47 ps | 143.0 ps on 18 of 3,773 clock pins (pending); port registers within the window at every corner | m6-top-signoff-10 |
-| Top routing, DRC, LVS | none beyond stock classes, M7 at most | no router marker, no net above M7; LVS passes; DRC deck passes on the ECO pass's top (650 of 3,248 windows), not run on the closure pass's | m6-top-signoff-10, m6-top-drc-1 |
-| Top IR drop | 1.0% (3% per rail with the slice) | 0.43% VDD, 0.33% VSS | m6-top-signoff-10 |
+| Top setup, sign-off | 0 ps or better | -88.7 ps at SS on 20 endpoints (reset and a scan link across both slice rows, pilot inputs at -12.0 ps or better), met at TT and FF; output setup -20.1 ps on one result port (pending) | m6-top-signoff-12 |
+| Top hold, sign-off | 0 ps or better | met at every corner (+1.0 ps at FF in m6-top-signoff-11) | m6-top-signoff-12 |
+| Top slew | 0.32 ns at most | 345 pins over at SS, worst 0.783 ns (pending) | m6-top-signoff-12 |
+| Top clock slew and port register skew | 60 ps at TT, 47 ps | met: no clock pin over 60 ps at TT (143.0 ps on 18 pins before the trim pass); port registers within the window at every corner | m6-top-signoff-12b |
+| Top routing, DRC, LVS | none beyond stock classes, M7 at most | 4 corner spacings (1 M2, 3 M3) beside the spacing pass's nets (pending), no net above M7; LVS passes; DRC deck passes on the ECO pass's top (650 of 3,248 windows), not run since | m6-top-signoff-12b, m6-top-drc-1 |
+| Top IR drop | 1.0% (3% per rail with the slice) | 0.43% VDD, 0.33% VSS | m6-top-signoff-12 |
 | Flat timing across the hierarchy | 0 ps or better | func SS setup -88.8 ps and func FF hold -9.2 ps, the top's own misses; no miss inside a slice (shift modes of m6-flat-2 passed; m6-flat-3's had not ended at this commit) | `make flat-timing`, m6-flat-3 |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
@@ -144,15 +147,26 @@ Open:
   again from its guides, left no router marker. A closure pass on the routed
   top (runs/m6_top_close.rst) then took a stage off the south tap, split wide
   clock leaves, gave the slices' clock pins a tree of fixed shape and took
-  surplus hold buffers off the pilot inputs. Sign-off's layout groups on it
-  (m6-top-signoff-10, DRC deck not run) read port skew met, routing, IR
-  (0.43%) and LVS clean, and open items: setup -88.8 ps at SS and slew up
-  to 0.783 ns on nets across the slice rows, one output miss of 19.8 ps,
-  clock slew 143.0 ps at TT on a spine leaf that the pass split unevenly,
-  and hold -9.2 ps at FF on two endpoints that the pass, which runs no
-  repair, left behind. The DRC deck passed on the top before the closure
-  pass (m6-top-drc-1) and has not run on it. Scan shift, scan inputs, reset
-  and the targets check pass on it (m6-top-checks-3).
+  surplus hold buffers off the pilot inputs. A trim pass then moved 29
+  register clock pins that stood 50 to 150 um from their leaf buffers to
+  nearer leaves and put one buffer ahead of a register input, and a spacing
+  pass routed the neighbours that the trim pass's held route had left at a
+  corner spacing (review row R25). Sign-off's layout groups on it
+  (m6-top-signoff-12 and -12b, DRC deck not run) read hold, clock slew, port
+  skew, IR (0.43%) and LVS clean, and open items: setup -88.7 ps at SS and
+  slew up to 0.783 ns on nets across the slice rows, and one output miss of
+  20.1 ps. The trim pass's held route left 20 corner spacings
+  against held wires, and three rounds of the spacing pass brought them to 4
+  between rerouted nets and new held neighbours (m6-top-signoff-12b), which
+  stay pending. The setup misses are paths that cross both slice
+  rows between the south and the north strip (review row R26), which a
+  later placement must remove. A route of the trim pass from the guides
+  (m6-top-trim-2) ended with no router violation and met hold when timed
+  with sign-off's constraints, but lost 45 ps of setup on crossing nets and
+  was not used. The DRC deck passed on the top before the closure
+  pass (m6-top-drc-1) and has not run since. Scan shift, scan inputs, reset
+  and the targets check pass on the closure pass's build (m6-top-checks-3)
+  and were not run again on the trim pass's.
 - Nets across a slice row. They run at the minimum width on M7 behind BUFx12f
   drivers, and their slew and setup stay open. The 0.16 um M7 rule did not
   route in three attempts: on 983 nets in the detailed route and with M7
@@ -161,10 +175,12 @@ Open:
   pass, with guides that count its tracks (m6-top-close-ndr). It now goes
   only to crossing nets of failing paths (10 nets). The next attempt is a
   route down the channels with repeaters placed there.
-- Flat timing on this outline (m6-flat-3): func SS setup -88.8 ps and func
-  FF hold -9.2 ps, both the top's own misses. Inside the slices hold now
-  passes (+1.8 ps at the bus register that read -10.8 ps in m6-flat-2), since
-  the slices' clock pins no longer hang on a slow leaf (review row R24).
+- Flat timing on this outline (m6-flat-3, on the closure pass's build):
+  func SS setup -88.8 ps and func FF hold -9.2 ps, both the top's own misses.
+  Inside the slices hold now passes (+1.8 ps at the bus register that read
+  -10.8 ps in m6-flat-2), since the slices' clock pins no longer hang on a
+  slow leaf (review row R24). It has not run on the trim pass's build, whose
+  own hold miss is gone.
 - The slice's clock tree is still about 420 ps deep. Settings alone did not
   shorten it (runs/clock_tree_m6.rst), and the flow changes it needs (gates on
   the root's net, banks ahead, a buffer at the clock port) are not made.
@@ -177,12 +193,14 @@ Open:
   that path (m6-revb-slice-layout-5).
   Timing then passes, but that pass's held route leaves two corner-spacing
   markers on M3 (m6-revb-slice-signoff-5).
-  Revision A's top has been laid out on the m6-top-eco-4 top
-  (doc/revisions.rst): it is proved equivalent to the patched RTL, keeps
-  every frozen item and changes 97 instances, but its timing carries the base
-  top's open items and a setup miss of -284.3 ps on ``cfg_data[1]``, behind
-  a crossing net of minimum width. The base top has since taken the closure
-  pass, so revision A must be laid out again on it.
+  Revision A's top has been laid out again on the trim pass's top with
+  every net routed from its guides (runs/reva_top_m6.rst): it keeps every
+  frozen item, changes 345 of at most 593 instances and routes with no
+  marker, but fails equivalence on 14 registers, since its patch read a base
+  synthesis written again after the base was laid out, whose gates carry
+  other names than the database's. The patch now reads the database's own
+  netlist (59 cells in place of 297 on the same start), and the layout must
+  be built again with it.
   Revision B's top was tried only on the m5 databases. The hand-off and
   release 1.0 wait on them.
 - The shift-mode ECO pass has not run to its end.
