@@ -258,5 +258,7 @@ memory guard after 14 groups, and m6-top-signoff-12b for the rest):
      - 0.43% and 0.33%, pass
      - 0.43% and 0.33%, pass
 
-Flat timing, the scan and reset checks and the DRC deck were not run on this
-build.
+Flat timing on this build (m6-flat-4) reads func SS setup -88.7 ps, the
+top's own miss, and hold met in func mode (+1.0 ps at FF, +14.0 ps at SS),
+with every net annotated. Its shift modes had not ended at this commit. The
+scan and reset checks and the DRC deck were not run on this build.

@@ -1353,6 +1353,17 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - 0
      - n/a
      - n/a
+   * - m6-flat-4
+     - 80a044c
+     - both
+     - flat timing on the outputs of m6-top-signoff-12 and m6-slice-signoff-7 (make flat-timing): func SS setup -88.7 ps (TNS -2,268 ps), the top's own miss, hold +14.0 ps; func FF setup +147.3 ps, hold +1.0 ps; 0 nets unannotated; the shift modes had not ended when this was written
+     - -88.7
+     - -2,268
+     - +1.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 

@@ -50,8 +50,8 @@ pass at ac10bca (m6-top-eco-4), its closure pass at 1adc540
 (m6-top-close-2), its trim and spacing passes at fc15c71 (m6-top-trim-1,
 m6-top-spacing-1 to -3, the last with the list of 6f143fa), with sign-off's
 layout groups on it at 6f143fa (m6-top-signoff-12 and -12b, the DRC deck not
-run), and flat timing and the own checks on the closure pass's build
-(m6-flat-3, m6-top-checks-3), not run again on the trim pass's. The DRC deck ran on the
+run), flat timing on it (m6-flat-4, func modes), and the own checks on the closure
+pass's build (m6-top-checks-3), not run again on the trim pass's. The DRC deck ran on the
 ECO pass's top at e9f2fbf (m6-top-drc-1). Other figures name their run in `runs/runs.rst`,
 and the runs are recorded in `runs/`. Placed slack is at SS with placement
 parasitics and ideal clocks. Figures that rest on the bank macro's typical-
@@ -78,7 +78,7 @@ only view are estimates.
 | Top clock slew and port register skew | 60 ps at TT, 47 ps | met: no clock pin over 60 ps at TT (143.0 ps on 18 pins before the trim pass); port registers within the window at every corner | m6-top-signoff-12b |
 | Top routing, DRC, LVS | none beyond stock classes, M7 at most | 4 corner spacings (1 M2, 3 M3) beside the spacing pass's nets (pending), no net above M7; LVS passes; DRC deck passes on the ECO pass's top (650 of 3,248 windows), not run since | m6-top-signoff-12b, m6-top-drc-1 |
 | Top IR drop | 1.0% (3% per rail with the slice) | 0.43% VDD, 0.33% VSS | m6-top-signoff-12 |
-| Flat timing across the hierarchy | 0 ps or better | func SS setup -88.8 ps and func FF hold -9.2 ps, the top's own misses; no miss inside a slice (shift modes of m6-flat-2 passed; m6-flat-3's had not ended at this commit) | `make flat-timing`, m6-flat-3 |
+| Flat timing across the hierarchy | 0 ps or better | func SS setup -88.7 ps, the top's own miss (pending); func FF hold +1.0 ps and func SS hold +14.0 ps; the shift modes had not ended at this commit | `make flat-timing`, m6-flat-4 |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
 | Bank reads and engine clock edges | as the specification states them | every run of both benches | `make activity-check` |
@@ -175,12 +175,11 @@ Open:
   pass, with guides that count its tracks (m6-top-close-ndr). It now goes
   only to crossing nets of failing paths (10 nets). The next attempt is a
   route down the channels with repeaters placed there.
-- Flat timing on this outline (m6-flat-3, on the closure pass's build):
-  func SS setup -88.8 ps and func FF hold -9.2 ps, both the top's own misses.
-  Inside the slices hold now passes (+1.8 ps at the bus register that read
-  -10.8 ps in m6-flat-2), since the slices' clock pins no longer hang on a
-  slow leaf (review row R24). It has not run on the trim pass's build, whose
-  own hold miss is gone.
+- Flat timing on this outline (m6-flat-4, on the trim pass's build): func SS
+  setup -88.7 ps, the top's own miss, and hold met in func mode (+1.0 ps at
+  FF). Inside the slices hold passes since the slices' clock pins no longer
+  hang on a slow leaf (review row R24, m6-flat-3). The shift modes had not
+  ended at this commit.
 - The slice's clock tree is still about 420 ps deep. Settings alone did not
   shorten it (runs/clock_tree_m6.rst), and the flow changes it needs (gates on
   the root's net, banks ahead, a buffer at the clock port) are not made.
