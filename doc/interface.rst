@@ -67,7 +67,8 @@ is not listed, is answered with SLVERR and has no effect. A read of an
 address that is not listed returns 0 with SLVERR. ``awaddr`` and ``araddr``
 bits 1:0 are ignored. The slave takes a write when both its address and data
 are offered (``awready`` and ``wready`` rise together), and answers every
-access in order.
+access in order. A write takes effect before its response, and the slave
+takes the next write only after that response has been taken.
 
 ==================  =======  ===========  =============================================
 Address             Name     Access       Description
@@ -96,8 +97,9 @@ CTRL
 
 Bit 0 (enable) lets the top accept pilot vectors and run searches. Clearing
 it lets a search that has started finish, and then the top sets
-STATUS.idle. Setting it clears idle within two axil_clk cycles, so a COEF or
-SYMBOLS write that follows a write of enable = 1 is refused.
+STATUS.idle. Setting it clears idle at the axil_clk edge that takes the
+write, so a STATUS read taken after that edge reads idle 0, and a COEF or
+SYMBOLS write is refused.
 
 SYMBOLS
 ~~~~~~~
@@ -118,10 +120,10 @@ Bit         Name         Description
                          a search in which a ring overflowed, cleared by writing 1
 ==========  ===========  ================================================================
 
-``idle`` and ``frame_error`` are held levels from the clk domain and are read
-up to two axil_clk cycles late. A search ends when its result enters the
-result register. While ``rst_n`` is in effect, ``idle`` reads 0 and
-``frame_error`` 0. A write to STATUS crosses to the clk domain like a COEF
+``idle`` and ``frame_error`` show the clk-domain level as it stood up to two
+axil_clk cycles before the read's address handshake. A search ends when its
+result enters the result register. While ``rst_n`` is in effect, ``idle``
+reads 0 and ``frame_error`` 0. A write to STATUS crosses to the clk domain like a COEF
 write, but is performed at any time. Writing 0 to bit 1 has no effect.
 
 Concurrent requests
@@ -134,6 +136,9 @@ COEF or SYMBOLS write during a search          SLVERR, no effect
 COEF or SYMBOLS write after enable is set      SLVERR, no effect, including the first cycle
 frame_error set and cleared in one cycle       the bit stays set
 STATUS read while idle or frame_error change   the old or the new value, order free
+COEF or SYMBOLS write while idle changes       performed or SLVERR, and the response tells
+                                               which (a write meets the change when it comes
+                                               within two axil_clk cycles of it)
 Read and write accepted in one cycle           both are performed, their order is free
 Pilot beat in the cycle that enable clears     taken only if its search has started
 Readout against accumulation                   never meet, the top keeps the banks' read
@@ -142,8 +147,10 @@ Readout against accumulation                   never meet, the top keeps the ban
 ``s_axil_aresetn`` during a clk-domain write   no response, the write may or may not be
                                                performed
 Access in the first cycle after a reset ends   a write to COEF or STATUS waits for ``rst_n``
-                                               plus one axil_clk cycle, any other access is
-                                               served at once
+                                               plus one axil_clk cycle and is then answered
+                                               as at any other time. Any other access is
+                                               served as at any other time, with no extra
+                                               wait.
 =============================================  ===============================================
 
 Slice ports

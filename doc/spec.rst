@@ -15,7 +15,10 @@ Search
 
 A search accumulates S pilot vectors, S from 1 to 128, and then reads out
 once. S is taken from the SYMBOLS register when the search starts, which is
-when the first beat of its first vector is accepted.
+when the first beat of its first vector is accepted. A first beat accepted
+while no search is open opens a search, even if its vector is then dropped.
+That search takes beats until S good vectors have come, also after enable is
+cleared.
 
 Pilot vectors
 ~~~~~~~~~~~~~
@@ -118,7 +121,8 @@ k    I'               Q'
 7    s(I + Q)         s(Q - I)
 ===  ===============  ===============
 
-The sums are formed in 11 bits before scaling, and I' and Q' are 11-bit two's
+Only I + Q and I - Q are formed, in 11 bits. s of their negatives is exact,
+so k = 3 at I = Q = -512 gives I' = 724. I' and Q' are 11-bit two's
 complement (from -724 to 724).
 
 Accumulation
@@ -173,8 +177,9 @@ remaining beats are accepted and its result is delivered. Then ``tready``
 stays low and STATUS.idle is set. A vector accepted into a buffer always
 belongs to a search that has started, so no accepted data is discarded.
 
-A first beat can still be accepted in the cycle in which enable clears, since
-``tready`` was decided a cycle earlier. Its search opens one cycle later, when
+A first beat can still be accepted at the first clk edge after the axil_clk
+edge that takes the CTRL write, and no later, since ``tready`` was decided a
+cycle earlier. Its search opens one cycle later, when
 the deframer sees the beat. To avoid an idle indication in that cycle, idle is
 set only while ``tready`` is low.
 
@@ -391,6 +396,11 @@ Both resets are synchronous and active low: ``rst_n`` for the clk domain and
 before it reaches its own logic and the slices, and each slice registers it
 once more.
 
+``rst_n`` is in effect from the second clk edge that samples it low, the first
+at which the top's register of it is low, to the first edge that samples it
+high. No port completes a transfer at those edges, and ``tready`` and
+``res_valid`` stay low for one more cycle.
+
 ============================  ==========================  =================
 Reset                         Minimum length              Clears
 ============================  ==========================  =================
@@ -414,7 +424,10 @@ A reset of the clk domain alone (``rst_n``):
 
 A reset of the axil_clk domain alone (``s_axil_aresetn``):
 
-- clears the AXI4-Lite slave, CTRL (enable 0) and SYMBOLS (S = 1).
+- clears the AXI4-Lite slave, CTRL (enable 0) and SYMBOLS (S = 1). A search
+  whose first beat is accepted at the axil_clk edge that samples
+  ``s_axil_aresetn`` low, or earlier, takes the S held before that edge. A
+  first beat accepted at the next clk edge opens a search of S = 1.
 - clears both ends of the write handshake. A write in flight may or may not
   have been performed.
 - keeps the clk domain running. A search that has started completes and
