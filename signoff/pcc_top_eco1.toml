@@ -48,6 +48,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops on the floorplan and stitched on the placed database, clk flops behind the slices' chains and axil_clk flops on chain 7"
 
+# SCAN INPUTS
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+modes = ["func"]
+reason = "with scan_en at 0 each scan input reaches only deselected SI pins, inside the slices too ('make scan-inputs-check' proves it on both routed levels), so the functional SDC makes setup from scan_in false and the input is static in this mode; shift mode times the chains"
+
 # REGISTER INTERFACE
 [[allow]]
 what = "constant_output"

@@ -32,24 +32,43 @@ pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-# The top feeds the slice only where its M7 straps, 0.544 um wide at a pitch of 10.8 um, cross the
-# M6 straps: VDD at x = 2.7 + 10.8 i and VSS at x = 8.1 + 10.8 i. Every M6 strap must pass wholly
-# under at least one strap of its net.
+# The top feeds the slice only where its M7 straps cross the M6 straps, at the pitch and slice-local
+# offsets of the top's settings. Every M7 strap that meets an M6 strap of its net must lie wholly on
+# it, since a via array cut at the strap's end loses cuts, and every M6 strap needs one such crossing.
+set top_settings [interp create]
+$top_settings eval [list source [expr {[info exists ::env(TOP_SETTINGS)] ? $::env(TOP_SETTINGS) : "flow/top/settings.tcl"}]]
+foreach name {strap_pitch strap_width vdd_strap_offset vss_strap_offset} {
+  set $name [$top_settings eval [list set $name]]
+}
+interp delete $top_settings
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set half_width [expr {$strap_width / 2.0}]
 set straps [open $out/reports/2_pdn_m6.txt w]
 puts $straps "net y_um x_from_um x_to_um crossings"
-foreach net {VDD VSS} offset {2.7 8.1} {
+foreach net {VDD VSS} offset [list $vdd_strap_offset $vss_strap_offset] {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} continue
       set x0 [expr {[$wire xMin] / double($dbu)}]
       set x1 [expr {[$wire xMax] / double($dbu)}]
-      set first [expr {int(ceil(($x0 + 0.272 - $offset) / 10.8))}]
-      set last [expr {int(floor(($x1 - 0.272 - $offset) / 10.8))}]
       set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
-      puts $straps [format "%s %.3f %.3f %.3f %d" $net $y $x0 $x1 [expr {$last - $first + 1}]]
-      if {$last < $first} { error "the $net M6 strap at y = $y um meets no M7 strap of the top" }
+      set crossings 0
+      set first [expr {int(floor(($x0 - $half_width - $offset) / $strap_pitch))}]
+      set last [expr {int(ceil(($x1 + $half_width - $offset) / $strap_pitch))}]
+      for {set i $first} {$i <= $last} {incr i} {
+        set centre [expr {$offset + $i * $strap_pitch}]
+        set left [expr {$centre - $half_width}]
+        set right [expr {$centre + $half_width}]
+        if {$right <= $x0 + 1e-4 || $left >= $x1 - 1e-4} continue
+        if {$left < $x0 - 1e-4 || $right > $x1 + 1e-4} {
+          error [format "the top's %s M7 strap at x = %.3f um overhangs the end of the M6 strap at y = %.3f um" $net $centre $y]
+        }
+        incr crossings
+      }
+      puts $straps [format "%s %.3f %.3f %.3f %d" $net $y $x0 $x1 $crossings]
+      if {$crossings == 0} { error "the $net M6 strap at y = $y um meets no M7 strap of the top" }
     }
   }
 }

@@ -29,8 +29,25 @@ $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/1_synth.v flow/slice/floorplan.tcl fl
     flow/common/scan_swap.tcl $(SLICE_COMMON)
 	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/2_floorplan.log flow/slice/floorplan.tcl
 
+# The grid's check of the top's M7 straps reads the top's settings. They are no prerequisite, since
+# the check changes no database.
 $(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/2_floorplan.odb flow/slice/pdn.tcl $(SLICE_COMMON)
 	$(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/2_pdn.log flow/slice/pdn.tcl
+
+# The check must stop the grid on the M7 offsets of the old 10.8 um grid, whose last VDD strap
+# overhangs the slice's M6 straps at the east edge.
+PDN_FAILS_DIR = build/pdn_check_fails
+.PHONY: pdn-check-fails
+pdn-check-fails: $(SLICE_DIR)/2_floorplan.odb
+	rm -rf $(PDN_FAILS_DIR) && mkdir -p $(PDN_FAILS_DIR)/logs $(PDN_FAILS_DIR)/reports
+	cp $(SLICE_DIR)/2_floorplan.odb $(PDN_FAILS_DIR)/
+	sed 's/^set vdd_strap_offset .*/set vdd_strap_offset 2.7/' flow/top/settings.tcl > $(PDN_FAILS_DIR)/settings.tcl
+	grep -q '^set vdd_strap_offset 2.7$$' $(PDN_FAILS_DIR)/settings.tcl
+	if TOP_SETTINGS=$(PDN_FAILS_DIR)/settings.tcl OUT_DIR=$(PDN_FAILS_DIR) SETTINGS=$(SLICE_SETTINGS) \
+	    SDC_FILE=$(SLICE_SDC) $(OPENROAD) flow/slice/pdn.tcl > $(PDN_FAILS_DIR)/logs/2_pdn.log 2>&1; then \
+	  echo "the grid's strap check passed a wrong M7 offset"; exit 1; fi
+	grep "VDD M7 strap at x = .* overhangs the end of the M6 strap" $(PDN_FAILS_DIR)/logs/2_pdn.log
+	@echo "the grid's strap check fails as it must on a wrong M7 offset"
 
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/2_pdn.odb $(SLICE_SDC) flow/slice/place.tcl flow/slice/fences.tcl \
     flow/common/scan_stitch.tcl flow/common/scan_chains.tcl flow/common/vt_share.tcl flow/common/write_boxes.tcl \
