@@ -370,11 +370,14 @@ $(ECO2_SLICE_REPAIR).odb: $(ECO2_SLICE_REPAIR)_placed.odb eco/route.tcl
 # HOLD ON THE ROUTED REVISION
 # The route again made the input wire of dl_in[51] faster, and sign-off read hold -0.3 ps at its bus
 # register at SS (m6-revb-slice-signoff-4). One buffer goes ahead of that register, with no repair, and
-# its nets are routed beside every other wire, as in the base slice's 5_8_hold.
+# its nets are routed beside every other wire, as in the base slice's 5_8_hold. That route left two
+# corner spacings on M3 against held wires (m6-revb-slice-signoff-5), which are routed again with it.
 ECO2_SLICE_DELAY_PINS = u_bus_stage.dl_out[51]$$$$_DFF_P_/D
+ECO2_SLICE_REROUTE_NETS = clknet_leaf_191_u_seed_unit.stepper_clk seed_d[9]
 $(eval $(call held_eco,$(ECO2_SLICE_DIR),5_7_hold,5_6_repair,$(SLICE_SDC),\
   OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) ECO_REPAIR=0 \
-  ECO_DELAY_PINS='$(ECO2_SLICE_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R,$(SLICE_STAGE),,$(SLICE_SETTINGS)))
+  ECO_DELAY_PINS='$(ECO2_SLICE_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
+  ECO_REROUTE_NETS='$(ECO2_SLICE_REROUTE_NETS)',$(SLICE_STAGE),,$(SLICE_SETTINGS)))
 
 $(ECO2_SLICE_DIR)/6_final.gds: $(ECO2_SLICE_DIR)/6_final.odb flow/common/gds.mk
 	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(ECO2_SLICE_DIR) GDS_DESIGN=pcc_slice
