@@ -84,15 +84,15 @@
    logic clk_ready;                       // rst_n released for a full axil_clk cycle
    logic write_pending;
  
-@@ -84,6 +86,7 @@
+@@ -90,6 +92,7 @@
        clk_ready        <= 1'b0;
        idle_seen        <= 1'b0;
        frame_error_seen <= 1'b0;
 +      overflow_seen    <= 1'b0;
        enable           <= 1'b0;
        symbols          <= '0;
-       s_axil_awready   <= 1'b0;
-@@ -94,6 +97,7 @@
+       awready_q        <= 1'b0;
+@@ -100,6 +103,7 @@
        axil_reset_n     <= 1'b1;
        clk_ready        <= clk_reset_n;
        frame_error_seen <= frame_error;
@@ -100,7 +100,7 @@
  
        // Setting enable clears the local copy of idle at once so no write can slip past it
        idle_seen <= idle && !(enable_write && s_axil_wdata[0]);
-@@ -168,7 +172,7 @@
+@@ -175,7 +179,7 @@
      end else if (read_word == SYMBOLS_WORD) begin
        read_value[6:0] = symbols;
      end else if (read_word == STATUS_WORD) begin

@@ -35,12 +35,16 @@ module pcc_pilot_input
   localparam int ROW_SLICES = SLICES / 2;
 
   // PORT REGISTERS
+  logic                 tready_q;
   logic                 accept;
   logic                 in_valid;
   logic                 in_last;
   logic [BEAT_BITS-1:0] in_data;
 
-  assign accept = s_axis_pilot_tvalid && s_axis_pilot_tready;
+  // tready_q clears only at the edge that clears the deframer, so rst_n also holds tready low to
+  // keep that edge from taking a beat.
+  assign s_axis_pilot_tready = tready_q && rst_n;
+  assign accept              = s_axis_pilot_tvalid && s_axis_pilot_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,22 +145,22 @@ module pcc_pilot_input
   // DEFRAMER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axis_pilot_tready <= 1'b0;
-      beat_count          <= '0;
-      dropping            <= 1'b0;
-      buffers_used        <= '0;
-      load_buf            <= 1'b0;
-      search_open         <= 1'b0;
-      vector_done         <= 1'b0;
-      frame_error         <= 1'b0;
+      tready_q     <= 1'b0;
+      beat_count   <= '0;
+      dropping     <= 1'b0;
+      buffers_used <= '0;
+      load_buf     <= 1'b0;
+      search_open  <= 1'b0;
+      vector_done  <= 1'b0;
+      frame_error  <= 1'b0;
     end else begin
-      s_axis_pilot_tready <= tready_next;
-      beat_count          <= beat_count_next;
-      dropping            <= dropping_next;
-      buffers_used        <= buffers_used_next;
-      search_open         <= search_open_next;
-      vector_done         <= good_end;
-      frame_error         <= dropped || (frame_error && !frame_error_clear);
+      tready_q     <= tready_next;
+      beat_count   <= beat_count_next;
+      dropping     <= dropping_next;
+      buffers_used <= buffers_used_next;
+      search_open  <= search_open_next;
+      vector_done  <= good_end;
+      frame_error  <= dropped || (frame_error && !frame_error_clear);
       if (good_end) begin
         load_buf <= !load_buf;
       end

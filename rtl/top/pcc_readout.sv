@@ -189,6 +189,7 @@ module pcc_readout
   logic [5:0]          magnitude_length;
   logic [9:0]          mantissa;
   logic [5:0]          search_count;
+  logic                res_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,15 +205,19 @@ module pcc_readout
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid    <= 1'b0;
+      res_valid_q  <= 1'b0;
       search_count <= '0;
     end else if (format_valid) begin
-      res_valid    <= 1'b1;
+      res_valid_q  <= 1'b1;
       search_count <= search_count + 1'b1;
     end else if (res_ready) begin
-      res_valid    <= 1'b0;
+      res_valid_q  <= 1'b0;
     end
   end
+
+  // res_valid_q clears only at the edge that clears the result register, so rst_n also holds
+  // res_valid low to keep that edge from taking the word.
+  assign res_valid = res_valid_q && rst_n;
 
   always_ff @(posedge clk) begin
     if (format_valid) begin
@@ -221,7 +226,7 @@ module pcc_readout
   end
 
   assign search_end  = format_valid;
-  assign result_free = !res_valid || res_ready;
+  assign result_free = !res_valid_q || res_ready;
 
   // CHECKS
   // The checks start with the first reset, since the state before it is unknown (gate simulation
@@ -234,7 +239,7 @@ module pcc_readout
 
   always_ff @(posedge clk) begin
     if (checking && rst_n && format_valid) begin
-      assert (!res_valid) else $error("pcc_readout: result register still full");
+      assert (!res_valid_q) else $error("pcc_readout: result register still full");
     end
   end
 

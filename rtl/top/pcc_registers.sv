@@ -64,6 +64,8 @@ module pcc_registers
 
   // WRITE DECODE
   logic write_crosses;
+  logic write_crosses_q;
+  logic awready_q;
   logic write_accept;
   logic write_allowed;
   logic strobe_ok;
@@ -75,7 +77,11 @@ module pcc_registers
   assign strobe_ok     = s_axil_wstrb == 4'hF;
   assign enable_write  = write_accept && strobe_ok && write_word == CTRL_WORD;
 
-  assign s_axil_wready = s_axil_awready;
+  // clk_reset_n can fall at the clk edge between two axil_clk edges, after awready_q has risen, so it
+  // also holds awready low for a crossing write. awaddr is held until the write is taken, so the
+  // decode registered beside awready_q belongs to that write.
+  assign s_axil_awready = awready_q && (clk_reset_n || !write_crosses_q);
+  assign s_axil_wready  = s_axil_awready;
 
   // WRITE CHANNEL
   always_ff @(posedge axil_clk) begin
@@ -86,7 +92,7 @@ module pcc_registers
       frame_error_seen <= 1'b0;
       enable           <= 1'b0;
       symbols          <= '0;
-      s_axil_awready   <= 1'b0;
+      awready_q        <= 1'b0;
       s_axil_bvalid    <= 1'b0;
       write_pending    <= 1'b0;
       write_request    <= 1'b0;
@@ -99,9 +105,9 @@ module pcc_registers
       idle_seen <= idle && !(enable_write && s_axil_wdata[0]);
 
       // awready and wready rise together, and a crossing write waits for the clk domain
-      s_axil_awready <= s_axil_awvalid && s_axil_wvalid && !s_axil_awready
-                        && !write_pending && !s_axil_bvalid
-                        && (!write_crosses || (clk_ready && clk_reset_n));
+      awready_q <= s_axil_awvalid && s_axil_wvalid && !awready_q
+                   && !write_pending && !s_axil_bvalid
+                   && (!write_crosses || (clk_ready && clk_reset_n));
 
       if (s_axil_bvalid && s_axil_bready) begin
         s_axil_bvalid <= 1'b0;
@@ -146,6 +152,7 @@ module pcc_registers
   end
 
   always_ff @(posedge axil_clk) begin
+    write_crosses_q <= write_crosses;
     if (write_accept) begin
       write_status  <= write_word == STATUS_WORD;
       write_address <= write_word;
