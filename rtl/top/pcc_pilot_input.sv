@@ -4,6 +4,7 @@ module pcc_pilot_input
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              reset_active,      // !rst_n from a register of its own
 
   // PILOT STREAM
   input  logic [BEAT_BITS-1:0]              s_axis_pilot_tdata,
@@ -41,9 +42,9 @@ module pcc_pilot_input
   logic                 in_last;
   logic [BEAT_BITS-1:0] in_data;
 
-  // tready_q clears only at the edge that clears the deframer, so rst_n also holds tready low to
-  // keep that edge from taking a beat.
-  assign s_axis_pilot_tready = tready_q && rst_n;
+  // tready_q clears only at the edge that clears the deframer, so the reset also holds tready low
+  // to keep that edge from taking a beat.
+  assign s_axis_pilot_tready = tready_q && !reset_active;
   assign accept              = s_axis_pilot_tvalid && s_axis_pilot_tready;
 
   always_ff @(posedge clk) begin

@@ -52,10 +52,16 @@ module pcc_top
   localparam int ROW_SLICES = SLICES / 2;
 
   // RESET
+  // tready must fall in the cycle after rst_n is first sampled low, and its pins are at the north edge,
+  // a die's height from the reset pin. The pilot input takes a register of its own for it, placed
+  // between the two so that neither path crosses both slice rows. It holds the inverse of rst_n_q, so
+  // that synthesis keeps the two registers apart.
   logic rst_n_q;                          // clk-domain reset for the top and the slices
+  logic pilot_reset_q;                    // rst_n_q inverted, for tready
 
   always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
+    rst_n_q       <= rst_n;
+    pilot_reset_q <= !rst_n;
   end
 
   // REGISTERS
@@ -138,6 +144,7 @@ module pcc_top
   pcc_pilot_input u_pilot_input (
     .clk                (clk),
     .rst_n              (rst_n_q),
+    .reset_active       (pilot_reset_q),
     .s_axis_pilot_tdata (s_axis_pilot_tdata),
     .s_axis_pilot_tvalid(s_axis_pilot_tvalid),
     .s_axis_pilot_tlast (s_axis_pilot_tlast),

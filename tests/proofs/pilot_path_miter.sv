@@ -61,12 +61,15 @@ module pilot_path_miter
   logic                             rdo_window;
   logic                             idle;
 
+  logic                             pilot_reset_q;
+
   always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
+    rst_n_q       <= rst_n;
+    pilot_reset_q <= !rst_n;
   end
 
   pcc_pilot_input u_pilot_input (
-    .clk, .rst_n(rst_n_q), .s_axis_pilot_tdata, .s_axis_pilot_tvalid, .s_axis_pilot_tlast,
+    .clk, .rst_n(rst_n_q), .reset_active(pilot_reset_q), .s_axis_pilot_tdata, .s_axis_pilot_tvalid, .s_axis_pilot_tlast,
     .s_axis_pilot_tready(tready), .enable, .symbols, .frame_error_clear, .frame_error, .buffer_release,
     .search_start, .vector_done, .vector_buf, .vector_first, .vector_last, .pil_valid, .pil_buf, .pil_beat,
     .pil_data
