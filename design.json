@@ -56,7 +56,8 @@
       "+test=crossing_resets +seed=8",
       "+test=case",
       "+test=random +seed=9",
-      "+test=engines +seed=10"
+      "+test=engines +seed=10",
+      "+test=reset_edges +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -177,7 +177,8 @@ module pcc_tb;
   end
 
   // RESET TRACKING
-  // The top registers rst_n once, so outputs show a reset from the third clk edge that samples it low
+  // The top registers rst_n once. The checks that every run makes take a reset as shown from the third
+  // clk edge that samples it low, and the edge checks below from the second.
   int  rst_hold = 0;                // clk cycles of rst_n still to drive low
   int  aresetn_hold = 0;            // axil_clk cycles of s_axil_aresetn still to drive low
   int  rst_run = 0;                 // clk edges in a row that sampled rst_n low
@@ -216,6 +217,26 @@ module pcc_tb;
 
   function automatic bit axil_in_reset();
     return axil_acted && ((!s_axil_aresetn && aresetn_run >= 2) || (s_axil_aresetn && aresetn_after <= 1));
+  endfunction
+
+  // RESET EDGES
+  // E1 is the first clk edge that samples rst_n low. With edge_checks set, tready and res_valid must
+  // be low from E2 to the second edge that samples rst_n high, and awready must be low for a COEF or
+  // STATUS write at every axil_clk edge where rst_n_q is low.
+  logic  rst_n_q = 1'b1;            // rst_n as the top registers it
+  bit    edge_checks = 1'b0;
+  string reset_round = "";          // names the round in messages
+
+  always @(posedge clk) rst_n_q <= rst_n;
+
+  // E2 to the second clk edge that samples rst_n high
+  function automatic bit clk_refused();
+    return !rst_n_q || (rst_n && rst_after == 1);
+  endfunction
+
+  function automatic string edge_name();
+    if (!rst_n) return $sformatf("E%0d", rst_run + 1);
+    return $sformatf("the %0s clk edge that samples rst_n high", rst_after == 0 ? "first" : "second");
   endfunction
 
   // DOWNLINK BUS
@@ -257,6 +278,8 @@ module pcc_tb;
   bit      vector_active = 1'b0;
   int      beat_number = 0;             // next beat of the current vector
   int      gap_percent = 0;
+  bit      offer_in_reset = 1'b0;       // tvalid stays up through rst_n
+  bit      source_restart = 1'b0;       // the held beat is dropped for the queue's next vector
 
   function automatic int vector_beats(vector_t vector);
     case (vector.kind)
@@ -292,9 +315,9 @@ module pcc_tb;
       vector_active = 1'b1;
       beat_number = 0;
     end
-    if (!rst_n) begin
+    if (!rst_n && !offer_in_reset) begin
       pilot_tvalid <= 1'b0;
-    end else if (pilot_tvalid && !pilot_tready) begin
+    end else if (pilot_tvalid && !pilot_tready && !source_restart) begin
       // held until taken
     end else if (vector_active && !chance(driver_state, gap_percent)) begin
       pilot_tvalid <= 1'b1;
@@ -305,6 +328,7 @@ module pcc_tb;
       pilot_tdata  <= {next_random(driver_state), 128'd0};
       pilot_tlast  <= next_random(driver_state) % 2 == 1;
     end
+    source_restart = 1'b0;
   end
 
   // PILOT MONITOR AND SEARCH MODEL
@@ -393,6 +417,8 @@ module pcc_tb;
       end
     end
     if (clk_in_reset() && pilot_tready) fail("s_axis_pilot_tready high during rst_n");
+    if (edge_checks && clk_refused() && pilot_tready)
+      fail($sformatf("%s: s_axis_pilot_tready high at %s", reset_round, edge_name()));
   end
 
   // RESULT SINK
@@ -410,6 +436,8 @@ module pcc_tb;
   always @(posedge clk) begin
     logic [31:0] want;
     if (clk_in_reset() && res_valid) fail("res_valid high during rst_n");
+    if (edge_checks && clk_refused() && res_valid)
+      fail($sformatf("%s: res_valid high at %s", reset_round, edge_name()));
     if (result_held && rst_n && clk_acted) begin
       if (!res_valid) fail($sformatf("res_valid fell before %08h was taken", held_data));
       else if (res_data !== held_data)
@@ -484,6 +512,7 @@ module pcc_tb;
   longint      status_taken_cycle = -1;      // edges of the last STATUS write's handshake and response
   longint      status_answered_cycle = -1;
   longint      ctrl_taken_cycle = -1;
+  longint      write_taken_cycle = -1;       // edge of the latest write handshake
   longint      read_taken [int];             // clk edge of each read's handshake, by ticket
   bit          keep_answers = 1'b0;
   answer_t     answers [$];
@@ -538,13 +567,18 @@ module pcc_tb;
     if ((awvalid && awready) != (wvalid && wready)) fail("write address and data were not taken together");
     if (awvalid && awready && crosses(awaddr) && !rst_n && rst_run >= 4)
       fail($sformatf("write to %03h taken while rst_n is in effect", awaddr));
+    if (edge_checks && awvalid && awready && crosses(awaddr) && !rst_n_q)
+      fail($sformatf("%s: awready high for a write to %03h at %s, rst_n_q low", reset_round, awaddr, edge_name()));
     if (b_held && (!bvalid || bresp !== held_bresp)) fail("write response changed while waiting");
     if (r_held && (!rvalid || {rresp, rdata} !== held_read)) fail("read response changed while waiting");
     b_held = bvalid && !bready;
     r_held = rvalid && !rready;
     held_bresp = bresp;
     held_read = {rresp, rdata};
-    if (!rst_n) foreach (writes[i]) if (crosses(writes[i].address)) writes[i].response = EXPECT_EITHER;
+    // A refused write stays refused through rst_n
+    if (!rst_n)
+      foreach (writes[i])
+        if (crosses(writes[i].address) && writes[i].response != EXPECT_SLVERR) writes[i].response = EXPECT_EITHER;
     if (bvalid && bready) begin
       if (writes.size() == 0) begin
         fail("write response with no write outstanding");
@@ -591,9 +625,11 @@ module pcc_tb;
     end else begin
       if (write_busy && awvalid && awready && wvalid && wready) begin
         if (!rst_n && crosses(current_write.address)) current_write.response = EXPECT_EITHER;
+        if (edge_checks && !rst_n_q && crosses(current_write.address)) current_write.response = EXPECT_SLVERR;
         if (current_write.address[11:2] == STATUS[11:2]) status_taken_cycle = cycle;
         if (current_write.address[11:2] == CTRL[11:2]) ctrl_taken_cycle = cycle;
         current_write.taken = cycle;
+        write_taken_cycle = cycle;
         writes.push_back(current_write);
         write_busy = 1'b0;
       end
@@ -1914,6 +1950,141 @@ module pcc_tb;
     wait_drained();
   endtask
 
+  // RESET EDGE ROUNDS
+  // The source drops its vector for a new one, as a source reset would
+  task automatic restart_source();
+    vector_queue.delete();
+    vector_active = 1'b0;
+    consume_next = 1'b0;
+    make_random(512);
+    void'(queue_vector());
+    source_restart = 1'b1;
+  endtask
+
+  // Two vectors offered to a waiting top, E1 at the edge that takes beat lag of the first. Beat 0 is
+  // first offered at E(1 - lag) for a negative lag.
+  task automatic stream_reset_round(int lag);
+    if (lag < 0) reset_round = $sformatf("stream, beat 0 first offered at E%0d", 1 - lag);
+    else if (lag < BEATS) reset_round = $sformatf("stream, beat %0d taken at E1", lag);
+    else reset_round = $sformatf("stream, E1 %0d cycles after tlast", lag - BEATS + 1);
+    if (!pilot_tready || pilot_tvalid) fail($sformatf("bench: %s: the top is not waiting for a vector", reset_round));
+
+    if (lag < 0) begin
+      rst_hold = 8;
+      wait_cycles(-lag);
+    end
+    queue_random_vectors(2);
+    if (lag >= 0) begin
+      wait_cycles(lag);
+      rst_hold = 8;
+      wait_cycles(2);
+      if (lag < BEATS && beat_number != (lag + 1) % BEATS)
+        fail($sformatf("bench: %s: %0d beats taken up to E1", reset_round, beat_number));
+    end
+
+    // new vector from the source inside the reset
+    while (rst_run < 4) @(negedge clk);
+    restart_source();
+    wait_released();
+    wait_drained();
+  endtask
+
+  // One search with its result held back, E1 at shift edges after the first edge that samples
+  // res_valid high
+  task automatic result_reset_round(int latency, int shift);
+    reset_round = $sformatf("result, E1 %0d edges after res_valid rose", shift);
+    ready_hold = 1'b1;
+    make_random(512);
+    void'(queue_vector());
+    wait_cycles(latency + shift - 1);
+    if (res_valid !== (shift > 0))
+      fail($sformatf("bench: %s: res_valid is %0d one cycle before E1", reset_round, res_valid));
+    rst_hold = 8;
+    wait_released();
+    ready_hold = 1'b0;
+    queue_random_vectors(1);
+    wait_drained();
+  endtask
+
+  // COEF writes, and a STATUS write of 0 that changes nothing
+  function automatic void queue_crossing_writes(int count);
+    for (int i = 0; i < count; i++) begin
+      int s, r, w;
+      if (i == 2) begin
+        axil_write(STATUS, 32'h0, EXPECT_OKAY);
+        continue;
+      end
+      s = random_range(0, SLICES - 1);
+      r = random_range(0, RINGS - 1);
+      w = random_range(0, COEF_WORDS - 1);
+      plan[s][r][w] = random32();
+      axil_write(coef_address(s, r, w), plan[s][r][w], EXPECT_OKAY);
+    end
+  endfunction
+
+  // Back-to-back crossing writes, E1 at offset clk edges after the first one's handshake
+  task automatic write_reset_round(int offset);
+    longint previous;
+    reset_round = $sformatf("writes, E1 %0d clk edges after a handshake, %0s", offset,
+                           offset % 2 == 0 ? "on an axil_clk edge" : "between axil_clk edges");
+    previous = write_taken_cycle;
+    queue_crossing_writes(5);
+    while (write_taken_cycle == previous) @(negedge clk);
+    wait_cycles(offset - 2);
+    rst_hold = 8;
+    wait_released();
+    wait_axil();
+  endtask
+
+  task automatic test_reset_edges();
+    longint start, first;
+    int     latency, period;
+
+    plan_random();
+    write_coefficients();
+    start_searches(1);
+    gap_percent = 0;
+    ready_percent = 100;
+    edge_checks = 1'b1;
+
+    // rst_n in every beat of a vector, tvalid up throughout
+    offer_in_reset = 1'b1;
+    for (int lag = -2; lag <= BEATS + 1; lag++) stream_reset_round(lag);
+    offer_in_reset = 1'b0;
+
+    // rst_n around a result held in the result register
+    reset_round = "result latency";
+    ready_hold = 1'b1;
+    start = cycle;
+    make_random(512);
+    void'(queue_vector());
+    while (!res_valid) @(negedge clk);
+    latency = int'(cycle - start);
+    ready_hold = 1'b0;
+    wait_drained();
+    note($sformatf("result %0d cycles after the vector", latency));
+    for (int shift = -2; shift <= 3; shift++) result_reset_round(latency, shift);
+
+    // rst_n in every phase of back-to-back crossing writes
+    go_idle();
+    reset_round = "write period";
+    start = write_taken_cycle;
+    queue_crossing_writes(4);
+    while (write_taken_cycle == start) @(negedge clk);
+    first = write_taken_cycle;
+    while (write_taken_cycle == first) @(negedge clk);
+    period = int'(write_taken_cycle - first);
+    wait_axil();
+    note($sformatf("crossing writes taken every %0d clk cycles", period));
+    for (int offset = 2; offset <= period + 2; offset++) write_reset_round(offset);
+
+    // refused and lost coefficients written again, and a search on all of them
+    write_coefficients(1'b1);
+    start_searches(1);
+    queue_random_vectors(2);
+    wait_drained();
+  endtask
+
   task automatic test_case();
     int vector;
     int symbols;
@@ -2018,6 +2189,7 @@ module pcc_tb;
       "registers":       test_registers();
       "resets":          test_resets();
       "crossing_resets": test_crossing_resets();
+      "reset_edges":     test_reset_edges();
       "engines":         test_engines();
       "case":            test_case();
       "random":          test_random();

@@ -14,7 +14,7 @@ checks run it beside `workload`, and it is described below.
 
 ## Runs
 
-The twelve runs are listed in the bench section of `design.json`.
+The thirteen runs are listed in the bench section of `design.json`.
 
 | Run | What it covers |
 |---|---|
@@ -30,6 +30,7 @@ The twelve runs are listed in the bench section of `design.json`.
 | `case` | the searches of `tests/cases/nearfield.hex` against the reference model's results |
 | `random` | mixed vectors, stalls and coefficient changes |
 | `engines` | every ring of every slice wins one search |
+| `reset_edges` | `rst_n` in every beat of a vector with tvalid always high, around a result held back, and in every phase of back-to-back COEF writes against axil_clk, with no transfer taken from the second clk edge that samples it low |
 
 The slice's mutants check runs `workload` and the slice bench, with the
 mutant in every slice. The last sixteen searches of `workload` are built for
