@@ -56,8 +56,7 @@
       "+test=crossing_resets +seed=8",
       "+test=case",
       "+test=random +seed=9",
-      "+test=engines +seed=10",
-      "+test=reset_edges +seed=11"
+      "+test=engines +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -177,8 +177,8 @@ module pcc_tb;
   end
 
   // RESET TRACKING
-  // The top registers rst_n once. The checks that every run makes take a reset as shown from the third
-  // clk edge that samples it low, and the edge checks below from the second.
+  // E1 is the first clk edge that samples rst_n low. The top registers rst_n once, so tready and
+  // res_valid must be low from E2 to the second edge that samples it high.
   int  rst_hold = 0;                // clk cycles of rst_n still to drive low
   int  aresetn_hold = 0;            // axil_clk cycles of s_axil_aresetn still to drive low
   int  rst_run = 0;                 // clk edges in a row that sampled rst_n low
@@ -187,8 +187,10 @@ module pcc_tb;
   int  aresetn_after = 100;
   bit  clk_acted = 1'b0;            // rst_n has acted since start
   bit  axil_acted = 1'b0;
+  bit  rst_n_q = 1'b1;              // rst_n as the top registers it
 
   always @(posedge clk) begin
+    rst_n_q <= rst_n;
     if (!rst_n) begin
       rst_run <= rst_run + 1;
       rst_after <= 0;
@@ -212,7 +214,7 @@ module pcc_tb;
 
   // Outputs must show the reset in this sample
   function automatic bit clk_in_reset();
-    return clk_acted && ((!rst_n && rst_run >= 2) || (rst_n && rst_after <= 1));
+    return !rst_n_q || (rst_n && rst_after == 1);
   endfunction
 
   function automatic bit axil_in_reset();
@@ -220,23 +222,18 @@ module pcc_tb;
   endfunction
 
   // RESET EDGES
-  // E1 is the first clk edge that samples rst_n low. With edge_checks set, tready and res_valid must
-  // be low from E2 to the second edge that samples rst_n high, and awready must be low for a COEF or
-  // STATUS write at every axil_clk edge where rst_n_q is low.
-  logic  rst_n_q = 1'b1;            // rst_n as the top registers it
+  // With edge_checks set, awready must be low for a COEF or STATUS write at every axil_clk edge where
+  // rst_n_q is low, and such a write taken there is expected to be answered SLVERR.
   bit    edge_checks = 1'b0;
   string reset_round = "";          // names the round in messages
 
-  always @(posedge clk) rst_n_q <= rst_n;
-
-  // E2 to the second clk edge that samples rst_n high
-  function automatic bit clk_refused();
-    return !rst_n_q || (rst_n && rst_after == 1);
-  endfunction
-
-  function automatic string edge_name();
-    if (!rst_n) return $sformatf("E%0d", rst_run + 1);
-    return $sformatf("the %0s clk edge that samples rst_n high", rst_after == 0 ? "first" : "second");
+  // Failure at a reset edge
+  function automatic void reset_fail(string what);
+    string edge_name;
+    if (!rst_n) edge_name = $sformatf("E%0d", rst_run + 1);
+    else edge_name = $sformatf("the %0s clk edge that samples rst_n high", rst_after == 0 ? "first" : "second");
+    if (reset_round == "") fail($sformatf("%s at %s", what, edge_name));
+    else fail($sformatf("%s: %s at %s", reset_round, what, edge_name));
   endfunction
 
   // DOWNLINK BUS
@@ -416,9 +413,7 @@ module pcc_tb;
         take_beat(pilot_tdata, pilot_tlast);
       end
     end
-    if (clk_in_reset() && pilot_tready) fail("s_axis_pilot_tready high during rst_n");
-    if (edge_checks && clk_refused() && pilot_tready)
-      fail($sformatf("%s: s_axis_pilot_tready high at %s", reset_round, edge_name()));
+    if (clk_in_reset() && pilot_tready) reset_fail("s_axis_pilot_tready high");
   end
 
   // RESULT SINK
@@ -435,9 +430,7 @@ module pcc_tb;
 
   always @(posedge clk) begin
     logic [31:0] want;
-    if (clk_in_reset() && res_valid) fail("res_valid high during rst_n");
-    if (edge_checks && clk_refused() && res_valid)
-      fail($sformatf("%s: res_valid high at %s", reset_round, edge_name()));
+    if (clk_in_reset() && res_valid) reset_fail("res_valid high");
     if (result_held && rst_n && clk_acted) begin
       if (!res_valid) fail($sformatf("res_valid fell before %08h was taken", held_data));
       else if (res_data !== held_data)
@@ -568,7 +561,7 @@ module pcc_tb;
     if (awvalid && awready && crosses(awaddr) && !rst_n && rst_run >= 4)
       fail($sformatf("write to %03h taken while rst_n is in effect", awaddr));
     if (edge_checks && awvalid && awready && crosses(awaddr) && !rst_n_q)
-      fail($sformatf("%s: awready high for a write to %03h at %s, rst_n_q low", reset_round, awaddr, edge_name()));
+      reset_fail($sformatf("awready high for a write to %03h", awaddr));
     if (b_held && (!bvalid || bresp !== held_bresp)) fail("write response changed while waiting");
     if (r_held && (!rvalid || {rresp, rdata} !== held_read)) fail("read response changed while waiting");
     b_held = bvalid && !bready;
@@ -2077,6 +2070,7 @@ module pcc_tb;
     wait_axil();
     note($sformatf("crossing writes taken every %0d clk cycles", period));
     for (int offset = 2; offset <= period + 2; offset++) write_reset_round(offset);
+    reset_round = "";
 
     // refused and lost coefficients written again, and a search on all of them
     write_coefficients(1'b1);
@@ -2187,9 +2181,11 @@ module pcc_tb;
       "framing":         test_framing();
       "backpressure":    test_backpressure();
       "registers":       test_registers();
-      "resets":          test_resets();
+      "resets":          begin
+                           test_resets();
+                           test_reset_edges();
+                         end
       "crossing_resets": test_crossing_resets();
-      "reset_edges":     test_reset_edges();
       "engines":         test_engines();
       "case":            test_case();
       "random":          test_random();

@@ -4,7 +4,9 @@
 against its own model of the search (`pcc_tb_model.sv`), which is
 bit-exact to the specification. Every run also checks the downlink buses
 against `dl0_in` and `dl1_in` of four cycles before, the valid/ready rules of
-the pilot stream and the results, and every AXI4-Lite response. A run ends
+the pilot stream and the results, and every AXI4-Lite response. In every
+run, tready and res_valid must be low from the second clk edge that samples
+`rst_n` low to the second edge that samples it high. A run ends
 with `BENCH PASS` only when nothing failed. The watchdog stops a run after
 200,000 cycles (320,000 for `symbols`).
 
@@ -14,7 +16,7 @@ checks run it beside `workload`, and it is described below.
 
 ## Runs
 
-The thirteen runs are listed in the bench section of `design.json`.
+The twelve runs are listed in the bench section of `design.json`.
 
 | Run | What it covers |
 |---|---|
@@ -25,12 +27,11 @@ The thirteen runs are listed in the bench section of `design.json`.
 | `framing` | early, late and missing `tlast`, STATUS.frame_error against its clears |
 | `backpressure` | results held back over several searches |
 | `registers` | register map, refused writes, enable cleared around a first beat |
-| `resets` | each reset alone and both together, in traffic and while idle |
+| `resets` | each reset alone and both together, in traffic and while idle, then `rst_n` in every beat of a vector, around a held result and in every phase of back-to-back COEF and STATUS writes, which awready must refuse while the registered `rst_n` is low |
 | `crossing_resets` | each reset in every cycle of a crossing write |
 | `case` | the searches of `tests/cases/nearfield.hex` against the reference model's results |
 | `random` | mixed vectors, stalls and coefficient changes |
 | `engines` | every ring of every slice wins one search |
-| `reset_edges` | `rst_n` in every beat of a vector with tvalid always high, around a result held back, and in every phase of back-to-back COEF writes against axil_clk, with no transfer taken from the second clk edge that samples it low |
 
 The slice's mutants check runs `workload` and the slice bench, with the
 mutant in every slice. The last sixteen searches of `workload` are built for
@@ -109,7 +110,7 @@ with `BENCH PASS`, no `ACTIVITY FAIL` and one `ACTIVITY PASS` line from every
 slice.
 
 `make activity-check` builds both benches on the RTL with the checker and
-runs the twelve runs of `design.json` and the slice bench (1 min 39 s at
+runs the twelve runs of `design.json` and the slice bench (1 min 10 s at
 `ACTIVITY_JOBS=4`). All 13 pass, and the searches they saw agree with the
 specification:
 
@@ -222,16 +223,17 @@ its own in the slice bench, and the top over all twelve runs. The bar is 90% of 
 | Level | Lines | Branches | Time alone |
 |---|---|---|---|
 | `pcc_slice` | 100% (235 of 235) | 100% (65 of 65) | 35 s at `-j 4`, with the slice bench |
-| `pcc_top` | 100% (589 of 589) | 99.5% (194 of 195) | 39 s at `-j 4` |
+| `pcc_top` | 100% (590 of 590) | 99.5% (194 of 195) | 43 s at `-j 4` |
 
 Both levels were run again with `signoff run ... --only coverage -j 4`, and
-the figures have not moved.
+the figures have not moved. The top has since gained one line with the
+mend that holds tready, res_valid and awready low in reset.
 
 The slice reaches the same figures with `workload` alone, which is what
 binds at a release.
 
 The one branch not reached is the implicit else at `pcc_registers.sv` line
-134, where a crossing write waits for its acknowledge. The clk side
+140, where a crossing write waits for its acknowledge. The clk side
 acknowledges on its first edge after the request, which comes before the next
 axil_clk edge. The wait is only seen when the registered `rst_n` is low for
 exactly the clk cycle after the axil_clk edge that accepted the write, which
