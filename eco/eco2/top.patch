@@ -111,7 +111,7 @@
      end
 --- a/rtl/top/pcc_top.sv
 +++ b/rtl/top/pcc_top.sv
-@@ -70,6 +70,8 @@
+@@ -76,6 +76,8 @@
    logic        idle;
    logic        frame_error;
    logic        frame_error_clear;
@@ -120,7 +120,7 @@
  
    pcc_registers u_registers (
      .axil_clk         (axil_clk),
-@@ -101,7 +103,8 @@
+@@ -107,7 +109,8 @@
      .write_data       (write_data),
      .write_ack        (write_ack),
      .idle             (idle),
@@ -130,7 +130,7 @@
    );
  
    logic [SLICES-1:0] cfg_we;
-@@ -120,7 +123,8 @@
+@@ -126,7 +129,8 @@
      .cfg_we           (cfg_we),
      .cfg_addr         (cfg_addr),
      .cfg_data         (cfg_data),
@@ -140,7 +140,7 @@
    );
  
    // PILOT INPUT
-@@ -208,22 +212,24 @@
+@@ -215,22 +219,24 @@
    logic [SLICES-1:0][RDO_BITS-1:0] rdo_data;
  
    pcc_readout u_readout (
