@@ -139,19 +139,19 @@ reset-check-routed-top: reset-check-routed-slice
 	  $(CHECK_OPENROAD) -log $(ROUTED_DIR)/pcc_top.log flow/check/write_netlist.tcl
 	$(call reset_run,$(ROUTED_DIR)/pcc_top,-DPCC_TOP $(ROUTED_DIR)/pcc_slice.v $(ROUTED_DIR)/pcc_top.v)
 
-# The routed check must fail on a copy of the routed top whose tready flop has lost its D input.
+# The routed check must fail on a copy of the routed top whose bvalid flop has lost its D input.
 reset-check-routed-fails: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/broken
-	CHECK_ODB=$(TOP_ROUTED_DB) PORT=s_axis_pilot_tready BAD_ODB=$(CHECK_DIR)/broken/tready_cut.odb \
+	CHECK_ODB=$(TOP_ROUTED_DB) PORT=s_axil_bvalid BAD_ODB=$(CHECK_DIR)/broken/bvalid_cut.odb \
 	  $(CHECK_OPENROAD) -log $(CHECK_DIR)/broken/cut_reset_db.log flow/check/cut_reset_db.tcl
 	if $(MAKE) --no-print-directory reset-check-routed-top CHECK_DIR=$(CHECK_DIR)/broken/routed \
-	    CELL_MODELS=$(CELL_MODELS) TOP_ROUTED_DB=$(CHECK_DIR)/broken/tready_cut.odb \
+	    CELL_MODELS=$(CELL_MODELS) TOP_ROUTED_DB=$(CHECK_DIR)/broken/bvalid_cut.odb \
 	    > $(CHECK_DIR)/broken/routed.txt 2>&1; then \
-	  echo "routed reset check passed a top whose tready flop is never reset"; exit 1; fi
+	  echo "routed reset check passed a top whose bvalid flop is never reset"; exit 1; fi
 	grep -m 1 '^cut: D of ' $(CHECK_DIR)/broken/cut_reset_db.log
-	grep -m 3 -E '^FAIL s_axis_pilot_tready is' $(CHECK_DIR)/broken/routed.txt
+	grep -m 3 -E '^FAIL s_axil_bvalid is' $(CHECK_DIR)/broken/routed.txt
 
-# The check must fail on the slice with rst_n never asserted, and on a copy of the top whose tready
+# The check must fail on the slice with rst_n never asserted, and on a copy of the top whose bvalid
 # flop has lost its D input.
 reset-check-fails: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/broken
@@ -159,11 +159,11 @@ reset-check-fails: $(CELL_MODELS)
 	    CELL_MODELS=$(CELL_MODELS) RESET_ARGS=+no_reset > $(CHECK_DIR)/broken/no_reset.txt 2>&1; then \
 	  echo "reset check passed a slice that was never reset"; exit 1; fi
 	grep -m 3 -E '^FAIL clock enable unknown' $(CHECK_DIR)/broken/no_reset.txt
-	CELL_MODELS=$(CELL_MODELS) NETLIST=$(TOP_NETLIST) TOP=pcc_top PORT=s_axis_pilot_tready \
-	  BAD_NETLIST=$(CHECK_DIR)/broken/tready_cut.v $(YOSYS) -c flow/check/cut_reset.tcl
-	if $(MAKE) --no-print-directory reset-check-top CHECK_DIR=$(CHECK_DIR)/broken/tready_cut \
-	    CELL_MODELS=$(CELL_MODELS) TOP_NETLIST=$(CHECK_DIR)/broken/tready_cut.v \
-	    > $(CHECK_DIR)/broken/tready_cut.txt 2>&1; then \
-	  echo "reset check passed a top whose tready flop is never reset"; exit 1; fi
-	grep -m 3 -E '^FAIL s_axis_pilot_tready is' $(CHECK_DIR)/broken/tready_cut.txt
+	CELL_MODELS=$(CELL_MODELS) NETLIST=$(TOP_NETLIST) TOP=pcc_top PORT=s_axil_bvalid \
+	  BAD_NETLIST=$(CHECK_DIR)/broken/bvalid_cut.v $(YOSYS) -c flow/check/cut_reset.tcl
+	if $(MAKE) --no-print-directory reset-check-top CHECK_DIR=$(CHECK_DIR)/broken/bvalid_cut \
+	    CELL_MODELS=$(CELL_MODELS) TOP_NETLIST=$(CHECK_DIR)/broken/bvalid_cut.v \
+	    > $(CHECK_DIR)/broken/bvalid_cut.txt 2>&1; then \
+	  echo "reset check passed a top whose bvalid flop is never reset"; exit 1; fi
+	grep -m 3 -E '^FAIL s_axil_bvalid is' $(CHECK_DIR)/broken/bvalid_cut.txt
 	@echo "reset check fails as it must on both broken inputs"
