@@ -140,6 +140,59 @@ dict for {crossing options} $crossings {
   lappend summary $line
 }
 
+# FAILING ENDPOINTS BY KIND
+# Each failing endpoint is counted once, by where its worst path starts and ends. A path from an input
+# port or to an output port counts as a port path.
+proc slice_of {pin} {
+  foreach slice $::slices {
+    if {[string first "[get_full_name $slice]/" [get_full_name $pin]] == 0} { return [get_full_name $slice] }
+  }
+  return ""
+}
+set kinds {ports inside_top top_to_slice slice_to_top slice_to_slice inside_slice}
+set ends_file [open $report.ends w]
+foreach {check delay} {setup max hold min} {
+  foreach kind $kinds { dict set count $check $kind 0; dict set worst $check $kind 0.0; dict set tns $check $kind 0.0 }
+  set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {$slack >= 0} continue
+    if {[get_property $start is_port] || [get_property $end is_port]} {
+      set kind ports
+    } else {
+      set from [slice_of $start]
+      set to [slice_of $end]
+      if {$from eq "" && $to eq ""} {
+        set kind inside_top
+      } elseif {$from eq ""} {
+        set kind top_to_slice
+      } elseif {$to eq ""} {
+        set kind slice_to_top
+      } elseif {$from ne $to} {
+        set kind slice_to_slice
+      } else {
+        set kind inside_slice
+      }
+    }
+    dict set count $check $kind [expr {[dict get $count $check $kind] + 1}]
+    if {$slack < [dict get $worst $check $kind]} { dict set worst $check $kind $slack }
+    dict set tns $check $kind [expr {[dict get $tns $check $kind] + $slack}]
+    puts $ends_file [format "%s %s %.1f %s %s" $check $kind $slack [get_full_name $start] [get_full_name $end]]
+  }
+}
+close $ends_file
+foreach kind $kinds {
+  set line [format "      %-15s" "ends_$kind"]
+  foreach check {setup hold} {
+    append line [format " %s %d (worst %.1f ps, TNS %.1f ps)" $check [dict get $count $check $kind] \
+      [dict get $worst $check $kind] [dict get $tns $check $kind]]
+  }
+  lappend summary $line
+}
+
 # SUMMARY
 set result [expr {$setup < 0 || $hold < 0 ? "FAIL" : "ok  "}]
 puts [format "%s  flat %s %s setup %.1f ps (TNS %.1f) hold %.1f ps (TNS %.1f), %d nets unannotated" \
