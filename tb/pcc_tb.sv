@@ -222,9 +222,6 @@ module pcc_tb;
   endfunction
 
   // RESET EDGES
-  // With edge_checks set, awready must be low for a COEF or STATUS write at every axil_clk edge where
-  // rst_n_q is low, and such a write taken there is expected to be answered SLVERR.
-  bit    edge_checks = 1'b0;
   string reset_round = "";          // names the round in messages
 
   // Failure at a reset edge
@@ -507,6 +504,10 @@ module pcc_tb;
   longint      ctrl_taken_cycle = -1;
   longint      write_taken_cycle = -1;       // edge of the latest write handshake
   longint      read_taken [int];             // clk edge of each read's handshake, by ticket
+  longint      write_offered = -1;           // first edge that sampled the current write's address and data
+  longint      read_offered = -1;
+  longint      write_wait = -1;              // clk edges from offer to handshake, latest write
+  longint      read_wait = -1;
   bit          keep_answers = 1'b0;
   answer_t     answers [$];
 
@@ -558,9 +559,7 @@ module pcc_tb;
       return;
     end
     if ((awvalid && awready) != (wvalid && wready)) fail("write address and data were not taken together");
-    if (awvalid && awready && crosses(awaddr) && !rst_n && rst_run >= 4)
-      fail($sformatf("write to %03h taken while rst_n is in effect", awaddr));
-    if (edge_checks && awvalid && awready && crosses(awaddr) && !rst_n_q)
+    if (awvalid && awready && crosses(awaddr) && !rst_n_q)
       reset_fail($sformatf("awready high for a write to %03h", awaddr));
     if (b_held && (!bvalid || bresp !== held_bresp)) fail("write response changed while waiting");
     if (r_held && (!rvalid || {rresp, rdata} !== held_read)) fail("read response changed while waiting");
@@ -616,18 +615,22 @@ module pcc_tb;
       read_state = 0;
       symbols_model = 1;
     end else begin
+      if (write_busy && awvalid && wvalid && write_offered < 0) write_offered = cycle;
       if (write_busy && awvalid && awready && wvalid && wready) begin
         if (!rst_n && crosses(current_write.address)) current_write.response = EXPECT_EITHER;
-        if (edge_checks && !rst_n_q && crosses(current_write.address)) current_write.response = EXPECT_SLVERR;
+        if (!rst_n_q && crosses(current_write.address)) current_write.response = EXPECT_SLVERR;
         if (current_write.address[11:2] == STATUS[11:2]) status_taken_cycle = cycle;
         if (current_write.address[11:2] == CTRL[11:2]) ctrl_taken_cycle = cycle;
         current_write.taken = cycle;
         write_taken_cycle = cycle;
+        write_wait = cycle - write_offered;
         writes.push_back(current_write);
         write_busy = 1'b0;
       end
+      if (read_state == 1 && arvalid && read_offered < 0) read_offered = cycle;
       if (read_state == 1 && arvalid && arready) begin
         read_taken[read_results.size()] = cycle;
+        read_wait = cycle - read_offered;
         read_state = 2;
       end else if (read_state == 2 && rvalid && rready) begin
         read_results.push_back({rresp, rdata});
@@ -651,6 +654,7 @@ module pcc_tb;
     end else if (write_requests.size() > 0 && (released || !write_requests[0].after_reset)) begin
       current_write = write_requests.pop_front();
       write_busy = 1'b1;
+      write_offered = -1;
       lead_left = current_write.lead;
       awaddr  <= current_write.address;
       wdata   <= current_write.data;
@@ -673,6 +677,7 @@ module pcc_tb;
     end else if (read_state == 0 && read_requests.size() > 0 && (released || !read_requests[0].after_reset)) begin
       current_read = read_requests.pop_front();
       read_state = 1;
+      read_offered = -1;
       araddr  <= current_read.address;
       arvalid <= 1'b1;
     end else if (read_state != 1) begin
@@ -1789,6 +1794,11 @@ module pcc_tb;
     queue_random_vectors(2);
     wait_drained();
 
+    // register accesses that do not cross, outside rst_n and inside a long one
+    reset_access_round();
+    queue_random_vectors(2);
+    wait_drained();
+
     // s_axil_aresetn alone in traffic: searches that started complete, then the top idles
     for (int round = 0; round < 2; round++) begin
       queue_random_vectors(5);
@@ -1892,6 +1902,70 @@ module pcc_tb;
     ticket = axil_read_request(address);
     wait_released();
     check_ticket(ticket, 32'h0);
+  endtask
+
+  // ACCESSES INSIDE RST_N
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;              // written, or expected from the read
+    logic [1:0]  response;
+  } access_t;
+
+  // One access alone on the bus. The wait counts clk edges from the first edge that samples it offered
+  // to its handshake.
+  task automatic timed_access(access_t access, output longint wait_edges);
+    if (access.write) begin
+      axil_write(access.address, access.data, access.response == OKAY ? EXPECT_OKAY : EXPECT_SLVERR);
+      wait_axil();
+      wait_edges = write_wait;
+    end else begin
+      check_read(access.address, access.data, access.response);
+      wait_edges = read_wait;
+    end
+  endtask
+
+  // Writes to CTRL, SYMBOLS and an unlisted address and reads of every kind, each alone with enable
+  // set, first outside rst_n and then inside it. Only COEF and STATUS writes may wait for rst_n, so
+  // every access here must be taken after the same wait both times and answered alike.
+  task automatic reset_access_round();
+    access_t     accesses [$];
+    longint      normal [$];
+    longint      wait_edges;
+    logic [11:0] unlisted;
+    string       waits;
+
+    unlisted = random_range(0, 1) == 0 ? 12'(random_range(12'h900, 12'hEFF)) : 12'(random_range(12'hF0C, 12'hFFF));
+    accesses.push_back('{1'b1, CTRL, 32'h0, OKAY});
+    accesses.push_back('{1'b0, CTRL, 32'h0, OKAY});
+    accesses.push_back('{1'b1, CTRL, 32'h1, OKAY});
+    accesses.push_back('{1'b0, CTRL, 32'h1, OKAY});
+    accesses.push_back('{1'b1, SYMBOLS, 32'(symbols_model % 2), SLVERR});
+    accesses.push_back('{1'b0, SYMBOLS, 32'(symbols_model - 1), OKAY});
+    accesses.push_back('{1'b1, unlisted, random32(), SLVERR});
+    accesses.push_back('{1'b0, unlisted, 32'h0, SLVERR});
+    accesses.push_back('{1'b0, coef_address(random_range(0, 7), random_range(0, 7), random_range(0, 8)), 32'h0, OKAY});
+    accesses.push_back('{1'b0, STATUS, 32'h0, OKAY});
+
+    // outside rst_n
+    foreach (accesses[i]) begin
+      timed_access(accesses[i], wait_edges);
+      normal.push_back(wait_edges);
+    end
+    foreach (normal[i]) waits = {waits, $sformatf(" %0d", normal[i])};
+    note($sformatf("accesses outside rst_n taken after%0s clk edges", waits));
+
+    // inside rst_n, from the fourth edge that samples it low
+    rst_hold = 160;
+    while (rst_run < 4) @(negedge clk);
+    foreach (accesses[i]) begin
+      timed_access(accesses[i], wait_edges);
+      if (wait_edges != normal[i])
+        fail($sformatf("%0s %03h inside rst_n taken %0d clk edges after it was offered, %0d outside it",
+                       accesses[i].write ? "write to" : "read of", accesses[i].address, wait_edges, normal[i]));
+    end
+    if (rst_n) fail("bench: rst_n ended before the last access");
+    wait_released();
   endtask
 
   // Every reset in every cycle of a crossing write, then a check that the state is whole
@@ -2038,7 +2112,6 @@ module pcc_tb;
     start_searches(1);
     gap_percent = 0;
     ready_percent = 100;
-    edge_checks = 1'b1;
 
     // rst_n in every beat of a vector, tvalid up throughout
     offer_in_reset = 1'b1;

@@ -31,7 +31,7 @@
        end
 --- a/tb/pcc_tb.sv
 +++ b/tb/pcc_tb.sv
-@@ -1183,12 +1183,13 @@
+@@ -1188,12 +1188,13 @@
      int          offset [RINGS];
      logic [31:0] defocus [RINGS];
  
@@ -46,7 +46,7 @@
  
      // one antenna: many equal magnitudes on every ring
      go_idle();
-@@ -1215,6 +1216,91 @@
+@@ -1220,6 +1221,91 @@
        void'(queue_vector());
        wait_drained();
      end

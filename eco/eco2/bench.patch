@@ -55,7 +55,7 @@
  
 --- a/tb/pcc_tb.sv
 +++ b/tb/pcc_tb.sv
-@@ -341,6 +341,11 @@
+@@ -338,6 +338,11 @@
    bit          frame_error_model = 1'b0;
    bit          frame_error_known = 1'b1;
    logic [31:0] expected [$];
@@ -67,7 +67,7 @@
  
    function automatic bit monitor_quiet();
      return beat_index == 0 && !skipping && search_symbols == 0;
-@@ -373,6 +378,7 @@
+@@ -370,6 +375,7 @@
      search_vectors++;
      if (search_vectors == search_symbols) begin
        expected.push_back(search_result(result_count));
@@ -75,7 +75,7 @@
        result_count = (result_count + 1) % 64;
        search_symbols = 0;
      end
-@@ -406,6 +412,8 @@
+@@ -403,6 +409,8 @@
        search_symbols = 0;
        result_count = 0;
        frame_error_model = 1'b0;
@@ -84,7 +84,7 @@
      end else if (clk_acted && pilot_tvalid && pilot_tready) begin
        if (skipping) begin
          if (pilot_tlast) skipping = 1'b0;
-@@ -442,6 +450,11 @@
+@@ -439,6 +447,11 @@
          fail($sformatf("result %08h with no search outstanding", res_data));
        end else begin
          want = expected.pop_front();
@@ -96,7 +96,7 @@
          if (res_data !== want)
            fail($sformatf("result %08h, expected %08h (angle %0d ring %0d count %0d mantissa %03h E %0d)",
                           res_data, want, want[6:0], want[9:7], want[15:10], want[25:16], want[31:26]));
-@@ -462,7 +475,10 @@
+@@ -459,7 +472,10 @@
        result_held = 1'b1;
        held_data = res_data;
      end
@@ -108,7 +108,7 @@
      res_ready <= rst_n && !ready_hold && chance(sink_state, ready_percent);
    end
  
-@@ -510,6 +526,28 @@
+@@ -511,6 +527,28 @@
    bit          keep_answers = 1'b0;
    answer_t     answers [$];
  
@@ -137,7 +137,7 @@
    function automatic bit is_coef(logic [11:0] address);
      return address[11:2] < COEF_ADDRESSES;
    endfunction
-@@ -521,6 +559,10 @@
+@@ -522,6 +560,10 @@
    function automatic void forget_write(request_t write);
      if (is_coef(write.address) && write.strobe == 4'hF) forget_coef(write.address[11:2]);
      if (write.address[11:2] == STATUS[11:2] && write.data[1]) frame_error_known = 1'b0;
@@ -148,7 +148,7 @@
    endfunction
  
    function automatic void apply_write(request_t write, logic [1:0] response);
-@@ -528,9 +570,12 @@
+@@ -529,9 +571,12 @@
        if (is_coef(write.address)) set_coef(write.address[11:2], write.data);
        case (write.address[11:2])
          SYMBOLS[11:2]: symbols_model = int'(write.data[6:0]) + 1;
@@ -164,7 +164,7 @@
                         end
          default: ;
        endcase
-@@ -732,9 +777,13 @@
+@@ -737,9 +782,13 @@
    // REGISTER ACCESS
    task automatic read_status(output logic [31:0] status);
      logic [1:0] response;
@@ -180,7 +180,7 @@
    endtask
  
    task automatic check_status(bit idle, bit frame_error);
-@@ -991,6 +1040,7 @@
+@@ -996,6 +1045,7 @@
      wait_released();
      forget_all();
      frame_error_known = 1'b1;
@@ -188,7 +188,7 @@
      check_ticket(ticket, 32'h0);
      wait_idle();
      check_status(1'b1, 1'b0);
-@@ -1134,6 +1184,8 @@
+@@ -1139,6 +1189,8 @@
            make_constant(-508, 507, 4);
            void'(queue_vector());
          end
@@ -197,7 +197,7 @@
        end else begin
          gap_percent = i == 2 ? 20 : 0;
          queue_random_vectors(2 * order[i], i == 1 ? 200 : 512);
-@@ -1150,6 +1202,69 @@
+@@ -1155,6 +1207,69 @@
      make_constant(-512, 511, 0);
      void'(queue_vector());
      wait_drained();
@@ -267,7 +267,7 @@
    endtask
  
    task automatic test_window();
-@@ -1396,8 +1511,9 @@
+@@ -1401,8 +1516,9 @@
      foreach (tickets[i]) begin
        while (read_results.size() <= tickets[i]) @(negedge clk);
        status = read_results[tickets[i]][31:0];
@@ -278,7 +278,7 @@
        if (seen && !status[1]) fail("STATUS.frame_error read 1 and then 0 with no clear");
        if (i == 0 && status[1]) fail("STATUS.frame_error read 1 before the drop");
        seen |= status[1];
-@@ -1802,7 +1918,8 @@
+@@ -1807,7 +1923,8 @@
        longint      edge_taken;
        status = read_results[ticket];
        edge_taken = read_taken[ticket];
@@ -288,7 +288,7 @@
          fail($sformatf("enable clear, %s: STATUS read at %0d gave %09h", round, edge_taken, status));
        else if (taken_at_once && edge_taken >= search_start_cycle && edge_taken <= result_cycle && status[0])
          fail($sformatf("enable clear, %s: STATUS.idle read 1 at %0d, first beat taken at %0d, result at %0d",
-@@ -2253,7 +2370,7 @@
+@@ -2326,7 +2443,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("max_errors=%d", max_errors));
      verbose = $test$plusargs("verbose");

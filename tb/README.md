@@ -6,7 +6,9 @@ bit-exact to the specification. Every run also checks the downlink buses
 against `dl0_in` and `dl1_in` of four cycles before, the valid/ready rules of
 the pilot stream and the results, and every AXI4-Lite response. In every
 run, tready and res_valid must be low from the second clk edge that samples
-`rst_n` low to the second edge that samples it high. A run ends
+`rst_n` low to the second edge that samples it high, and awready must be low
+for a COEF or STATUS write at every axil_clk edge where the bench's copy of
+the top's `rst_n` register is low. A run ends
 with `BENCH PASS` only when nothing failed. The watchdog stops a run after
 200,000 cycles (320,000 for `symbols`).
 
@@ -27,7 +29,7 @@ The twelve runs are listed in the bench section of `design.json`.
 | `framing` | early, late and missing `tlast`, STATUS.frame_error against its clears |
 | `backpressure` | results held back over several searches |
 | `registers` | register map, refused writes, enable cleared around a first beat |
-| `resets` | each reset alone and both together, in traffic and while idle, then `rst_n` in every beat of a vector, around a held result and in every phase of back-to-back COEF and STATUS writes, which awready must refuse while the registered `rst_n` is low |
+| `resets` | each reset alone and both together, in traffic and while idle, lone writes to CTRL, SYMBOLS and an unlisted address and reads of every kind inside a long `rst_n`, each taken after as many clk edges as the same access outside it, then `rst_n` in every beat of a vector, around a held result and in every phase of back-to-back COEF and STATUS writes |
 | `crossing_resets` | each reset in every cycle of a crossing write |
 | `case` | the searches of `tests/cases/nearfield.hex` against the reference model's results |
 | `random` | mixed vectors, stalls and coefficient changes |
