@@ -201,20 +201,27 @@ What the proofs leave out:
 
 ### Mutants check
 
-The benches are unchanged, so the mutants check reads as before. Both levels
-were run again with the default draw (no `--seed`):
+Both levels were run with the default draw (no `--seed`):
 
     signoff run signoff/pcc_slice.toml --only mutants -j 4 --out <folder>
     signoff run signoff/pcc_top.toml --only mutants -j 4 --out <folder>
 
 | Level | All modules | Control logic | Survivors | Time |
 |---|---|---|---|---|
-| `pcc_slice`, with the slice bench | 29 of 30 (96.7%) | 18 of 20 (90%) | 15; 96, 98 | 124 s |
+| `pcc_slice`, with the slice bench | 29 of 30 (96.7%) | 18 of 20 (90%) | 15; 96, 98 | 104 s |
 | `pcc_slice`, `workload` alone | 93.3% | 85% | | |
-| `pcc_top` | 27 of 30 (90%), 1 more proved equivalent by the check | 17 of 20 (85%), 1 more proved equivalent | 7, 19, 27; 94, 101, 106 | 706 s |
+| `pcc_top` | 27 of 30 (90%), 1 more proved equivalent by the check | 17 of 20 (85%), 1 more proved equivalent | 8, 19, 29; 94, 101, 106 | 842 s |
 
-The survivors are those of the table above. Counting what the activity check
-catches and what `make mutant-proofs` proves, none is left unanswered.
+The mend of the top's reset moved the draw, so top 7 and top 27 of the
+table above are drawn as 8 and 29 now, with the same changes. The proofs keep
+the old names. The new draw also holds both stuck-at faults of
+`write_crosses_q` in `pcc_registers`, and both are caught. Stuck at 1 makes
+CTRL, SYMBOLS and unlisted writes wait for the end of `rst_n`, which only the
+timed accesses of `resets` show. Stuck at 0 lets `awready` rise for a COEF or
+STATUS write while the registered `rst_n` is low, which fails
+`crossing_resets` and `resets`.
+Counting what the activity check catches and what `make mutant-proofs`
+proves, no survivor is left unanswered.
 
 ## Coverage
 
@@ -225,11 +232,11 @@ its own in the slice bench, and the top over all twelve runs. The bar is 90% of 
 | Level | Lines | Branches | Time alone |
 |---|---|---|---|
 | `pcc_slice` | 100% (235 of 235) | 100% (65 of 65) | 35 s at `-j 4`, with the slice bench |
-| `pcc_top` | 100% (590 of 590) | 99.5% (194 of 195) | 43 s at `-j 4` |
+| `pcc_top` | 100% (591 of 591) | 99.5% (194 of 195) | 43 s at `-j 4` |
 
-Both levels were run again with `signoff run ... --only coverage -j 4`, and
-the figures have not moved. The top has since gained one line with the
-mend that holds tready, res_valid and awready low in reset.
+Both levels were run with `signoff run ... --only coverage -j 4`. The top
+has one line more since the mend that holds tready, res_valid and awready low
+in reset, and every line is still reached.
 
 The slice reaches the same figures with `workload` alone, which is what
 binds at a release.
