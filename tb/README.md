@@ -6,7 +6,9 @@ bit-exact to the specification. Every run also checks the downlink buses
 against `dl0_in` and `dl1_in` of four cycles before, the valid/ready rules of
 the pilot stream and the results, and every AXI4-Lite response. In every
 run, tready and res_valid must be low from the second clk edge that samples
-`rst_n` low to the second edge that samples it high. A run ends
+`rst_n` low to the second edge that samples it high, and awready must be low
+for a COEF or STATUS write at every axil_clk edge where the bench's copy of
+the top's `rst_n` register is low. A run ends
 with `BENCH PASS` only when nothing failed. The watchdog stops a run after
 200,000 cycles (320,000 for `symbols`).
 
@@ -27,7 +29,7 @@ The twelve runs are listed in the bench section of `design.json`.
 | `framing` | early, late and missing `tlast`, STATUS.frame_error against its clears |
 | `backpressure` | results held back over several searches |
 | `registers` | register map, refused writes, enable cleared around a first beat |
-| `resets` | each reset alone and both together, in traffic and while idle, then `rst_n` in every beat of a vector, around a held result and in every phase of back-to-back COEF and STATUS writes, which awready must refuse while the registered `rst_n` is low |
+| `resets` | each reset alone and both together, in traffic and while idle, lone writes to CTRL, SYMBOLS and an unlisted address and reads of every kind inside a long `rst_n`, each taken after as many clk edges as the same access outside it, then `rst_n` in every beat of a vector, around a held result and in every phase of back-to-back COEF and STATUS writes |
 | `crossing_resets` | each reset in every cycle of a crossing write |
 | `case` | the searches of `tests/cases/nearfield.hex` against the reference model's results |
 | `random` | mixed vectors, stalls and coefficient changes |
@@ -199,20 +201,27 @@ What the proofs leave out:
 
 ### Mutants check
 
-The benches are unchanged, so the mutants check reads as before. Both levels
-were run again with the default draw (no `--seed`):
+Both levels were run with the default draw (no `--seed`):
 
     signoff run signoff/pcc_slice.toml --only mutants -j 4 --out <folder>
     signoff run signoff/pcc_top.toml --only mutants -j 4 --out <folder>
 
 | Level | All modules | Control logic | Survivors | Time |
 |---|---|---|---|---|
-| `pcc_slice`, with the slice bench | 29 of 30 (96.7%) | 18 of 20 (90%) | 15; 96, 98 | 124 s |
+| `pcc_slice`, with the slice bench | 29 of 30 (96.7%) | 18 of 20 (90%) | 15; 96, 98 | 104 s |
 | `pcc_slice`, `workload` alone | 93.3% | 85% | | |
-| `pcc_top` | 27 of 30 (90%), 1 more proved equivalent by the check | 17 of 20 (85%), 1 more proved equivalent | 7, 19, 27; 94, 101, 106 | 706 s |
+| `pcc_top` | 27 of 30 (90%), 1 more proved equivalent by the check | 17 of 20 (85%), 1 more proved equivalent | 8, 19, 29; 94, 101, 106 | 842 s |
 
-The survivors are those of the table above. Counting what the activity check
-catches and what `make mutant-proofs` proves, none is left unanswered.
+The mend of the top's reset moved the draw, so top 7 and top 27 of the
+table above are drawn as 8 and 29 now, with the same changes. The proofs keep
+the old names. The new draw also holds both stuck-at faults of
+`write_crosses_q` in `pcc_registers`, and both are caught. Stuck at 1 makes
+CTRL, SYMBOLS and unlisted writes wait for the end of `rst_n`, which only the
+timed accesses of `resets` show. Stuck at 0 lets `awready` rise for a COEF or
+STATUS write while the registered `rst_n` is low, which fails
+`crossing_resets` and `resets`.
+Counting what the activity check catches and what `make mutant-proofs`
+proves, no survivor is left unanswered.
 
 ## Coverage
 
@@ -223,11 +232,11 @@ its own in the slice bench, and the top over all twelve runs. The bar is 90% of 
 | Level | Lines | Branches | Time alone |
 |---|---|---|---|
 | `pcc_slice` | 100% (235 of 235) | 100% (65 of 65) | 35 s at `-j 4`, with the slice bench |
-| `pcc_top` | 100% (590 of 590) | 99.5% (194 of 195) | 43 s at `-j 4` |
+| `pcc_top` | 100% (591 of 591) | 99.5% (194 of 195) | 43 s at `-j 4` |
 
-Both levels were run again with `signoff run ... --only coverage -j 4`, and
-the figures have not moved. The top has since gained one line with the
-mend that holds tready, res_valid and awready low in reset.
+Both levels were run with `signoff run ... --only coverage -j 4`. The top
+has one line more since the mend that holds tready, res_valid and awready low
+in reset, and every line is still reached.
 
 The slice reaches the same figures with `workload` alone, which is what
 binds at a release.
