@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. Rows R13 to R16 came from a second reading of the plan, row R17 from
-flat timing of the m5 layout, and rows R18 to R26 from the runs that took both
-levels to the 46% outline. A row whose coverage has not run yet says so in the
+flat timing of the m5 layout, rows R18 to R26 from the runs that took both
+levels to the 46% outline, and row R27 from a cycle-by-cycle reading of the
+ports against the resets rule. A row whose coverage has not run yet says so in the
 last column.
 
 .. list-table::
@@ -305,3 +306,20 @@ last column.
        needs the same review as the plan), the scan chains cross one row at
        a time, and ``vectors_left`` is placed with the pilot input.
      - Open, in ``signoff/pending`` under the top's setup row.
+   * - R27
+     - ``tready``, ``res_valid`` and ``awready`` were registers cleared by
+       ``rst_n_q``, so each fell one edge late. At E2, the second clk edge
+       that samples ``rst_n`` low and the first at which the top's logic is
+       in reset, a pilot beat, a waiting result word or a COEF or STATUS
+       write could still be taken and was then lost (the write answered
+       SLVERR).
+     - serious
+     - ``tready`` and ``res_valid`` are their registers gated by the reset,
+       ``tready`` by a register of its own between the reset pin and the
+       north strip. ``awready`` is its register gated by ``rst_n_q`` for a
+       write whose registered address decode is COEF or STATUS.
+     - Bench run ``test=resets``: reset edges in every beat of a vector, at
+       a waiting result and in every clk phase of back-to-back writes, and
+       CTRL, SYMBOLS and unlisted accesses timed inside and outside the
+       reset. It fails at E2 on the registers cleared by ``rst_n_q``.
+       ``tready`` and ``res_valid`` are checked from E2 in every run.
