@@ -67,7 +67,10 @@ eco2-synth: $(ECO2_DIR)/pcc_slice/1_synth.v $(ECO2_DIR)/pcc_top/1_synth.v
 # The sign-off bench is run by Verilator as the bench check runs it, once for each plusargs entry of
 # the revision's design.json. A run passes on BENCH PASS with no BENCH FAIL and no error. The list of
 # verdicts is written only when every run passed, so a passed bench is not run again.
-ECO_VERILATE = verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
+# The benches are compiled without optimization. Verilator turns the top bench's initial block into one
+# function of 112,000 lines, which takes about 4 minutes at the default -Os and 30 s at -O0, while a
+# run takes 10 s in place of 1 s.
+ECO_VERILATE = verilator --binary --timing -j 4 -MAKEFLAGS OPT_FAST=-O0 -Wno-fatal --timescale 1ns/1ps
 
 # Build a bench: folder, top module, sources
 define eco_verilate
