@@ -33,7 +33,8 @@ ci-early: ci-early-slice ci-early-top
 ci-early-slice: ci-place
 	signoff run signoff/pcc_slice.toml --early build/pcc_slice/3_place.odb -j $(NUM_CORES) --out $(CI_OUT)/pcc_slice.early
 
-ci-early-top: pcc_top-place
+# The top's configuration names the slice's views of all three corners, and the early run reads them.
+ci-early-top: pcc_top-place pcc_slice-views
 	signoff run signoff/pcc_top.toml --early build/pcc_top/3_place.odb -j $(NUM_CORES) --out $(CI_OUT)/pcc_top.early
 
 ci-floorplan: ci-place pcc_top-place
