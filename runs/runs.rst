@@ -1393,3 +1393,5 @@ Records:
 - ``revb_slice_m6.rst``: revision B's slice on the 46% outline, its held route in bands,
   the repair pass with estimated wires and the patch placed in the fences, the route
   again from the guides, the hold pass and their sign-off.
+- ``ci_m6.rst``: the time of each part of CI, the revisions' function checks and benches
+  added to it beside the placements, and a clean clone's run of its goals.

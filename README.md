@@ -84,7 +84,7 @@ only view are estimates.
 | Bank reads and engine clock edges | as the specification states them | every run of both benches | `make activity-check` |
 | Top power (TT, workload) | not specified | 773.7 mW (estimate) | m6-top-signoff-10 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
-| Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench); top 90% and 85%; every survivor caught by the activity check or proved equivalent | `signoff run --only mutants`, `make activity-check`, `make mutant-proofs` |
+| Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench), top 90% and 85%, and the same on revision B's slice and top; the base's survivors caught by the activity check or proved equivalent | `signoff run --only mutants` in CI (revision A's in `make signoff`); `make activity-check` and `make mutant-proofs` in `make signoff` |
 | Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the m6-top-close-2 top, 122,069 flops; scan inputs reach only selected SI pins (`make scan-inputs-check`) | `make scan-check`, m6-top-checks-3 |
 | Reset, four-state | no control output unknown after reset | passes on the routed slice and the m6-top-close-2 top | `make reset-check-routed`, m6-top-checks-3 |
 | Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on m6-slice-signoff-7 and m6-top-signoff-10 | `make targets-check`, m6-top-checks-3 |
@@ -116,8 +116,9 @@ Closed:
 - The specification, the interface, the integration notes and the review
   table in `doc/`.
 - The RTL of both levels (frozen at 2f40d2d), the reference model and the
-  testbenches. All twelve bench runs and the slice bench pass, and mutants and
-  coverage run in CI. The bank reads and engine clock edges of a search are
+  testbenches. All twelve bench runs and the slice bench pass on the base and
+  on both revisions, and CI runs coverage and mutants on them (revision A's
+  mutants aside). The bank reads and engine clock edges of a search are
   stated in the specification and counted at every bank and clock gate
   (`make activity-check`), which catches the four activity survivors of the
   mutants check. The five other survivors are proved equivalent
@@ -213,7 +214,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks, slice placement, early sign-off and floorplan checks |
+| `make ci` | the test command: function checks of the base and both revisions, revision benches, placement of both levels, early sign-off and floorplan checks |
 | `make pcc_slice-place` | slice synthesis, floorplan, power grid and placement |
 | `make pcc_slice-views` | slice LEF and Liberty views for the top |
 | `make pcc_top-place` | top synthesis, floorplan and placement |
@@ -226,7 +227,41 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make pcc_slice-clock-tree` | the slice's clock tree by level, buffer and gate |
 | `make eco1-layout`, `make eco2-layout` | layout stages of revisions A and B on the routed base databases |
 | `make handoff` | the hand-off package of each revision, with its manifest |
-| `make signoff` | every level to GDS, revisions A and B included, `signoff run` on all six configurations, then the own checks (hours, outside CI) |
+| `make signoff` | every level to GDS, revisions A and B included, `signoff run` on all five configurations, then the own checks (hours, outside CI) |
 
-The test command is `make ci` (`.ci/run` calls it). Build output goes to
-`build/`.
+Build output goes to `build/`.
+
+### CI
+
+CI runs `make ci` on every landing (`.ci/run` calls it with `NUM_CORES=8`)
+and aims at 20 minutes on the 15-core, 48 GB CI machine. The function checks
+read no layout, so they run beside the placements. Each OpenROAD session
+takes 8 threads. The sign-off runs of `pcc_top` and `pcc_top_eco2` take 4
+threads each, and the other three 2 each.
+
+| Part | Configuration or level | Time alone |
+|---|---|---|
+| `signoff run --only lock,design,bench,coverage,mutants` | `pcc_top`, `pcc_top_eco2` | 9.2 min, 10.8 min |
+| `signoff run --only lock,design,bench,coverage,mutants` | `pcc_slice`, `pcc_slice_eco2` | 1.8 min, 2.3 min |
+| `signoff run --only lock,design,bench,coverage` | `pcc_top_eco1` | 1.2 min |
+| `make eco1-bench`, `make eco2-bench` | revisions A and B | 1.9 min, 3.0 min |
+| synthesis, floorplan, power grid, placement and its check | `pcc_slice` | 11.9 min |
+| LEF and Liberty views of the placed slice | `pcc_slice` | 1.3 min for each corner |
+| synthesis, floorplan and placement | `pcc_top` | 4.5 min |
+| `signoff run --early` | `pcc_slice`, `pcc_top` | 1.3 min, 0.7 min |
+| `make floorplan-check floorplan-check-fails` | both placed levels | 0.8 min |
+
+The longest chain is the slice's placement, its SS view, the top's placement
+and the floorplan check, about 16 minutes as the sum of its parts. The times
+were taken one part at a time on 6 threads, on a machine shared with a layout
+run of 8 threads (`runs/ci_m6.rst`).
+
+CI leaves out these checks:
+- Revision A's mutants, 9.9 min alone on 6 threads. They are drawn on the
+  same source lines as revision B's, which CI runs, and would add about 40%
+  to the machine time of the function checks. They run in
+  `make signoff` (`signoff-reva-top`).
+- Every other check of `signoff run` (gatesim and the logic, layout, timing
+  and deck groups) and the own checks of `make signoff`. Most of them read
+  the final netlist or the routed layout, which takes hours to build, so they
+  run in `make signoff` only.
