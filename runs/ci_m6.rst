@@ -84,6 +84,36 @@ them. The top's early run now depends on all the views, and in the same
 clone it then passed (sdc 21 of 21, constrained 19 of 19, exceptions 3 of
 3), as did the slice's early run and the floorplan checks.
 
-Not checked: lock read N/A in the work tree and in the clone, and
-``.ci/run`` itself, with ``NUM_CORES=8`` and every part at once, was not
-timed, because the machine was never free of other runs.
+Whole run
+---------
+
+``.ci/run`` on a clean clone of bc540f8 (``NUM_CORES=8``, every part at once)
+passed in 1,296 s. It started on a free machine, and another layout run of 8
+threads joined it for its last 10 minutes or more. The load peaked at 19.7
+in the first 5 minutes, when all five function checks ran beside the slice's
+placement, and the memory in use on the machine at 21 GB, with that other run. The times
+below are from the start of the run, read from the times of the outputs::
+
+    SIGNOFF PARTIAL pcc_top_eco2 (not signed off): 4 passed; not applicable: lock; ...
+    CI: function checks of five configurations, revision benches, placement, early sign-off and floorplan checks passed
+
+==============================================  ============
+Part                                            Ended at
+==============================================  ============
+``pcc_top_eco1`` function checks                2.2 min
+``eco1-bench``, ``eco2-bench``                  2.6, 3.0 min
+``pcc_slice``, ``pcc_slice_eco2`` function      5.2, 5.9 min
+``pcc_top``, ``pcc_top_eco2`` function          13.2, 13.9 min
+slice placement                                 14.6 min
+slice views                                     16.4 min
+slice early run                                 18.5 min
+top placement                                   20.8 min
+floorplan checks, top early run                 21.3, 21.6 min
+==============================================  ============
+
+The slice's placement took 13.0 min here against 9.0 min alone, beside the
+function checks and then the other run. The function checks ended before it,
+so they no longer add to the time of CI, and the placements set it.
+
+Not checked: lock read N/A in the work tree and in both clones, and the whole
+run was not timed on a machine free of other runs.

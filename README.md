@@ -254,7 +254,11 @@ threads each, and the other three 2 each.
 The longest chain is the slice's placement, its SS view, the top's placement
 and the floorplan check, about 16 minutes as the sum of its parts. The times
 were taken one part at a time on 6 threads, on a machine shared with a layout
-run of 8 threads (`runs/ci_m6.rst`).
+run of 8 threads (`runs/ci_m6.rst`). A whole `.ci/run` on a clean clone
+passed in 21.6 minutes, with another layout run of 8 threads on the machine
+for its last 10 minutes. Its function checks ended after 14 minutes, and the
+slice's placement ended at 14.6 and the top's at 20.8, so the placements set
+the time.
 
 CI leaves out these checks:
 - Revision A's mutants, 9.9 min alone on 6 threads. They are drawn on the
