@@ -235,7 +235,7 @@ Build output goes to `build/`.
 
 CI runs `make ci` on every landing (`.ci/run` calls it with `NUM_CORES=8`)
 and aims at 20 minutes on the 15-core, 48 GB CI machine. The function checks
-read no layout, so they run beside the placements. Each OpenROAD session
+read no layout, so they run beside the placements. Each flow step in OpenROAD
 takes 8 threads. The sign-off runs of `pcc_top` and `pcc_top_eco2` take 4
 threads each, and the other three 2 each.
 
@@ -256,9 +256,9 @@ and the floorplan check, about 16 minutes as the sum of its parts. The times
 were taken one part at a time on 6 threads, on a machine shared with a layout
 run of 8 threads (`runs/ci_m6.rst`). A whole `.ci/run` on a clean clone
 passed in 21.6 minutes, with another layout run of 8 threads on the machine
-for its last 10 minutes. Its function checks ended after 14 minutes, and the
-slice's placement ended at 14.6 and the top's at 20.8, so the placements set
-the time.
+for its last 10 minutes, which is 1.6 minutes over the aim. Its function
+checks ended after 14 minutes, and the slice's and the top's placements at
+14.6 and 20.8 minutes, so the placements set the time.
 
 CI leaves out these checks:
 - Revision A's mutants, 9.9 min alone on 6 threads. They are drawn on the
