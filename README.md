@@ -33,9 +33,14 @@ beside the nets that it and the spacing pass routed again (pending). The DRC dec
 passed on the top before the closure pass (m6-top-drc-1) and has not run on
 it since. See "What is closed and open" for the top's state at this commit.
 
-The RTL is frozen at commit 2f40d2d (the `rtl/` tree is unchanged since).
-Later RTL changes need a reason from a report, a review row or a failing
-test.
+The RTL was frozen at commit 2f40d2d. The top's port handshakes have changed
+since (6cca97a and b739a43, review row R27): `tready`, `res_valid` and
+`awready` fell one edge late at a reset and let a transfer through at E2, the
+first clk edge at which the top's logic is in reset. The slice's RTL is
+unchanged. **Every top layout figure in this README is of the RTL before that
+change** (commit f5d2a1a), and the top of the present RTL, with both
+revisions' tops, has not been laid out yet. Later RTL changes need a reason
+from a report, a review row or a failing test.
 
 ## Targets and results
 
@@ -78,7 +83,7 @@ only view are estimates.
 | Top clock slew and port register skew | 60 ps at TT, 47 ps | met: no clock pin over 60 ps at TT (143.0 ps on 18 pins before the trim pass); port registers within the window at every corner | m6-top-signoff-12b |
 | Top routing, DRC, LVS | none beyond stock classes, M7 at most | 4 corner spacings (1 M2, 3 M3) beside the spacing pass's nets (pending), no net above M7; LVS passes; DRC deck passes on the ECO pass's top (650 of 3,248 windows), not run since | m6-top-signoff-12b, m6-top-drc-1 |
 | Top IR drop | 1.0% (3% per rail with the slice) | 0.43% VDD, 0.33% VSS | m6-top-signoff-12 |
-| Flat timing across the hierarchy | 0 ps or better | func SS setup -88.7 ps, the top's own miss (pending); func FF hold +1.0 ps and func SS hold +14.0 ps; the shift modes had not ended at this commit | `make flat-timing`, m6-flat-4 |
+| Flat timing across the hierarchy | 0 ps or better | func SS setup -88.7 ps, TNS -2,268 ps against -193 ps on the top's own failing endpoints, so endpoints that no record names fail too (pending); func FF hold +1.0 ps and func SS hold +14.0 ps; shift modes not run to their end | `make flat-timing`, m6-flat-4 |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
 | Bank reads and engine clock edges | as the specification states them | every run of both benches | `make activity-check` |
@@ -115,7 +120,8 @@ bar is 1.5 times its setting, buffers and ties aside: 84,000 for the slice and
 Closed:
 - The specification, the interface, the integration notes and the review
   table in `doc/`.
-- The RTL of both levels (frozen at 2f40d2d), the reference model and the
+- The RTL of both levels (frozen at 2f40d2d, with the top's handshakes mended
+  since, R27), the reference model and the
   testbenches. All twelve bench runs and the slice bench pass on the base and
   on both revisions, and CI runs coverage and mutants on them (revision A's
   mutants aside). The bank reads and engine clock edges of a search are
@@ -177,10 +183,15 @@ Open:
   only to crossing nets of failing paths (10 nets). The next attempt is a
   route down the channels with repeaters placed there.
 - Flat timing on this outline (m6-flat-4, on the trim pass's build): func SS
-  setup -88.7 ps, the top's own miss, and hold met in func mode (+1.0 ps at
-  FF). Inside the slices hold passes since the slices' clock pins no longer
-  hang on a slow leaf (review row R24, m6-flat-3). The shift modes had not
-  ended at this commit.
+  setup -88.7 ps with TNS -2,268 ps, where the top's own 20 failing endpoints
+  add up to -193 ps in its sign-off, so flat timing fails on endpoints that
+  no record names. Hold is met in func mode (+1.0 ps at FF). Inside the
+  slices hold passes since the slices' clock pins no longer hang on a slow
+  leaf (review row R24, m6-flat-3). The shift modes were not run to their
+  end. `make flat-timing` now counts its failing endpoints by kind (ports,
+  inside the top, top to slice, slice to top, slice to slice, inside a slice)
+  and lists them beside its report. It has not run on a layout of the
+  present RTL, so the kinds are not known yet.
 - The slice's clock tree is still about 420 ps deep. Settings alone did not
   shorten it (runs/clock_tree_m6.rst), and the flow changes it needs (gates on
   the root's net, banks ahead, a buffer at the clock port) are not made.
@@ -258,7 +269,9 @@ run of 8 threads (`runs/ci_m6.rst`). A whole `.ci/run` on a clean clone
 passed in 21.6 minutes, with another layout run of 8 threads on the machine
 for its last 10 minutes, which is 1.6 minutes over the aim. Its function
 checks ended after 14 minutes, and the slice's and the top's placements at
-14.6 and 20.8 minutes, so the placements set the time.
+14.6 and 20.8 minutes, so the placements set the time. A run on commit
+e00ffb7, beside a slice route of 8 threads, passed in 23.4 minutes, so the
+aim is not shown to hold.
 
 CI leaves out these checks:
 - Revision A's mutants, 9.9 min alone on 6 threads. They are drawn on the
