@@ -140,7 +140,7 @@
    );
  
    // PILOT INPUT
-@@ -215,22 +219,24 @@
+@@ -218,22 +222,24 @@
    logic [SLICES-1:0][RDO_BITS-1:0] rdo_data;
  
    pcc_readout u_readout (

@@ -11,6 +11,7 @@ module pcc_pilot_input
   input  logic                              s_axis_pilot_tvalid,
   input  logic                              s_axis_pilot_tlast,
   output logic                              s_axis_pilot_tready,
+  output logic                              tready_register,   // tready ahead of its reset gate
 
   // REGISTERS
   input  logic                              enable,
@@ -45,6 +46,7 @@ module pcc_pilot_input
   // tready_q clears only at the edge that clears the deframer, so the reset also holds tready low
   // to keep that edge from taking a beat.
   assign s_axis_pilot_tready = tready_q && !reset_active;
+  assign tready_register     = tready_q;
   assign accept              = s_axis_pilot_tvalid && s_axis_pilot_tready;
 
   always_ff @(posedge clk) begin

@@ -130,6 +130,7 @@ module pcc_top
   );
 
   // PILOT INPUT
+  logic                             tready_register;
   logic                             buffer_release;
   logic                             search_start;
   logic                             vector_done;
@@ -149,6 +150,7 @@ module pcc_top
     .s_axis_pilot_tvalid(s_axis_pilot_tvalid),
     .s_axis_pilot_tlast (s_axis_pilot_tlast),
     .s_axis_pilot_tready(s_axis_pilot_tready),
+    .tready_register    (tready_register),
     .enable             (enable),
     .symbols            (symbols),
     .frame_error_clear  (frame_error_clear),
@@ -182,8 +184,9 @@ module pcc_top
   logic       search_enable;
 
   // A beat taken while tready is high opens its search one cycle later, so idle also waits for
-  // tready to fall.
-  assign search_enable = enable || s_axis_pilot_tready;
+  // tready to fall. The sequencer reads tready ahead of its reset gate, which stands at the north
+  // pins, since the reset clears idle at every edge at which the gate is closed.
+  assign search_enable = enable || tready_register;
 
   pcc_sequencer u_sequencer (
     .clk           (clk),

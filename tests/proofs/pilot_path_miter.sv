@@ -62,6 +62,7 @@ module pilot_path_miter
   logic                             idle;
 
   logic                             pilot_reset_q;
+  logic                             tready_register;
 
   always_ff @(posedge clk) begin
     rst_n_q       <= rst_n;
@@ -70,13 +71,13 @@ module pilot_path_miter
 
   pcc_pilot_input u_pilot_input (
     .clk, .rst_n(rst_n_q), .reset_active(pilot_reset_q), .s_axis_pilot_tdata, .s_axis_pilot_tvalid, .s_axis_pilot_tlast,
-    .s_axis_pilot_tready(tready), .enable, .symbols, .frame_error_clear, .frame_error, .buffer_release,
+    .s_axis_pilot_tready(tready), .tready_register, .enable, .symbols, .frame_error_clear, .frame_error, .buffer_release,
     .search_start, .vector_done, .vector_buf, .vector_first, .vector_last, .pil_valid, .pil_buf, .pil_beat,
     .pil_data
   );
 
   pcc_sequencer u_sequencer (
-    .clk, .rst_n(rst_n_q), .enable(enable || tready), .search_start, .vector_done, .vector_buf, .vector_first,
+    .clk, .rst_n(rst_n_q), .enable(enable || tready_register), .search_start, .vector_done, .vector_buf, .vector_first,
     .vector_last, .buffer_release, .ctl_start, .ctl_first, .ctl_buf, .rdo_req, .rdo_ring, .rdo_angle, .rdo_first,
     .rdo_last, .rdo_window, .result_free, .far_done, .window_start, .search_end, .idle
   );
