@@ -1364,6 +1364,50 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - n/a
      - n/a
      - n/a
+   * - m7-slice-rebuild
+     - 928d289
+     - pcc_slice
+     - the whole chain from an empty build area on a new machine, 8 threads: detailed route 0 violations (35 min), ECO pass, three held fix passes, route again from the guides (0 violations), hold pass, final and GDS; the flow's view, not sign-off (runs/m7_rebuild.rst)
+     - +27.3
+     - 0
+     - +1.1 (flow's view)
+     - n/a
+     - 0
+     - 14,625
+     - 45%
+   * - ci-e00ffb7
+     - e00ffb7
+     - all
+     - make ci on a clean clone with an empty HOME: function checks of five configurations, revision benches, placements, early sign-off, floorplan checks; passed in 23.4 min beside a slice route of 8 threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ci-9bf713b
+     - 9bf713b
+     - all
+     - make ci on a clean clone with an empty HOME: passed in 23.1 min beside the top's placement and the slice's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m7-top-place-1
+     - 9bf713b
+     - pcc_top
+     - placement of the top with the mended handshakes on the rebuilt slice's views; pilot_reset_q in the spine (runs/m7_rebuild.rst)
+     - -0.1
+     - -0.1
+     - +14.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
@@ -1395,3 +1439,5 @@ Records:
   again from the guides, the hold pass and their sign-off.
 - ``ci_m6.rst``: the time of each part of CI, the revisions' function checks and benches
   added to it beside the placements, and a clean clone's run of its goals.
+- ``m7_rebuild.rst``: the slice rebuilt from an empty build area, the ports' handshakes
+  at a reset, the grid check against the top's straps and flat timing by kind.

@@ -16,9 +16,19 @@ utilization, 127.44 x 254.88 um (from 131.76 x 263.52 um), and routes at
 guides, and one last held pass mends a hold miss of 1.3 ps. Its full
 `signoff run` reads **SIGNOFF PASS** (m6-slice-signoff-7, commit 13c3ed4, on
 the databases built at 6fe25a2): setup +16.0 ps, hold +2.6 ps, no marker in
-the router's rules or the deck, IR 0.860% and 1.022%.
+the router's rules or the deck, IR 0.860% and 1.022%. Those databases were
+lost with their machine. The slice was built again from an empty build area
+at 928d289 (m7-slice-rebuild, runs/m7_rebuild.rst), with no router violation
+and the flow's view at setup +27.3 ps and hold +1.1 ps, but not to the same
+picosecond, so the rebuild needs a sign-off of its own. That run had passed
+lock, size, structure, design, placement, lvs and equiv and was still running
+at this commit.
 
-The design as a whole is **not signed off**. The top has been built again on
+The design as a whole is **not signed off**. The top of the present RTL
+(9bf713b) has been placed on the rebuilt slice's views at setup -0.1 ps with
+ideal clocks (m7-top-place-1, runs/pcc_top_place_m7.png) and has not been
+routed. The paragraphs below are of the top before the handshake mend.
+The top has been built again on
 the new slice (554.04 x 574.56 um, against the 330,000 um2 goal) with its
 clock on a trunk of its own up the middle channel, routed with no violation
 and taken through its ECO pass, a closure pass, a trim pass and a spacing
@@ -47,8 +57,9 @@ from a report, a review row or a failing test.
 Slice figures come from the slice of this outline, built in the work tree at
 commits 8bea857 (placement to the full ECO pass), 5ee8d7d (the three held fix
 passes) and 6fe25a2 (the route again, the hold pass, final and GDS), and from
-its full `signoff run` at 13c3ed4 (m6-slice-signoff-7).
-Top figures on this outline come from its placement built in the work tree
+its full `signoff run` at 13c3ed4 (m6-slice-signoff-7). The rebuild's figures
+(m7-slice-rebuild) are given where they are named.
+Top figures on this outline, all of the RTL before the handshake mend, come from its placement built in the work tree
 at 46432c4 on the signed-off slice's views (m6-top-place-4), and from its
 tree and route built at 849c894 (m6-top-tree-2 to m6-top-route-4), its ECO
 pass at ac10bca (m6-top-eco-4), its closure pass at 1adc540
@@ -75,7 +86,7 @@ only view are estimates.
 | Slice IR drop | 2.0% | 0.860% VDD, 1.022% VSS | m6-slice-signoff-7 |
 | Top outline | at most 330,000 um2 (locked goal) | 554.04 x 574.56 um, 318,330 um2 | m6-top-grt-2 |
 | Inter-slice channels | 12 um at most | 7.56 um (7.536 and 7.584 um as placed) | floorplan check, CI |
-| Top setup WNS at SS, placed | within 5% of the period (-47 ps) | +6.6 ps, TNS 0, on the signed-off slice's views (-51.2 ps on the views of the slice's first route) | m6-top-grt-4, m6-top-grt-2 |
+| Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -0.1 ps, TNS -0.1 ps, for the present RTL on the rebuilt slice's views; +6.6 ps before the handshake mend | m7-top-place-1, m6-top-grt-4 |
 | Top global route | no overflow | 0 | m6-top-grt-5 |
 | Top setup, sign-off | 0 ps or better | -88.7 ps at SS on 20 endpoints (reset and a scan link across both slice rows, pilot inputs at -12.0 ps or better), met at TT and FF; output setup -20.1 ps on one result port (pending) | m6-top-signoff-12 |
 | Top hold, sign-off | 0 ps or better | met at every corner (+1.0 ps at FF in m6-top-signoff-11) | m6-top-signoff-12 |
@@ -134,7 +145,9 @@ Closed:
 - The slice on the 46% outline, signed off (SIGNOFF PASS, m6-slice-signoff-7)
   after its full ECO pass, three held fix passes, a route again from its
   guides (which clears the corner spacing that the held routes leave) and one
-  held pass for a last hold miss.
+  held pass for a last hold miss. The same chain, run again from an empty
+  build area (m7-slice-rebuild), ends with no router violation, and its own
+  sign-off had not ended at this commit.
 - The utilization check holds the routed slice from 45 to 47%, and every own
   check has a failure demonstration (`...-fails` targets).
 - The top's floorplan on the new slice: 7.56 um channels on a 5.4 um column
@@ -144,7 +157,18 @@ Closed:
   with a manifest and fails on any missing or unsigned input.
 
 Open:
-- The top on the 46% outline. The tree builder's register tree had left one
+- The top of the present RTL, with the handshakes mended (review row R27). It
+  is placed (m7-top-place-1, setup -0.1 ps with ideal clocks), and its tree,
+  route, ECO passes, the revisions' tops and every sign-off of a top are still
+  to run. The mend adds port paths that cross the die: the reset pin to
+  `tready` with one register (`pilot_reset_q`, placed in the spine) in two
+  half-period budgets, `rst_n_q` to `awready` in about 163 ps, and `rst_n_q` to
+  `res_valid` (runs/m7_rebuild.rst). The trim pass's pin list and the spacing
+  pass's net list (`flow/top/spacing_nets.txt`) name cells and nets of the old
+  top's build, where they ran at f5d2a1a, and must be taken again from the new
+  one. The revision A configuration's list of removed gates is of the old build
+  too.
+- The top on the 46% outline, before the handshake mend. The tree builder's register tree had left one
   branch 274 um down the middle channel with no buffer, and the held ECO
   passes on that tree ended far from sign-off (m6-top-timing-1: setup
   -912.8 ps, hold -208.1 ps). The top's `clk` now runs on a trunk of its own
