@@ -38,9 +38,34 @@ cell area (um2)             14,749                 14,625
 ==========================  =====================  =====================
 
 The slice's sign-off of the rebuild (``signoff run`` with ``--record``,
-m7-slice-signoff-1) was started at 12:45 on 2 jobs and had not ended when this
-was written. The hold pass still buffers ``dl_in[84]``, the recorded build's
-miss, which may not be the rebuild's.
+m7-slice-signoff-1, 2 jobs) fails on slew::
+
+    FAIL  electrical   7 of 13 items passed, 1619 s
+            fail slew/func/SS: 29 pins over; worst g_ring_engine[1].u_ring_engine/g_lane[2].u_phase_lane.p[14]$_DFF_P_/SE 0.3454 ns (at most 0.32)
+            fail slew/func/FF: 49 pins over; worst g_ring_engine[1].u_ring_engine/g_lane[2].u_phase_lane.p[14]$_DFF_P_/SE 0.3631 ns (at most 0.32)
+
+The flow's reports show where it came from. After the held fix passes no pin
+was over the limit (``5_5_fix`` and ``5_6_fix``), and the route again from
+the guides (``5_7_drc``) left that lane's scan-enable leaf at 363 ps at FF. The
+hold pass runs without repair, so the miss stays. The recorded build's route
+again did not raise it. The fix is a repair of the scan-enable leaves after
+the route again.
+
+The routing group finds 3 corner spacings on M3, each between a net that the
+hold pass routed again (``net7496``, ``acc_q[17]`` of ring engine 4 and
+``clknet_leaf_110_clk_regs``) and a held neighbour (``_16308_``,
+``bank_data[217]``, ``net7493``). The pass's list of nets to route again names
+the recorded build's neighbour, which is not the rebuild's.
+
+The other groups that ended pass: lock, size, structure, design, placement,
+lvs, equiv, crossings, grid, parasitics, corners, slack (36 of 36), bench,
+rtl, coverage, power, gatesim, macros, ir, exceptions, clocks, constrained and
+sdc. The DRC deck (42 of its windows done), antenna, mutants and the record
+were still running when the session's work was committed, so the run has no
+verdict and no row in ``signoff.csv``.
+
+The hold pass still buffers ``dl_in[84]``, the recorded build's miss. Hold
+passes in this sign-off, so the buffer is not needed here but does no harm.
 
 Two faults of our own interrupted the chain:
 
@@ -168,7 +193,10 @@ the reset pin (277.4, 4.0) um. Our script on it reads ``tready`` -73.0 ps,
 ``pilot_reset_q`` +0.5 ps. The placed picture is ``pcc_top_place_m7.png``
 (the flow's ``3_place.png``, scaled to 1000 pixels by ImageMagick).
 
-Its clock tree and global route were started at the end. Its route, the ECO,
+Its clock tree reads -60.1 ps (TNS -2,278 ps) at the pilot inputs' port
+registers (m7-top-tree-1), and its global route has no overflow, with setup
+-57.1 ps (TNS -313 ps) and hold not yet repaired (m7-top-grt-1), against
+-60.2 ps and -390 ps for the old top's global route (m6-top-grt-5). Its route, the ECO,
 closure, trim and spacing passes, the revisions' layouts, and every sign-off of
 a top are not done for the present RTL. The trim pass's pin list and the
 spacing pass's net list (``flow/top/spacing_nets.txt``) name cells and nets of

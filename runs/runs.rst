@@ -1408,6 +1408,39 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - n/a
      - n/a
      - n/a
+   * - m7-slice-signoff-1
+     - 9bf713b
+     - pcc_slice
+     - full sign-off of m7-slice-rebuild with --record (-j 2), cut off before the DRC deck, antenna, mutants and record ended: FAIL on slew (29 scan-enable pins over 0.32 ns at SS, worst 0.345 ns; 49 at FF, 0.363 ns) and on 3 corner spacings on M3 beside the hold pass's held route; slack 36 of 36, lvs, equiv, ir, gatesim and 18 more groups pass
+     - met
+     - 0
+     - met
+     - n/a
+     - 3 (router rules)
+     - 14,625
+     - 45%
+   * - m7-top-tree-1
+     - 9bf713b
+     - pcc_top
+     - clock tree of m7-top-place-1 on the top's own trunk; worst at the pilot inputs' port registers (in_data[74] -60.1 ps)
+     - -60.1
+     - -2,278
+     - +8.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - m7-top-grt-1
+     - 9bf713b
+     - pcc_top
+     - global route of m7-top-tree-1 (hold not yet repaired, worst at rst_n_q's input register)
+     - -57.1
+     - -313
+     - -45.9 (not repaired)
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 

@@ -20,14 +20,21 @@ the router's rules or the deck, IR 0.860% and 1.022%. Those databases were
 lost with their machine. The slice was built again from an empty build area
 at 928d289 (m7-slice-rebuild, runs/m7_rebuild.rst), with no router violation
 and the flow's view at setup +27.3 ps and hold +1.1 ps, but not to the same
-picosecond, so the rebuild needs a sign-off of its own. That run had passed
-lock, size, structure, design, placement, lvs and equiv and was still running
-at this commit.
+picosecond, so the rebuild needs a sign-off of its own. That run
+(m7-slice-signoff-1) fails on slew: 29 scan-enable pins of one phase lane
+over 0.32 ns at SS (worst 0.345 ns) and 49 at FF, which the route again from
+the guides brought back and the hold pass does not repair, and on 3 corner
+spacings on M3 beside the hold pass's held route (both pending).
+Timing (36 of 36 items, setup and hold at every corner), lvs, equiv, ir,
+clocks, gatesim, power and 16 other groups pass. The DRC deck, antenna,
+mutants and the record had not ended when this was committed.
 
 The design as a whole is **not signed off**. The top of the present RTL
 (9bf713b) has been placed on the rebuilt slice's views at setup -0.1 ps with
-ideal clocks (m7-top-place-1, runs/pcc_top_place_m7.png) and has not been
-routed. The paragraphs below are of the top before the handshake mend.
+ideal clocks (m7-top-place-1, runs/pcc_top_place_m7.png), and its tree has
+been built and routed globally with no overflow at setup -57.1 ps
+(m7-top-grt-1). It has not been routed in detail. The paragraphs below are of
+the top before the handshake mend.
 The top has been built again on
 the new slice (554.04 x 574.56 um, against the 330,000 um2 goal) with its
 clock on a trunk of its own up the middle channel, routed with no violation
@@ -104,7 +111,7 @@ only view are estimates.
 | Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the m6-top-close-2 top, 122,069 flops; scan inputs reach only selected SI pins (`make scan-inputs-check`) | `make scan-check`, m6-top-checks-3 |
 | Reset, four-state | no control output unknown after reset | passes on the routed slice and the m6-top-close-2 top | `make reset-check-routed`, m6-top-checks-3 |
 | Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on m6-slice-signoff-7 and m6-top-signoff-10 | `make targets-check`, m6-top-checks-3 |
-| Full sign-off | SIGNOFF PASS | slice PASS on this outline; top not signed off (see below) | m6-slice-signoff-7 |
+| Full sign-off | SIGNOFF PASS | slice PASS on this outline's recorded build, FAIL on slew for its rebuild; top not signed off (see below) | m6-slice-signoff-7, m7-slice-signoff-1 |
 
 ### Size
 
@@ -145,9 +152,7 @@ Closed:
 - The slice on the 46% outline, signed off (SIGNOFF PASS, m6-slice-signoff-7)
   after its full ECO pass, three held fix passes, a route again from its
   guides (which clears the corner spacing that the held routes leave) and one
-  held pass for a last hold miss. The same chain, run again from an empty
-  build area (m7-slice-rebuild), ends with no router violation, and its own
-  sign-off had not ended at this commit.
+  held pass for a last hold miss.
 - The utilization check holds the routed slice from 45 to 47%, and every own
   check has a failure demonstration (`...-fails` targets).
 - The top's floorplan on the new slice: 7.56 um channels on a 5.4 um column
@@ -157,10 +162,16 @@ Closed:
   with a manifest and fails on any missing or unsigned input.
 
 Open:
+- The slice that `make` builds today. The signed-off chain, run again from an
+  empty build area (m7-slice-rebuild), ends with no router violation but fails
+  its own sign-off on scan-enable slew (m7-slice-signoff-1, pending). A repair
+  of the scan-enable leaves after the route again from the guides is to
+  follow.
 - The top of the present RTL, with the handshakes mended (review row R27). It
-  is placed (m7-top-place-1, setup -0.1 ps with ideal clocks), and its tree,
-  route, ECO passes, the revisions' tops and every sign-off of a top are still
-  to run. The mend adds port paths that cross the die: the reset pin to
+  is placed (m7-top-place-1, setup -0.1 ps with ideal clocks) and routed
+  globally (m7-top-grt-1), and its detailed route, ECO passes, the revisions'
+  tops and every sign-off of a top are still to run. The mend adds port paths
+  that cross the die: the reset pin to
   `tready` with one register (`pilot_reset_q`, placed in the spine) in two
   half-period budgets, `rst_n_q` to `awready` in about 163 ps, and `rst_n_q` to
   `res_valid` (runs/m7_rebuild.rst). The trim pass's pin list and the spacing
