@@ -77,9 +77,13 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/common/droute.tcl $(TOP_ST
 # signal wire is then removed and the top is routed again from its guides. The held route of earlier
 # passes left 475 corner-spacing markers beside its special shapes, and the stage that routed the top
 # again after it doubled the time.
+# awready and wready are gated by rst_n_q, a clk register, so that path has half a clk period less the
+# 750 ps budget, 163 ps with the uncertainty. At global route it read -57.1 ps at SS behind the reset
+# register's SDFHx1 (92 ps from its clock to QN); an SDFHx4 there read 23 ps better.
+TOP_RESIZE = rst_n_q$$_DFF_P_=SDFHx4_ASAP7_75t_R
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/common/eco.tcl flow/common/port_skew.tcl $(TOP_STAGE)
 	STAGE_INPUT=5_2_route.odb ECO_STAGE=5_3_eco ECO_SDC=constraints/pcc_top.func.sdc ECO_CLOCK_SPAN=120 \
-	  $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_3_eco.log flow/common/eco.tcl
+	  ECO_RESIZE='$(TOP_RESIZE)' $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_3_eco.log flow/common/eco.tcl
 
 # The shift-mode pass stays out of the chain: 'make $(TOP_DIR)/5_4_eco_shift.odb' runs a full pass.
 $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_DIR)/5_3_eco.odb flow/common/eco.tcl constraints/pcc_top.shift.sdc $(TOP_STAGE)
@@ -98,9 +102,13 @@ $(TOP_DIR)/5_4_close.odb: $(TOP_DIR)/5_3_eco.odb flow/top/close.tcl flow/common/
 # Routed again from the guides instead (m6-top-trim-2), the top read 45 ps less setup on the reset's
 # path across both rows, since a few nets across the slices took longer routes.
 TOP_DELAY_PINS = u_registers.idle_seen$$$$_SDFF_PN0_/D
+# The trim pass also takes the reset register's clock from higher up the south tap's tree, as far as
+# the port register window and the slack of its other paths allow, for its path to awready.
+TOP_EARLY_REGISTERS = rst_n_q$$$$_DFF_P_
 $(eval $(call held_eco,$(TOP_DIR),5_5_trim,5_4_close,constraints/pcc_top.func.sdc,\
   $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_CLOCK_SLEW=60 ECO_CLOCK_REACH=30 ECO_DELAY_PINS='$(TOP_DELAY_PINS)' \
-  ECO_DELAY_CELL=BUFx2_ASAP7_75t_R,$(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
+  ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_EARLY_REGISTERS='$(TOP_EARLY_REGISTERS)',$(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,\
+  $(TOP_SETTINGS)))
 
 # The held route does not check corner spacing against the wires that it holds, and the trim pass left
 # 20 such pairs (m6-top-signoff-11). The held net of each pair is routed again beside the trim pass's

@@ -36,6 +36,24 @@ global_route -start_incremental
 # ahead of the repairs, which then see the new clock.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
+# NAMED CELL SIZES
+# Repair sizes combinational cells only, and a register that starts a half-period path to an output
+# port keeps the weakest drive of its synthesis. ECO_RESIZE names instance=master pairs (unescaped
+# instance names), swapped ahead of the repairs.
+if {[info exists ::env(ECO_RESIZE)]} {
+  foreach pair [regexp -all -inline {\S+} $::env(ECO_RESIZE)] {
+    set split_at [string last = $pair]
+    set name [string range $pair 0 [expr {$split_at - 1}]]
+    set master [string range $pair [expr {$split_at + 1}] end]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name to resize" }
+    if {[[ord::get_db] findMaster $master] eq "NULL"} { error "eco: no master $master" }
+    puts "eco: $name from [[$inst getMaster] getName] to $master"
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $master
+  }
+  legalize
+}
+
 # LONG CLOCK BRANCHES
 # The top's tree builder left a branch from the spine to the south strip, 274 um down the middle channel,
 # with no buffer (593 ps to its leaf). Each clock net whose pins span more than ECO_CLOCK_SPAN um up the
@@ -95,6 +113,11 @@ if {$repair} {
   set setup_options [expr {[info exists eco_setup_options] ? $eco_setup_options : {}}]
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffer_removal \
     {*}$setup_options
+  legalize
+} elseif {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  # A pass that repairs nothing else may still repair slew (ECO_SLEW_MARGIN, percent): a route again
+  # from the guides can lengthen the wires of a long scan-enable net past the limit.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   legalize
 }
 
@@ -168,6 +191,65 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
       [[$iterm getInst] getName] $slew $from $to $gap]
   }
   puts "eco: [llength $moves] clock pins moved to nearer leaves"
+}
+
+# EARLY REGISTERS
+# A register that starts a half-period path to an output port and stands late in the port window can
+# take its clock from higher up its own tree (ECO_EARLY_REGISTERS, unescaped names). Its clock pin
+# moves up the tree, a net at a time, as far as at every loaded corner its clock stays at least
+# eco_port_skew_window less eco_port_skew_margin after the mean, the hold slack of its paths keeps
+# the margin and the setup slack of its own input does too.
+if {[info exists ::env(ECO_EARLY_REGISTERS)]} {
+  lassign [::clock_arrival::measure $eco_port_skew_clock] - - means
+  if {![dict size $means]} { error "eco: no mean arrival of $eco_port_skew_clock" }
+  proc clock_of_pin {pin} {
+    global eco_port_skew_clock
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found $eco_port_skew_clock]} { error "eco: $eco_port_skew_clock does not reach [get_full_name $pin]" }
+    return [dict get $found $eco_port_skew_clock]
+  }
+  foreach name [regexp -all -inline {\S+} $::env(ECO_EARLY_REGISTERS)] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no register $name to clock early" }
+    set clock_pin [$inst findITerm CLK]
+    set now [clock_of_pin [pin_of $clock_pin]]
+    set hold_slack ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set slack [get_property [pin_of $iterm] slack_min]
+      if {[string is double -strict $slack] && ($hold_slack eq "" || $slack < $hold_slack)} { set hold_slack $slack }
+    }
+    set setup_slack [get_property [pin_of [$inst findITerm D]] slack_max]
+    if {$hold_slack eq "" || ![string is double -strict $setup_slack]} { error "eco: no timed path from or to $name" }
+    set net [$clock_pin getNet]
+    set chosen ""
+    for {set level 0} {$level < 32} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+      set up [[[$driver getInst] findITerm A] getNet]
+      set then [clock_of_pin [pin_of [[$driver getInst] findITerm A]]]
+      set fits 1
+      set shift 0.0
+      dict for {corner time} $now {
+        set early [expr {([dict get $means $corner] - [dict get $then $corner]) * 1e12}]
+        set shift [expr {max($shift, ($time - [dict get $then $corner]) * 1e12)}]
+        if {$early > $eco_port_skew_window - $eco_port_skew_margin} { set fits 0 }
+      }
+      if {$shift > $hold_slack - $eco_port_skew_margin || $shift > $setup_slack - $eco_port_skew_margin} { set fits 0 }
+      if {!$fits} break
+      set chosen [list $up $shift]
+      set net $up
+    }
+    if {$chosen eq ""} {
+      puts "eco: $name keeps its clock net [[$clock_pin getNet] getName]"
+      continue
+    }
+    lassign $chosen up shift
+    puts [format "eco: clock pin of %s moves from %s to %s, up to %.1f ps earlier (hold slack %.1f ps, input setup slack %.1f ps)" \
+      $name [[$clock_pin getNet] getName] [$up getName] $shift $hold_slack $setup_slack]
+    $clock_pin disconnect
+    $clock_pin connect $up
+  }
 }
 
 # DELAY AT NAMED PINS

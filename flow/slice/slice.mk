@@ -114,13 +114,22 @@ $(SLICE_DIR)/5_7_drc.odb: $(SLICE_DIR)/5_6_fix.odb flow/common/drc_repair.tcl $(
 	STAGE_INPUT=5_6_fix.odb ECO_STAGE=5_7_drc $(SLICE_ENV) $(OPENROAD) \
 	  -log $(SLICE_DIR)/logs/5_7_drc.log flow/common/drc_repair.tcl
 
-# The route again read one hold miss at sign-off (dl_in[84] into its bus register, -1.3 ps at FF), and
-# it gets one buffer at the register, routed beside every other wire. That route left one corner
-# spacing at sign-off (m6-slice-signoff-5), against a net that is then routed again with it.
+# The hold pass after the route again puts one buffer ahead of a bus register (dl_in[84] read -1.3 ps
+# of hold at FF there in one route), and repairs slew alone: the route again lengthened the wires of
+# two long scan-enable nets, whose 49 pins then read up to 363 ps against the limit of 320, and with a
+# margin of 10% six such nets are split. Its changed nets are routed beside every other wire, and the
+# held neighbours against which that route left corner spacing at sign-off are routed again with them
+# (the first line from m7-slice-signoff-1, the next ones from m8-slice-signoff-1, the last one from
+# m8-slice-check-2).
 SLICE_DELAY_PINS = u_bus_stage.dl_out[84]$$$$_DFF_P_/D
-SLICE_REROUTE_NETS = g_ring_engine[4].u_ring_engine/_3324_
+SLICE_REROUTE_NETS = _16308_ bank_data[217] net7493 \
+  _00509_ _03703_ seed_q[152] _03761_ _26670_ clknet_leaf_108_clk_regs g_ring_engine[4].u_ring_engine/acc_i[8] \
+  clknet_leaf_49_u_seed_unit.stepper_clk engine_clock_enable g_ring_engine[0].u_ring_engine/_2360_ \
+  g_ring_engine[1].u_ring_engine/_2811_ g_ring_engine[2].u_ring_engine/acc_q[6] g_ring_engine[4].u_ring_engine/_4127_ \
+  seed_d[215] net9826 \
+  _00498_ _32430_ _03762_ _04745_
 $(eval $(call held_eco,$(SLICE_DIR),5_8_hold,5_7_drc,constraints/pcc_slice.func.sdc,\
-  $(SLICE_ENV) ECO_REPAIR=0 ECO_DELAY_PINS='$(SLICE_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
+  $(SLICE_ENV) ECO_REPAIR=0 ECO_SLEW_MARGIN=10 ECO_DELAY_PINS='$(SLICE_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
   ECO_REROUTE_NETS='$(SLICE_REROUTE_NETS)',\
   $(SLICE_STAGE),,$(SLICE_SETTINGS)))
 
