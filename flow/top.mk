@@ -96,29 +96,36 @@ $(TOP_DIR)/5_4_close.odb: $(TOP_DIR)/5_3_eco.odb flow/top/close.tcl flow/common/
 	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_close ECO_SDC=constraints/pcc_top.func.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
 	  -log $(TOP_DIR)/logs/5_4_close.log flow/top/close.tcl
 
-# The closure pass left clock pins 50 to 150 um from their leaf buffers and one hold miss at the
-# register interface. The trim pass moves those clock pins to nearer leaves of their tap and puts one
-# buffer ahead of the interface's idle flag, and routes the changed nets beside every other wire.
-# Routed again from the guides instead (m6-top-trim-2), the top read 45 ps less setup on the reset's
-# path across both rows, since a few nets across the slices took longer routes.
-TOP_DELAY_PINS = u_registers.idle_seen$$$$_SDFF_PN0_/D
-# The trim pass also takes the reset register's clock from higher up the south tap's tree, as far as
-# the port register window and the slack of its other paths allow, for its path to awready.
+# The trim pass routes its changed nets beside every other wire (routed again from the guides, the
+# top of the RTL before the handshake mend lost 45 ps of setup on the reset's path across both rows,
+# m6-top-trim-2). It
+# - moves register clock pins that stand far from their leaf buffer, with a slow edge, to nearer leaves
+#   of their tap;
+# - delays axil_clk by one stage of its delay chain: the mean of its registers, from which the output
+#   budget of awready counts, stood after the clk register that gates it (the ECO pass read -38.9 ps
+#   there, m8-top-eco-1), and the clk and axil_clk paths between registers kept over 100 ps of setup;
+# - takes the reset register's clock from higher up the south tap's tree, as far as the port register
+#   window and the slack of its other paths allow;
+# - repairs hold after those edits: the ECO pass's repeaters on two long axil_clk branches left two
+#   write-data registers clocked late against their inputs (-57.4 ps).
+TOP_DELAY_CLOCK_NETS = axil_clk_delayed_17
 TOP_EARLY_REGISTERS = rst_n_q$$$$_DFF_P_
 $(eval $(call held_eco,$(TOP_DIR),5_5_trim,5_4_close,constraints/pcc_top.func.sdc,\
-  $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_CLOCK_SLEW=60 ECO_CLOCK_REACH=30 ECO_DELAY_PINS='$(TOP_DELAY_PINS)' \
-  ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_EARLY_REGISTERS='$(TOP_EARLY_REGISTERS)',$(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,\
+  $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_CLOCK_SLEW=60 ECO_CLOCK_REACH=30 ECO_DELAY_CLOCK_NETS='$(TOP_DELAY_CLOCK_NETS)' \
+  ECO_EARLY_REGISTERS='$(TOP_EARLY_REGISTERS)' ECO_HOLD_REPAIR=1,$(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,\
   $(TOP_SETTINGS)))
 
-# The held route does not check corner spacing against the wires that it holds, and the trim pass left
-# 20 such pairs (m6-top-signoff-11). The held net of each pair is routed again beside the trim pass's
-# wires (TOP_SPACING_NETS, one net a line).
+# The held route does not check corner spacing against the wires that it holds. A spacing pass routes
+# the held net of each pair that sign-off finds again beside the trim pass's wires (TOP_SPACING_NETS,
+# one net a line). The list in flow/top/spacing_nets.txt names nets of the top before the handshake
+# mend, where it ran at commit f5d2a1a; the present top's trim pass has no sign-off yet, so the final
+# stage reads the trim pass.
 TOP_SPACING_NETS ?= flow/top/spacing_nets.txt
 $(eval $(call held_eco,$(TOP_DIR),5_6_spacing,5_5_trim,constraints/pcc_top.func.sdc,\
   $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_REROUTE_NETS='$$(shell cat $(TOP_SPACING_NETS))',\
   $(TOP_STAGE) $(TOP_SPACING_NETS),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
 
-TOP_FINAL_INPUT ?= 5_6_spacing
+TOP_FINAL_INPUT ?= 5_5_trim
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
 	STAGE_INPUT=$(TOP_FINAL_INPUT).odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
 

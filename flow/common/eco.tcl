@@ -193,6 +193,17 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   puts "eco: [llength $moves] clock pins moved to nearer leaves"
 }
 
+# DELAYED CLOCK NETS
+# Each net named in ECO_DELAY_CLOCK_NETS gets one buffer of its driver's cell between its driver and all
+# its sinks (delay_leaves of port_skew.tcl). On a clock's delay chain this moves all its registers,
+# and the port budgets that count from their mean, by one stage.
+if {[info exists ::env(ECO_DELAY_CLOCK_NETS)]} {
+  source flow/common/port_skew.tcl
+  set names [regexp -all -inline {\S+} $::env(ECO_DELAY_CLOCK_NETS)]
+  if {[delay_leaves $names] != [llength $names]} { error "eco: not every clock net in ECO_DELAY_CLOCK_NETS was delayed" }
+  legalize
+}
+
 # EARLY REGISTERS
 # A register that starts a half-period path to an output port and stands late in the port window can
 # take its clock from higher up its own tree (ECO_EARLY_REGISTERS, unescaped names). Its clock pin
@@ -250,6 +261,15 @@ if {[info exists ::env(ECO_EARLY_REGISTERS)]} {
     $clock_pin disconnect
     $clock_pin connect $up
   }
+}
+
+# HOLD ALONE
+# A pass that repairs nothing else may still repair hold after its clock edits (ECO_HOLD_REPAIR=1),
+# on the input stage's extracted wires.
+if {!$repair && [info exists ::env(ECO_HOLD_REPAIR)] && $::env(ECO_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
+    -max_buffer_percent $max_hold_buffer_percent
+  legalize
 }
 
 # DELAY AT NAMED PINS
