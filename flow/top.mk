@@ -107,12 +107,15 @@ $(TOP_DIR)/5_4_close.odb: $(TOP_DIR)/5_3_eco.odb flow/top/close.tcl flow/common/
 # - takes the reset register's clock from higher up the south tap's tree, as far as the port register
 #   window and the slack of its other paths allow;
 # - repairs hold after those edits: the ECO pass's repeaters on two long axil_clk branches left two
-#   write-data registers clocked late against their inputs (-57.4 ps).
+#   write-data registers clocked late against their inputs (-57.4 ps);
+# - routes again the nets that the closure pass's route left in violation (2 shorts on M6 against a
+#   slice's edge in m8-top-close-1).
 TOP_DELAY_CLOCK_NETS = axil_clk_delayed_17
 TOP_EARLY_REGISTERS = rst_n_q$$$$_DFF_P_
 $(eval $(call held_eco,$(TOP_DIR),5_5_trim,5_4_close,constraints/pcc_top.func.sdc,\
   $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_CLOCK_SLEW=60 ECO_CLOCK_REACH=30 ECO_DELAY_CLOCK_NETS='$(TOP_DELAY_CLOCK_NETS)' \
-  ECO_EARLY_REGISTERS='$(TOP_EARLY_REGISTERS)' ECO_HOLD_REPAIR=1,$(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,\
+  ECO_EARLY_REGISTERS='$(TOP_EARLY_REGISTERS)' ECO_HOLD_REPAIR=1 ECO_DRC_REPORT=$(TOP_DIR)/reports/5_4_close_drc.rpt,\
+  $(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,\
   $(TOP_SETTINGS)))
 
 # The held route does not check corner spacing against the wires that it holds. A spacing pass routes
