@@ -1441,6 +1441,127 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - n/a
      - n/a
      - n/a
+   * - m8-slice-hold-1
+     - 827f476 (its first line of neighbours)
+     - pcc_slice
+     - the hold pass again on m7-slice-rebuild's route from the guides, now with slew repair at a 10% margin (5 buffers in 6 scan-enable nets) and the neighbours of m7-slice-signoff-1 routed again; flow's view (runs/m8_layout.rst)
+     - +27.3
+     - 0
+     - +1.1 (flow's view)
+     - n/a
+     - 0
+     - n/a
+     - 45%
+   * - m8-slice-signoff-1
+     - 827f476
+     - pcc_slice
+     - full sign-off of m8-slice-hold-1 with --record (-j 2, 74 min): FAIL; no slew over the limit (the pending row reported stale), slack 36 of 36 (+27.3 ps, hold +4.7 ps), 25 groups pass; 15 corner spacings on M3 beside the held route, one of them the deck's only judged marker (M3.S.6)
+     - +27.3
+     - 0
+     - +4.7
+     - n/a
+     - 15 corner spacings, 1 deck marker
+     - n/a
+     - n/a
+   * - m8-slice-hold-2
+     - 827f476
+     - pcc_slice
+     - the hold pass with the 15 held neighbours of m8-slice-signoff-1 routed again with it (its reports were replaced by m8-slice-hold-3's)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 45%
+   * - m8-slice-check-2
+     - 827f476
+     - pcc_slice
+     - sign-off's routing, electrical and drc groups on m8-slice-hold-2 (the deck stopped before its end): slew met, 4 corner spacings on M3, each against a new held neighbour
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4 corner spacings
+     - n/a
+     - n/a
+   * - m8-slice-hold-3
+     - 827f476
+     - pcc_slice
+     - the hold pass with those 4 neighbours added; final and GDS, views of each corner in a session of its own
+     - +27.2
+     - 0
+     - +1.2 (flow's view)
+     - n/a
+     - 0
+     - 14,627
+     - 45%
+   * - m8-slice-signoff-2
+     - 827f476
+     - pcc_slice
+     - full sign-off of m8-slice-hold-3 with --record (-j 2, 81 min), the slice's slew and routing rows taken out of pending: SIGNOFF PASS, 28 groups; slew worst 0.313 ns at FF, port skew 20.8 ps, clock slew 59.7 ps, no routing marker, DRC deck passes, IR 0.860% and 1.022%, mutants 93.3% and 85.0%
+     - +27.2
+     - 0
+     - +4.4
+     - n/a
+     - 0
+     - 12,264 (sign-off's cell area)
+     - 45%
+   * - m8-top-route-1
+     - 5fb095e
+     - pcc_top
+     - detailed route of m7-top-grt-1, 8 threads, 1 h 23 min, peak 18.4 GB
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 violation (routed again by the ECO pass)
+     - n/a
+     - n/a
+   * - m8-top-eco-1
+     - 827f476
+     - pcc_top
+     - ECO pass on m8-top-route-1: rst_n_q to SDFHx4, repeaters on two axil_clk branches, 110 slew nets, 1,507 hold buffers, 194 resized cells, every signal net routed again from its guides (0 violations, 1 h 20 min, peak 21.7 GB); flow's view on its extracted wires, only awready and wready miss setup
+     - -38.9
+     - -76.8
+     - -57.4 (write_data[22])
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - m8-top-close-1
+     - 827f476
+     - pcc_top
+     - closure pass on m8-top-eco-1: 1 stage off the south tap, 10 clock leaves split, the slices' tree of 7 BUFx12f, 5 hold buffers out, 2 nets with the wide M7 rule, routed from the guides (2 shorts on M6 at a slice's edge, 1 h 47 min, peak 20.4 GB); flow's view
+     - -10.8
+     - -38.5
+     - -55.6 (write_data[22])
+     - n/a
+     - 2 shorts
+     - n/a
+     - n/a
+   * - m8-top-trim-1
+     - ba31c91
+     - pcc_top
+     - trim pass on m8-top-close-1 (33 clock pins to nearer leaves, axil_clk one stage later, rst_n_q kept, 22 hold buffers, the shorted net routed again; 66 nets beside held wires, 0 violations), final and GDS; flow's view: awready +33.9 ps, 4 readout endpoints miss by clock skew, 320 slew pins on crossing nets; no sign-off
+     - -11.3
+     - -33.7
+     - -8.4 (in_data[68])
+     - n/a
+     - 0 (held route, not checked by sign-off)
+     - 265,302 with the slices
+     - 84%
+   * - ci-ba31c91
+     - ba31c91
+     - all
+     - make ci on a clean clone with an empty HOME: passed in 23.2 min beside the top's trim pass and final stage and the slice's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 
@@ -1474,3 +1595,5 @@ Records:
   added to it beside the placements, and a clean clone's run of its goals.
 - ``m7_rebuild.rst``: the slice rebuilt from an empty build area, the ports' handshakes
   at a reset, the grid check against the top's straps and flat timing by kind.
+- ``m8_layout.rst``: the slice's slew repair and held neighbours after the route again, and the
+  top of the mended RTL through its route, ECO, closure and trim passes.
