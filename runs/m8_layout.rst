@@ -188,6 +188,13 @@ to put those capture registers back on a leaf near their launch registers'
 arrival, and to take the two pilot inputs' hold misses.
 
 Sign-off has not run on this top; the held route's corner spacing, the DRC
-deck, LVS, IR and port skew are not known for it.
+deck, LVS, IR and port skew are not known for it. The project's own checks
+ran on it and on the signed-off slice (m8-checks-1): scan shift passes
+through all 8 chains of the top and the 4 of each slice (122,071 flops), the
+scan inputs reach only SI pins enabled by ``scan_en``, and the four-state
+reset check reads::
+
+    after reset: tready 0 res_valid 0 awready 0 wready 0 bvalid 0 arready 0 rvalid 0
+    reset check: PASS
 
 

@@ -1562,6 +1562,17 @@ bank macro has only a typical view, so slack on its pins is an estimate.
      - n/a
      - n/a
      - n/a
+   * - m8-checks-1
+     - 07977c9
+     - both
+     - the project's own checks on the signed-off slice (m8-slice-hold-3) and the present top (m8-top-trim-1), make scan-check, scan-inputs-check and reset-check-routed: scan shift passes through every chain at both levels (122,071 flops), the scan inputs reach only SI pins enabled by scan_en, and after reset tready, res_valid, awready, wready, bvalid, arready and rvalid are 0 (PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records:
 

@@ -35,9 +35,9 @@ database reads setup -11.3 ps at SS on 4 readout registers whose capture
 clock the closure and trim passes made early, hold -8.4 ps on two pilot
 inputs, `awready` and `wready` met (+33.9 ps), and 320 pins over the slew
 limit on nets across the slice rows. It has **not been signed off**: no `signoff
-run` of the top and none of the own layout checks (scan shift, scan inputs,
-four-state reset, flat timing, targets) have run on it, and revisions A and B
-have not been laid out on it. The top's sign-off figures of earlier records
+run` of the top, no flat timing and no targets check have run on it, and
+revisions A and B have not been laid out on it. The own scan shift, scan
+input and four-state reset checks pass on it and on the slice (m8-checks-1). The top's sign-off figures of earlier records
 are of the layout before the mend (f5d2a1a) and do not describe the design.
 
 The design as a whole is **not signed off**.
@@ -87,8 +87,8 @@ only view are estimates.
 | Top power (TT, workload) | not specified | not run on the present top (773.7 mW, estimate, before the mend) | m6-top-signoff-10 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
 | Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench), top 90% and 85%, and the same on revision B's slice and top; the base's survivors caught by the activity check or proved equivalent | `signoff run --only mutants` in CI (revision A's in `make signoff`); `make activity-check` and `make mutant-proofs` in `make signoff` |
-| Scan shift through every chain | every flop on a chain, shifts through | not run on the present top; passed at both levels on the recorded slice and the top before the mend (m6-top-close-2), 122,069 flops, with scan inputs reaching only selected SI pins (`make scan-inputs-check`) | `make scan-check`, m6-top-checks-3 |
-| Reset, four-state | no control output unknown after reset | not run on the present top's layout; passed on the recorded slice and the top before the mend (m6-top-close-2) | `make reset-check-routed`, m6-top-checks-3 |
+| Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the present top, 122,071 flops; scan inputs reach only SI pins enabled by `scan_en` (`make scan-inputs-check`) | `make scan-check`, m8-checks-1 |
+| Reset, four-state | no control output unknown after reset | passes on the signed-off slice and the present top's final netlist | `make reset-check-routed`, m8-checks-1 |
 | Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | not run on the present layouts; 7 of 7 passed on m6-slice-signoff-7 and m6-top-signoff-10 | `make targets-check`, m6-top-checks-3 |
 | Full sign-off | SIGNOFF PASS | slice PASS; top not signed off (not run on the present top) | m8-slice-signoff-2 |
 
