@@ -118,17 +118,36 @@ $(eval $(call held_eco,$(TOP_DIR),5_5_trim,5_4_close,constraints/pcc_top.func.sd
   $(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,\
   $(TOP_SETTINGS)))
 
+# The skew pass reads the trim pass's routed wires. In the flow's report of the trim pass's final
+# database (m8-top-trim-1) four readout registers missed setup at SS by up to 11.3 ps: their leaves,
+# split off by the closure pass or left by the trim pass's pin moves, clocked them about 35 ps before
+# the leaf of their launch registers. Each of those three leaves gets one buffer of its driver's cell
+# ahead of its sinks (ECO_DELAY_CLOCK_NETS); the registers on them keep at least 59 ps of setup on
+# their own outputs and 82 ps of hold on their inputs in that report. The trim pass's hold repair ran
+# with estimated wires on the nets of its clock pin moves, and its route left six pilot-input
+# registers short of hold at FF by up to 8.4 ps; hold is repaired here on the trim pass's extracted
+# wires (ECO_HOLD_REPAIR). Its hold buffers on s_axis_pilot_tvalid, which also reaches tready_q,
+# left that register 3.7 ps short of setup at SS on the routed pass (m8-top-skew-1), so two gates
+# of that path take faster cells ahead of the repair (ECO_RESIZE): +6.6 ps there, hold +0.7 ps at FF,
+# on that pass's extracted wires.
+TOP_SKEW_CLOCK_NETS = close_leaf_2_net close_leaf_3_net clknet_leaf_13_clk_tap_spine_out
+TOP_SKEW_RESIZE = _30935_=AND5x2_ASAP7_75t_SL _30934_=NOR2x1_ASAP7_75t_SL
+$(eval $(call held_eco,$(TOP_DIR),5_6_skew,5_5_trim,constraints/pcc_top.func.sdc,\
+  $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_DELAY_CLOCK_NETS='$(TOP_SKEW_CLOCK_NETS)' ECO_RESIZE='$(TOP_SKEW_RESIZE)' \
+  ECO_HOLD_REPAIR=1,\
+  $(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
+
 # The held route does not check corner spacing against the wires that it holds. A spacing pass routes
-# the held net of each pair that sign-off finds again beside the trim pass's wires (TOP_SPACING_NETS,
+# the held net of each pair that sign-off finds again beside the skew pass's wires (TOP_SPACING_NETS,
 # one net a line). The list in flow/top/spacing_nets.txt names nets of the top before the handshake
-# mend, where it ran at commit f5d2a1a; the present top's trim pass has no sign-off yet, so the final
-# stage reads the trim pass.
+# mend, where it ran at commit f5d2a1a; the present top's skew pass has no sign-off yet, so the final
+# stage reads the skew pass.
 TOP_SPACING_NETS ?= flow/top/spacing_nets.txt
-$(eval $(call held_eco,$(TOP_DIR),5_6_spacing,5_5_trim,constraints/pcc_top.func.sdc,\
+$(eval $(call held_eco,$(TOP_DIR),5_7_spacing,5_6_skew,constraints/pcc_top.func.sdc,\
   $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_REROUTE_NETS='$$(shell cat $(TOP_SPACING_NETS))',\
   $(TOP_STAGE) $(TOP_SPACING_NETS),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
 
-TOP_FINAL_INPUT ?= 5_5_trim
+TOP_FINAL_INPUT ?= 5_6_skew
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
 	STAGE_INPUT=$(TOP_FINAL_INPUT).odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
 

@@ -72,11 +72,16 @@ proc delay_leaves {leaves} {
     if {$driver eq "NULL"} { error "port skew: net $name has no driver" }
     set master [[$driver getInst] getMaster]
     set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set buffer [odb::dbInst_create $block $master "port_skew_buf_$count"]
+    # A later pass numbers its buffers on from those of earlier passes.
+    set index $count
+    while {[$block findInst "port_skew_buf_$index"] ne "NULL" || [$block findNet "port_skew_net_$index"] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master "port_skew_buf_$index"]
     lassign [[$driver getInst] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block "port_skew_net_$count"]
+    set leaf [odb::dbNet_create $block "port_skew_net_$index"]
     $leaf setSigType CLOCK
     foreach iterm $sinks {
       $iterm disconnect
