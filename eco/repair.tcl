@@ -1,7 +1,5 @@
 source flow/common/load_stage.tcl
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 set stage $::env(ECO_STAGE)
 set block [ord::get_db_block]
 
@@ -13,7 +11,8 @@ set block [ord::get_db_block]
 # with no wire at all, and repair saw the ring 1 overflow path met at -44 ps.
 set spef $out/[file rootname $::env(STAGE_INPUT)].spef
 estimate_parasitics -placement
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+read_corner_spef $spef
+read_stage_sdc $::env(ECO_SDC)
 timing_report $reports/${stage}_before.txt
 
 # CELLS OF THE START

@@ -1,7 +1,6 @@
 source flow/common/load_stage.tcl
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+read_stage_sdc $::env(ECO_SDC)
 set stage $::env(ECO_STAGE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

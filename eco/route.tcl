@@ -1,7 +1,5 @@
 source flow/common/load_stage.tcl
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 set stage $::env(ECO_STAGE)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -109,4 +107,5 @@ write_db $out/$stage.odb
 
 # REPORTS
 extract_corners $out/${stage}.spef
+read_stage_sdc $::env(ECO_SDC)
 timing_report $reports/${stage}_timing.txt

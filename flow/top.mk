@@ -92,7 +92,7 @@ $(TOP_DIR)/5_4_eco_shift.odb: $(TOP_DIR)/5_3_eco.odb flow/common/eco.tcl constra
 
 # The closure pass (close.tcl) takes the routed top from the ECO pass: the south tap's chain, wide
 # clock leaves, surplus hold buffers and the wide M7 rule on crossing nets that miss the slew limit.
-$(TOP_DIR)/5_4_close.odb: $(TOP_DIR)/5_3_eco.odb flow/top/close.tcl flow/common/port_skew.tcl $(TOP_STAGE)
+$(TOP_DIR)/5_4_close.odb: $(TOP_DIR)/5_3_eco.odb flow/top/close.tcl flow/common/port_skew.tcl flow/common/hold_trim.tcl $(TOP_STAGE)
 	STAGE_INPUT=5_3_eco.odb ECO_STAGE=5_4_close ECO_SDC=constraints/pcc_top.func.sdc $(TOP_STAGE_ENV) $(OPENROAD) \
 	  -log $(TOP_DIR)/logs/5_4_close.log flow/top/close.tcl
 
@@ -118,33 +118,43 @@ $(eval $(call held_eco,$(TOP_DIR),5_5_trim,5_4_close,constraints/pcc_top.func.sd
   $(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,\
   $(TOP_SETTINGS)))
 
-# The skew pass reads the trim pass's routed wires. In the flow's report of the trim pass's final
-# database (m8-top-trim-1) four readout registers missed setup at SS by up to 11.3 ps: their leaves,
-# split off by the closure pass or left by the trim pass's pin moves, clocked them about 35 ps before
-# the leaf of their launch registers. Each of those three leaves gets one buffer of its driver's cell
-# ahead of its sinks (ECO_DELAY_CLOCK_NETS); the registers on them keep at least 59 ps of setup on
-# their own outputs and 82 ps of hold on their inputs in that report. The trim pass's hold repair ran
-# with estimated wires on the nets of its clock pin moves, and its route left six pilot-input
-# registers short of hold at FF by up to 8.4 ps; hold is repaired here on the trim pass's extracted
-# wires (ECO_HOLD_REPAIR). Its hold buffers on s_axis_pilot_tvalid, which also reaches tready_q,
-# left that register 3.7 ps short of setup at SS on the routed pass (m8-top-skew-1), so two gates
-# of that path take faster cells ahead of the repair (ECO_RESIZE): +6.6 ps there, hold +0.7 ps at FF,
-# on that pass's extracted wires.
-TOP_SKEW_CLOCK_NETS = close_leaf_2_net close_leaf_3_net clknet_leaf_13_clk_tap_spine_out
+# The skew pass reads the trim pass's routed wires.
+# - In the flow's report of the trim pass's final database (m8-top-trim-1) four readout registers
+#   missed setup at SS by up to 11.3 ps: their leaves, split off by the closure pass or left by the
+#   trim pass's pin moves, clocked them about 35 ps before the leaf of their launch registers. Each of
+#   those three leaves gets one buffer of its driver's cell ahead of its sinks (ECO_DELAY_CLOCK_NETS);
+#   the registers on them keep at least 59 ps of setup on their own outputs and 82 ps of hold on their
+#   inputs in that report.
+# - Earlier passes repaired the pilot inputs' hold against a budget reference that the SDC picked
+#   before the wires were annotated, 25 ps before sign-off's at SS (m9-top-signoff-1, where 10 pilot
+#   inputs then missed setup by up to 22.1 ps). Endpoints within 10 ps of setup give up hold buffers on
+#   their own path while 12 ps of hold stay at FF (ECO_SURPLUS_HOLD), and tlast's last buffer ahead of
+#   tready_q's gate, which that walk does not reach, comes out by name (ECO_REMOVE_BUFFERS).
+# - Sign-off's clock group read the axil_clk port registers 131.6 ps apart at SS against a window of
+#   94.1 ps (m9-top-signoff-1): eleven write registers in the spine, clocked through the ECO pass's
+#   repeaters on two branches that cross a slice row, stood 93 to 131 ps after the mean. The four
+#   behind a repair buffer on one branch (wire22662) join the seven on the other branch's repeater
+#   (ECO_REMOVE_BUFFERS, ECO_CLOCK_MOVES), and the two branches that hold the other 61 registers each
+#   get one more BUFx12f (ECO_DELAY_CLOCK_NETS), which moves the mean about 17 ps later; on placement
+#   estimates the registers then lie from -19 to +70 ps of it, and the output budget of awready, which
+#   counts from that mean, gains 21 ps.
+# - Two gates on tvalid's path to tready_q take faster cells (ECO_RESIZE), and hold is repaired after
+#   the clock edits (ECO_HOLD_REPAIR).
+# - The held route does not check corner spacing against the wires that it holds, so both nets of each
+#   corner-spacing pair that sign-off's routing group names are routed again with the pass
+#   (ECO_REROUTE_NETS from flow/top/spacing_nets.txt, written by flow/top/spacing_nets.py from the
+#   routing group's violations.txt).
+TOP_SKEW_CLOCK_NETS = close_leaf_2_net close_leaf_3_net clknet_leaf_13_clk_tap_spine_out \
+  clknet_1_1_0_axil_clk clknet_2_0_0_axil_clk
 TOP_SKEW_RESIZE = _30935_=AND5x2_ASAP7_75t_SL _30934_=NOR2x1_ASAP7_75t_SL
+TOP_SKEW_REMOVE = hold29477 wire22662
+TOP_SKEW_MOVES = $(foreach register,write_data[28] write_data[24] write_address[3] write_address[4],\
+  u_registers.$(register)$$$$_DFFE_PP_=clknet_3_2_0_axil_clk)
+TOP_SPACING_NETS ?= flow/top/spacing_nets.txt
 $(eval $(call held_eco,$(TOP_DIR),5_6_skew,5_5_trim,constraints/pcc_top.func.sdc,\
   $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_DELAY_CLOCK_NETS='$(TOP_SKEW_CLOCK_NETS)' ECO_RESIZE='$(TOP_SKEW_RESIZE)' \
-  ECO_HOLD_REPAIR=1,\
-  $(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
-
-# The held route does not check corner spacing against the wires that it holds. A spacing pass routes
-# the held net of each pair that sign-off finds again beside the skew pass's wires (TOP_SPACING_NETS,
-# one net a line). The list in flow/top/spacing_nets.txt names nets of the top before the handshake
-# mend, where it ran at commit f5d2a1a; the present top's skew pass has no sign-off yet, so the final
-# stage reads the skew pass.
-TOP_SPACING_NETS ?= flow/top/spacing_nets.txt
-$(eval $(call held_eco,$(TOP_DIR),5_7_spacing,5_6_skew,constraints/pcc_top.func.sdc,\
-  $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_REROUTE_NETS='$$(shell cat $(TOP_SPACING_NETS))',\
+  ECO_SURPLUS_HOLD=1 ECO_REMOVE_BUFFERS='$(TOP_SKEW_REMOVE)' ECO_CLOCK_MOVES='$(TOP_SKEW_MOVES)' ECO_HOLD_REPAIR=1 \
+  ECO_REROUTE_NETS='$$(shell cat $(TOP_SPACING_NETS))',\
   $(TOP_STAGE) $(TOP_SPACING_NETS),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
 
 TOP_FINAL_INPUT ?= 5_6_skew

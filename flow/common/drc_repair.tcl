@@ -38,7 +38,6 @@ write_db $out/$stage.odb
 
 # REPORTS
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 extract_corners $out/${stage}.spef
+read_stage_sdc $::env(SDC_FILE)
 timing_report $reports/${stage}_timing.txt

@@ -1,20 +1,20 @@
 source flow/common/load_stage.tcl
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 set stage $::env(ECO_STAGE)
-set_propagated_clock [all_clocks]
 
 # TIMING ON THE ROUTED DATABASE
 # Extraction reorders every wire of the database, and a held route keeps the unchanged wires as they
 # are then: the reordered paths ran on through their vias, and 10 shapes of them were lost in the GDS.
-# A held pass therefore reads the input stage's own SPEF.
+# A held pass therefore reads the input stage's own SPEF. (Estimating every net from placement first,
+# as eco/repair.tcl does, left the resizer's parasitics inconsistent for remove_buffers, EST-0104.)
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"} {
   set spef $out/[file rootname $::env(STAGE_INPUT)].spef
   if {![file exists $spef]} { error "eco: no $spef for the held pass" }
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  read_corner_spef $spef
 } else {
   extract_corners $out/${stage}_before.spef
 }
+read_stage_sdc $::env(ECO_SDC)
 timing_report $reports/${stage}_before.txt
 
 # PINS OF EVERY NET
@@ -35,6 +35,52 @@ global_route -start_incremental
 # Port registers that the tree left early against the mean arrival get a later leaf (port_skew.tcl),
 # ahead of the repairs, which then see the new clock.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+
+# SURPLUS HOLD BUFFERS
+# An endpoint that misses setup at SS by more than close_setup_margin gives up the hold buffers on its
+# own data path while its hold slack at the fast corner keeps close_hold_keep ps (ECO_SURPLUS_HOLD=1,
+# flow/common/hold_trim.tcl). The top's earlier passes buffered the pilot inputs for hold against a
+# budget reference picked before the wires were annotated, 25 ps early at SS. This step comes ahead
+# of every other edit, as in the closure pass: after the clock edits below, its search of every path
+# stopped OpenROAD with a segmentation fault in the timer.
+if {[info exists ::env(ECO_SURPLUS_HOLD)] && $::env(ECO_SURPLUS_HOLD)} {
+  source flow/common/hold_trim.tcl
+  surplus_hold_buffers
+}
+
+# NAMED HOLD BUFFERS
+# A hold buffer that the walk back from an endpoint does not reach, behind a gate, comes out by name
+# (ECO_REMOVE_BUFFERS, unescaped names), also ahead of every other edit.
+if {[info exists ::env(ECO_REMOVE_BUFFERS)]} {
+  source flow/common/hold_trim.tcl
+  foreach name [regexp -all -inline {\S+} $::env(ECO_REMOVE_BUFFERS)] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no buffer $name to take out" }
+    puts "eco: buffer $name ([[$inst getMaster] getName]) taken out"
+    remove_buffer $inst
+  }
+}
+
+# CLOCK PIN MOVES
+# A register's clock pin moves to a named clock net (ECO_CLOCK_MOVES, unescaped instance=net pairs),
+# after the named buffers have come out: a register behind a buffer that left its branch late in the
+# port window joins a nearer leaf of the same branch.
+if {[info exists ::env(ECO_CLOCK_MOVES)]} {
+  foreach pair [regexp -all -inline {\S+} $::env(ECO_CLOCK_MOVES)] {
+    set split_at [string last = $pair]
+    set name [string range $pair 0 [expr {$split_at - 1}]]
+    set target [string range $pair [expr {$split_at + 1}] end]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $name] }
+    if {$inst eq "NULL"} { error "eco: no register $name to move" }
+    set net [$block findNet $target]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { error "eco: no clock net $target" }
+    set clock_pin [$inst findITerm CLK]
+    puts "eco: clock pin of $name moves from [[$clock_pin getNet] getName] to $target"
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+}
 
 # NAMED CELL SIZES
 # Repair sizes combinational cells only, and a register that starts a half-period path to an output

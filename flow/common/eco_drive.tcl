@@ -1,11 +1,10 @@
 source flow/common/load_stage.tcl
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 set stage $::env(ECO_STAGE)
-set_propagated_clock [all_clocks]
 
 # TIMING ON THE ROUTED DATABASE
 extract_corners $out/${stage}_before.spef
+read_stage_sdc $::env(ECO_SDC)
 timing_report $reports/${stage}_before.txt
 
 # WEAK DRIVERS

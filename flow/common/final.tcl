@@ -21,9 +21,8 @@ write_verilog $out/6_final.v
 # REPORTS
 # Extracted parasitics give the flow's last word on timing before sign-off.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 extract_corners $out/6_final.spef
+read_stage_sdc $::env(SDC_FILE)
 source flow/common/clock_report.tcl
 report_clock_insertion $reports/6_final_clock.txt
 timing_report $reports/6_final_timing.txt

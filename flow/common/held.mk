@@ -2,7 +2,7 @@
 # An ECO pass whose changed nets are routed in a scratch session beside every other wire: folder, stage,
 # input stage, SDC, environment of the stages, prerequisites, block LEFs of the scratch session, settings
 define held_eco
-$(1)/$(2)_placed.odb: $(1)/$(3).odb flow/common/eco.tcl flow/common/port_skew.tcl $(6)
+$(1)/$(2)_placed.odb: $(1)/$(3).odb flow/common/eco.tcl flow/common/port_skew.tcl flow/common/hold_trim.tcl $(6)
 	STAGE_INPUT=$(3).odb ECO_STAGE=$(2) ECO_SDC=$(4) ECO_ROUTE=held $(5) $(OPENROAD) \
 	  -log $(1)/logs/$(2)_placed.log flow/common/eco.tcl
 

@@ -99,7 +99,22 @@ proc extract_corners {spef} {
   global platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
+  read_corner_spef $spef
+}
+
+proc read_corner_spef {spef} {
   foreach corner {slow fast} { read_spef -corner $corner $spef }   ;# the corners of read_corners.tcl
+}
+
+# The SDCs' port budgets count from the register whose clock arrives at the mean (at_mean_arrival),
+# which the SDC picks when it is read. Read before the wires were annotated, it picked on the routed
+# top a register 25 ps before sign-off's at SS, so the flow read the pilot inputs' setup 25 ps better
+# than sign-off did and their hold that much worse (m9-top-signoff-1). A stage that times a routed
+# database therefore reads its SDC once its parasitics are in, through read_stage_sdc, and once a
+# session. A stage's last report after its edits keeps the reference that the SDC picked at its start.
+proc read_stage_sdc {sdc} {
+  read_sdc $sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 
 proc timing_report {file {parasitics ""}} {

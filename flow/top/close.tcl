@@ -1,15 +1,15 @@
 source flow/common/load_stage.tcl
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 set stage $::env(ECO_STAGE)
-set_propagated_clock [all_clocks]
 set input [file rootname $::env(STAGE_INPUT)]
 if {![file exists $out/$input.spef]} { error "close: no $out/$input.spef" }
-foreach corner {slow fast} { read_spef -corner $corner $out/$input.spef }
+read_corner_spef $out/$input.spef
+read_stage_sdc $::env(ECO_SDC)
 timing_report $reports/${stage}_before.txt
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/common/port_skew.tcl
+source flow/common/hold_trim.tcl
 
 set pins_before {}
 foreach net [$block getNets] {
@@ -27,25 +27,6 @@ proc clock_at {pin clock} {
   set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
   if {![dict exists $found $clock]} { error "close: clock $clock does not reach $pin" }
   return [dict get $found $clock]
-}
-
-# Takes buffer INST out: its sinks move to its input net, and the buffer and its output net go.
-proc remove_buffer {inst} {
-  set a [$inst findITerm A]
-  set y [$inst findITerm Y]
-  set in [$a getNet]
-  set outnet [$y getNet]
-  if {$in eq "NULL" || $outnet eq "NULL"} { error "close: [$inst getName] is not connected" }
-  if {[llength [$outnet getBTerms]]} { error "close: [$inst getName] drives a port" }
-  set sinks [lmap iterm [$outnet getITerms] { expr {$iterm eq $y ? [continue] : $iterm} }]
-  $a disconnect
-  $y disconnect
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $in
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $outnet
 }
 
 # The tap (clk_tap_NAME) that a clock pin's tree comes from, or ""
@@ -318,88 +299,6 @@ proc slice_clock_tree {} {
   puts [format "close: slices' pins at %s ps on placement estimates before, %s with the new tree, %s after %+d delay stages" \
     [lmap {c t} $before { format %.1f [expr {$t * 1e12}] }] [lmap {c t} $after { format %.1f [expr {$t * 1e12}] }] \
     [lmap {c t} $final { format %.1f [expr {$t * 1e12}] }] $change]
-}
-
-# SURPLUS HOLD BUFFERS
-# Hold repair on the pilot inputs left up to 54 ps of hold slack at FF on paths that missed setup by up
-# to 42 ps at SS. From each endpoint that misses setup at SS by more than -close_setup_margin, the data path is walked
-# back through buffers that repair named hold* and that drive nothing else on the way. Such a buffer
-# comes out while the endpoint's hold slack, less the buffers' delays at the fast corner, keeps
-# close_hold_keep ps, and until the buffers' delays at SS cover the miss.
-# Times from get_property are in the session's unit (ps here); these procedures keep seconds.
-proc property_time {object property} {
-  set value [get_property $object $property]
-  if {![string is double -strict $value]} { return "" }
-  return [sta::time_ui_sta $value]
-}
-
-proc pin_arrival {pin side} {
-  set rise [property_time $pin arrival_${side}_rise]
-  set fall [property_time $pin arrival_${side}_fall]
-  return [expr {$side eq "max" ? max($rise, $fall) : min($rise, $fall)}]
-}
-
-proc surplus_hold_buffers {} {
-  global close_setup_margin close_hold_keep
-  set block [ord::get_db_block]
-  set removed 0
-  set endpoints 0
-  # Endpoints and their setup slack first: a later query of hold slack clears the searched paths.
-  set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $close_setup_margin] {
-    lappend ends [list [get_full_name [get_property $path endpoint]] [property_time $path slack]]
-  }
-  set plan {}
-  foreach entry $ends {
-    lassign $entry name setup
-    set end [sta::find_pin $name]
-    if {$end eq "NULL" || $end eq ""} continue
-    set hold [property_time $end slack_min]
-    if {$hold eq "" || $hold > 1e-6} continue
-    set iterm [sta::sta_to_db_pin $end]
-    if {$iterm eq "NULL" || $iterm eq ""} continue
-    set chain {}
-    set net [$iterm getNet]
-    while {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      if {![string match hold* [$inst getName]] || [$inst findITerm A] eq "NULL"} break
-      lappend chain $inst
-      set net [[$inst findITerm A] getNet]
-    }
-    if {![llength $chain]} continue
-    set need [expr {$close_setup_margin * 1e-12 - $setup}]
-    set room [expr {$hold - $close_hold_keep * 1e-12}]
-    set gain 0.0
-    set cost 0.0
-    set take {}
-    foreach inst $chain {
-      set a [sta::find_pin [$inst getName]/A]
-      set y [sta::find_pin [$inst getName]/Y]
-      set slow [expr {[pin_arrival $y max] - [pin_arrival $a max]}]
-      set fast [expr {[pin_arrival $y min] - [pin_arrival $a min]}]
-      if {$gain >= $need || $cost + $fast > $room} break
-      lappend take [$inst getName]
-      set gain [expr {$gain + $slow}]
-      set cost [expr {$cost + $fast}]
-    }
-    if {![llength $take]} continue
-    incr endpoints
-    lappend plan [list $name $setup $hold $take $gain $cost]
-  }
-  foreach entry $plan {
-    lassign $entry name setup hold take gain cost
-    puts [format "close: %s setup %.1f hold %.1f ps, %d of its hold buffers out (%.1f ps at SS, %.1f at the fast corner)" \
-      $name [expr {$setup * 1e12}] [expr {$hold * 1e12}] [llength $take] [expr {$gain * 1e12}] [expr {$cost * 1e12}]]
-    foreach inst $take {
-      remove_buffer [$block findInst $inst]
-      incr removed
-    }
-  }
-  puts "close: $removed hold buffers taken out on $endpoints endpoints"
-  return $removed
 }
 
 # WIDE RULE
