@@ -139,11 +139,13 @@ $(eval $(call held_eco,$(TOP_DIR),5_5_trim,5_4_close,constraints/pcc_top.func.sd
 #   estimates the registers then lie from -19 to +70 ps of it, and the output budget of awready, which
 #   counts from that mean, gains 21 ps.
 # - Two gates on tvalid's path to tready_q take faster cells (ECO_RESIZE), and hold is repaired after
-#   the clock edits (ECO_HOLD_REPAIR).
+#   the clock edits (ECO_HOLD_REPAIR). That repair ran on estimated wires for the nets it changed, and
+#   the routed pass read idle_seen, an axil_clk register behind a clk register, 0.7 ps short of hold
+#   at FF (m9-top-skew-2): one BUFx2 goes ahead of its input (ECO_DELAY_PINS).
 # - The held route does not check corner spacing against the wires that it holds, so both nets of each
 #   corner-spacing pair that sign-off's routing group names are routed again with the pass
 #   (ECO_REROUTE_NETS from flow/top/spacing_nets.txt, written by flow/top/spacing_nets.py from the
-#   routing group's violations.txt).
+#   routing group's violations.txt), but for nets held across a slice row, which keep their wires.
 TOP_SKEW_CLOCK_NETS = close_leaf_2_net close_leaf_3_net clknet_leaf_13_clk_tap_spine_out \
   clknet_1_1_0_axil_clk clknet_2_0_0_axil_clk
 TOP_SKEW_RESIZE = _30935_=AND5x2_ASAP7_75t_SL _30934_=NOR2x1_ASAP7_75t_SL
@@ -154,6 +156,7 @@ TOP_SPACING_NETS ?= flow/top/spacing_nets.txt
 $(eval $(call held_eco,$(TOP_DIR),5_6_skew,5_5_trim,constraints/pcc_top.func.sdc,\
   $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_DELAY_CLOCK_NETS='$(TOP_SKEW_CLOCK_NETS)' ECO_RESIZE='$(TOP_SKEW_RESIZE)' \
   ECO_SURPLUS_HOLD=1 ECO_REMOVE_BUFFERS='$(TOP_SKEW_REMOVE)' ECO_CLOCK_MOVES='$(TOP_SKEW_MOVES)' ECO_HOLD_REPAIR=1 \
+  ECO_DELAY_PINS='u_registers.idle_seen$$$$_SDFF_PN0_/D' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
   ECO_REROUTE_NETS='$$(shell cat $(TOP_SPACING_NETS))',\
   $(TOP_STAGE) $(TOP_SPACING_NETS),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
 

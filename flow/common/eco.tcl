@@ -363,6 +363,13 @@ if {[info exists ::env(ECO_REROUTE_NETS)]} {
     set net [$block findNet [string map {[ \\[ ] \\]} $name]]
     if {$net eq "NULL"} { set net [$block findNet $name] }
     if {$net eq "NULL"} { error "eco: no net $name to route again" }
+    # A net held across a slice row (hold_crossing_nets) keeps its wire unless the pass changed it: the
+    # scratch route took one such net (net21751) on a longer way, 377 ps, and its path missed setup by
+    # 17.1 ps (m9-top-skew-2). The other net of the pair is routed again.
+    if {[$net isDoNotTouch] && [lsearch -exact $reroute [$net getName]] < 0} {
+      puts "eco: $name is held across a slice row and keeps its wire"
+      continue
+    }
     if {[lsearch -exact $reroute [$net getName]] < 0} { lappend reroute [$net getName] }
   }
 }
@@ -392,6 +399,13 @@ if {[info exists ::env(ECO_DRC_REPORT)]} {
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"} {
   foreach name $reroute {
     set net [$block findNet $name]
+    # The wire writer (eco/held.py) has no form for a non-default rule's wires, so a net that is routed
+    # again here takes the default rule (the tree builder gives its root nets double spacing).
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      puts "eco: $name is routed again without its non-default rule [$rule getName]"
+      $net setNonDefaultRule NULL
+    }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   set listing [open $out/${stage}_changed.txt w]
