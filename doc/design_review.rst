@@ -300,12 +300,16 @@ last column.
        so 5% OCV acts on their whole insertion. The worst reads -88.8 ps at
        SS (m6-top-signoff-10).
      - serious
-     - Open. A path may cross one row in a cycle. The fix is in placement:
+     - Not made, since the paths meet on the present top (last column). A
+       path may cross one row in a cycle. The fix is in placement:
        registers that talk to both strips stand in the spine (the reset
        register behind a pipeline stage for each strip, an RTL change that
        needs the same review as the plan), the scan chains cross one row at
        a time, and ``vectors_left`` is placed with the pilot input.
-     - Open, in ``signoff/pending`` under the top's setup row.
+     - Sign-off of the present top (m9-top-signoff-2): setup met at every
+       mode and corner, +7.0 ps at SS, with the reset register where it
+       stands; the placement fix is not made (run record "The top's skew
+       pass and its sign-off").
    * - R27
      - ``tready``, ``res_valid`` and ``awready`` were registers cleared by
        ``rst_n_q``, so each fell one edge late. At E2, the second clk edge
