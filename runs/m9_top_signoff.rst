@@ -211,9 +211,48 @@ arrive later than the top's own registers, and the reference register
 stands at 872.8 ps at SS against 840.4 ps in the top's own sign-off, so
 each input budget ends 32 ps earlier.
 
+Own checks
+----------
+
+On the signed-off slice and this top (m9-checks-1): the scan inputs reach
+only SI pins enabled by ``scan_en`` at both levels, scan shift passes through
+all 8 chains of the top and the 4 of each slice (122,071 flops), and the
+four-state reset check reads::
+
+    after reset: tready 0 res_valid 0 awready 0 wready 0 bvalid 0 arready 0 rvalid 0
+    reset check: PASS
+
+``make targets-check`` passes 7 of 7 after ``make readout-loop``: the slice
+at 45.42% utilization, channels of 7.54 to 7.58 um, an SLVT share of 0.4% at
+both levels, a readout loop of 13 cycles in all 12 bench runs, and IR drops
+of 1.29% (VDD) and 1.46% (VSS) with the slice's own.
+
 CI
 --
 
 A CI dry run on a fresh clone of 3b4dfce with an empty HOME
 (ci-3b4dfce) passed in 26.4 min, beside the top's sign-off of 6 jobs and
 flat timing; the 20-minute aim is not shown to hold.
+
+Revision B's slice on the present slice
+---------------------------------------
+
+Revision B's slice was laid out again from the signed-off slice
+(m8-slice-signoff-2), with the chain of ``eco/eco.mk`` as it stands
+(m9-revb-slice-layout-1, 4 threads):
+
+- the patch: 1 changed point, 9 registers added, 165 cells added
+  (1,249 of 1,276 candidate nets proved equal to the database's);
+- its held route of 918 nets in three bands and a last session for the 6
+  nets left in violation (0 violations), and the routed revision's own
+  report: setup +2.2 ps, hold +1.0 ps;
+- the repair pass's placement (170 cells of the patch moved toward their
+  nets, one net within the setup margin buffered, 361 nets changed). This
+  stage ran before the flow read its SDC after the parasitics.
+
+Its route of every net again from the guides (``5_6_repair``, 29 GB) was
+stopped once after 73 minutes, when it would not have fitted in memory
+beside the top's sign-off, and started again after the CI run. It had not
+ended when this record was written, so the hold pass, the final stage, the
+views and sign-off of revision B's slice have not run on the present
+slice.

@@ -8,10 +8,10 @@ It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 
 ![Routed slice on the 46% outline, metal layers M2 to M6](runs/pcc_slice_final_m6.png)
 
-![Routed top of the present RTL (m8-top-trim-1), metal layers M2 to M7 with the slices' own](runs/pcc_top_final_m8.png)
+![Routed top of the present RTL (m9-top-skew-3), metal layers M2 to M7 with the slices' own](runs/pcc_top_final_m9.png)
 
 The figures in this README come from the layouts built in the work tree at
-commits 827f476 to ba31c91 and from the sign-off runs named beside them; every
+commits 827f476 to 3b4dfce and from the sign-off runs named beside them; every
 run is listed in `runs/runs.rst` and recorded in `runs/`.
 
 **Slice.** The slice stands on the outline of the specification's 46%
@@ -27,18 +27,24 @@ no slew, routing or deck marker, IR 0.860% and 1.022%.
 **Top.** The RTL was frozen at 2f40d2d. Since then the top's port handshakes
 have been mended (6cca97a, b739a43 and 9bf713b, review row R27), so that no
 port takes a transfer at a clk edge at which the top's logic is in reset; the
-slice's RTL is unchanged. The top of that RTL has been laid out on the
-rebuilt slice's views: placed, its clock built on its own trunk, routed, and
-taken through its ECO, closure and trim passes to a final database and GDS
-(m8-top-trim-1, runs/pcc_top_final_m8.png). The flow's own report of that
-database reads setup -11.3 ps at SS on 4 readout registers whose capture
-clock the closure and trim passes made early, hold -8.4 ps on two pilot
-inputs, `awready` and `wready` met (+33.9 ps), and 320 pins over the slew
-limit on nets across the slice rows. It has **not been signed off**: no `signoff
-run` of the top, no flat timing and no targets check have run on it, and
-revisions A and B have not been laid out on it. The own scan shift, scan
-input and four-state reset checks pass on it and on the slice (m8-checks-1). The top's sign-off figures of earlier records
-are of the layout before the mend (f5d2a1a) and do not describe the design.
+slice's RTL is unchanged. The top of that RTL has been laid out on the rebuilt
+slice's views: placed, its clock built on its own trunk, routed, and taken
+through its ECO, closure, trim and skew passes to a final database and GDS
+(m9-top-skew-3, runs/pcc_top_final_m9.png). Its full `signoff run`
+(m9-top-signoff-2, commit 3b4dfce) reads **SIGNOFF FAIL** (26 groups pass):
+setup +7.0 ps and hold +1.0 ps at every mode and corner, port register skew
+and clock slew met, LVS, IR (0.43% and 0.44%), equivalence, gate simulation
+and mutants pass. It fails on the DRC deck, on 43 corner-to-corner spacings
+(M2.S.6, M3.S.6) that are the same pairs as the router's corner-spacing
+markers, which are now listed as pending too. It is open on slew (323 pins at
+SS on nets across the slice rows, worst 0.693 ns) and on 44 corner spacings
+beside the held routes of its trim and skew passes, both listed in
+`signoff/pending`. Flat timing across the hierarchy fails on port paths only
+(m9-flat-1: 91 input paths at SS, worst -25.1 ps, since flat timing counts the
+input budgets from a reference 32 ps later than the top's own). Revisions A
+and B have not been laid out on this top. The flow's own timing now matches
+sign-off's: every stage reads its SDC after its parasitics, since the port
+budgets count from the register at the routed mean (runs/m9_top_signoff.rst).
 
 The design as a whole is **not signed off**.
 
@@ -50,11 +56,12 @@ from its route from the guides at 827f476 (m8-slice-hold-3), and from its full
 `signoff run` (m8-slice-signoff-2). Top figures are of the present RTL
 (9bf713b): its placement, tree and global route at 928d289 and 9bf713b
 (m7-top-place-1 to m7-top-grt-1), its route at 5fb095e (m8-top-route-1), its
-ECO pass and closure pass at 827f476 (m8-top-eco-1, m8-top-close-1), and its
-trim pass, final stage and GDS at ba31c91 (m8-top-trim-1). No sign-off has run
-on that top, so its rows give the flow's own report, which is not a sign-off
-figure, and the sign-off rows of the top before the mend (f5d2a1a) are left
-out; they are in the records. Other figures name their run in `runs/runs.rst`,
+ECO pass and closure pass at 827f476 (m8-top-eco-1, m8-top-close-1), its
+trim pass at ba31c91 (m8-top-trim-1), and its skew pass, final stage and GDS
+at 3b4dfce (m9-top-skew-3), with the full `signoff run` of that layout
+(m9-top-signoff-2) and flat timing on its outputs (m9-flat-1). The sign-off
+rows of the top before the mend (f5d2a1a) are left out; they are in the
+records. Other figures name their run in `runs/runs.rst`,
 and the runs are recorded in `runs/`. Placed slack is at SS with placement
 parasitics and ideal clocks. Figures that rest on the bank macro's typical-
 only view are estimates.
@@ -63,7 +70,7 @@ only view are estimates.
 |---|---|---|---|
 | Clock | 0.941176 ns | constrained at 0.941176 ns | SDC |
 | Slice outline | at most 32,500 um2 (locked goal) | 127.44 x 254.88 um, 32,482 um2 | `pcc_slice.lef` |
-| Slice utilization | 46%, from 45 to 47% routed | 45% routed in the flow's report (14,627 um2); 45.8% by `make targets-check` on the recorded build, not run on this one | m8-slice-hold-3, m6-slice-signoff-7 |
+| Slice utilization | 46%, from 45 to 47% routed | 45% routed in the flow's report (14,627 um2); 45.42% by `make targets-check` | m8-slice-hold-3, m9-checks-1 |
 | Slice setup WNS at SS, placed | within 5% of the period (-47 ps) | -9.5 ps, TNS -18.8 ps | m6-slice-place |
 | Slice setup, sign-off (SS, FF, TT) | 0 ps or better | +27.2 ps | m8-slice-signoff-2 |
 | Slice hold, sign-off | 0 ps or better | +4.4 ps | m8-slice-signoff-2 |
@@ -74,23 +81,23 @@ only view are estimates.
 | Inter-slice channels | 12 um at most | 7.56 um (7.536 and 7.584 um as placed) | floorplan check, CI |
 | Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -0.1 ps, TNS -0.1 ps, for the present RTL on the rebuilt slice's views; +6.6 ps before the handshake mend | m7-top-place-1, m6-top-grt-4 |
 | Top global route | no overflow | 0 | m7-top-grt-1 |
-| Top setup, sign-off | 0 ps or better | not run on the present top; the flow's view of m8-top-trim-1 reads -11.3 ps at SS on 4 readout registers (TNS -33.7 ps), `awready` +33.9 ps | m8-top-trim-1 |
-| Top hold, sign-off | 0 ps or better | not run; the flow's view reads -8.4 ps on two pilot inputs | m8-top-trim-1 |
-| Top slew | 0.32 ns at most | not run; the flow's view reads 320 pins over, worst 0.693 ns, on nets across the slice rows | m8-top-trim-1 |
-| Top clock slew and port register skew | 60 ps at TT, 47 ps | not run | |
-| Top routing, DRC, LVS | none beyond stock classes, M7 at most | not run; the trim pass's scratch route ended with 0 violations beside held wires, which it does not check for corner spacing | m8-top-trim-1 |
-| Top IR drop | 1.0% (3% per rail with the slice) | not run | |
-| Flat timing across the hierarchy | 0 ps or better | not run on the present top | `make flat-timing` |
+| Top setup, sign-off | 0 ps or better | +7.0 ps at SS (func), met in every mode and corner; `awready` +54.9 ps | m9-top-signoff-2 |
+| Top hold, sign-off | 0 ps or better | +1.0 ps at FF | m9-top-signoff-2 |
+| Top slew | 0.32 ns at most | **open**: 323 pins over at SS, worst 0.693 ns, on nets across the slice rows | m9-top-signoff-2 |
+| Top clock slew and port register skew | 60 ps at TT, 47 ps (94.1 ps for axil_clk) | met: clock slew 49.3 ps at TT; port registers within 34.5 ps of the mean for clk and 84.9 ps for axil_clk at SS | m9-top-signoff-2 |
+| Top routing, DRC, LVS | none beyond stock classes, M7 at most | **open**: 44 corner spacings (8 M2, 36 M3) beside the held routes of the trim and skew passes; the DRC deck finds 43 corner-to-corner spacings (M2.S.6, M3.S.6) at the same pairs, on 650 of 3,248 windows; LVS passes | m9-top-signoff-2 |
+| Top IR drop | 1.0% (3% per rail with the slice) | 0.43% VDD, 0.44% VSS; 1.29% and 1.46% with the slice's own | m9-top-signoff-2, m8-slice-signoff-2 |
+| Flat timing across the hierarchy | 0 ps or better | **fails** at func SS on 91 port paths, worst -25.1 ps (budget reference 32 ps later than the top's own); none inside the top, between top and slices or inside a slice; func FF passes (+117.3 ps, hold +1.0 ps); shift modes stopped before their end | `make flat-timing`, m9-flat-1 |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
 | Bank reads and engine clock edges | as the specification states them | every run of both benches | `make activity-check` |
-| Top power (TT, workload) | not specified | not run on the present top (773.7 mW, estimate, before the mend) | m6-top-signoff-10 |
+| Top power (TT, workload) | not specified | 774.2 mW, of which 761.9 mW in the slices' own runs | m9-top-signoff-2 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
 | Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench), top 90% and 85%, and the same on revision B's slice and top; the base's survivors caught by the activity check or proved equivalent | `signoff run --only mutants` in CI (revision A's in `make signoff`); `make activity-check` and `make mutant-proofs` in `make signoff` |
-| Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the present top, 122,071 flops; scan inputs reach only SI pins enabled by `scan_en` (`make scan-inputs-check`) | `make scan-check`, m8-checks-1 |
-| Reset, four-state | no control output unknown after reset | passes on the signed-off slice and the present top's final netlist | `make reset-check-routed`, m8-checks-1 |
-| Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | not run on the present layouts; 7 of 7 passed on m6-slice-signoff-7 and m6-top-signoff-10 | `make targets-check`, m6-top-checks-3 |
-| Full sign-off | SIGNOFF PASS | slice PASS; top not signed off (not run on the present top) | m8-slice-signoff-2 |
+| Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the present top (m9-top-skew-3), 122,071 flops; scan inputs reach only SI pins enabled by `scan_en` (`make scan-inputs-check`) | `make scan-check`, m9-checks-1 |
+| Reset, four-state | no control output unknown after reset | passes on the signed-off slice and the present top's final netlist | `make reset-check-routed`, m9-checks-1 |
+| Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on the present layouts: slice 45.42% utilized, channels 7.54 to 7.58 um, SLVT 0.4% at both levels, readout loop 13 cycles, IR 1.29% and 1.46% with the slice's | `make targets-check`, m9-checks-1 |
+| Full sign-off | SIGNOFF PASS | slice PASS; top **FAIL** on the DRC deck's 43 corner spacings, open on slew and the router's 44 corner spacings, 26 groups pass | m8-slice-signoff-2, m9-top-signoff-2 |
 
 ### Size
 
@@ -137,32 +144,34 @@ Closed:
   present RTL, m7-top-place-1) and routed globally with no overflow.
 - The hand-off target (`make handoff`), which packages each revision's views
   with a manifest and fails on any missing or unsigned input.
+- Timing of the present top in sign-off (m9-top-signoff-2): setup and hold
+  at every mode and corner, port register skew for both clocks and clock
+  slew, with the own scan, reset and target checks passing on it
+  (m9-checks-1). The flow's own final report equals sign-off's slack to
+  0.1 ps, since every stage reads its SDC after its parasitics.
 
 Open:
-- The top of the present RTL (review row R27). It is laid out through its
-  trim pass (m8-top-trim-1, runs/m8_layout.rst), and no sign-off has run on
-  it. In the flow's view it misses setup by 11.3 ps on 4 readout registers
-  (clock skew left by the closure pass's leaf splits and the trim pass's
-  clock pin moves), hold by 8.4 ps on two pilot inputs, and slew on 320 pins
-  of nets across the slice rows. The reset-gated port paths meet there:
-  `awready` needed the reset register's SDFHx4 and one more axil_clk delay
-  stage, since its budget is half a clk period less 750 ps. The trim pass's held route has not been checked for corner
-  spacing by sign-off; the spacing pass that routes the held neighbours of
-  such pairs again waits for that list (`flow/top/spacing_nets.txt` names the
-  nets of the top before the mend, where it ran at f5d2a1a).
+- The top of the present RTL (review row R27). Its full sign-off
+  (m9-top-signoff-2, runs/m9_top_signoff.rst) is open on slew across the
+  slice rows (below) and on 44 corner spacings beside the held routes of its
+  trim and skew passes. The skew pass routes both nets of each pair that
+  sign-off names again, which cleared those pairs and left new ones beside
+  other held wires (85, then 59, then 44); no further round has run.
+  The DRC deck marks the same pairs (43 on M2.S.6 and M3.S.6), which
+  failed that run and are listed as pending since.
 - Revisions A and B on the present top. Their tops, their sign-off and the
-  hand-off and release 1.0 wait on the base top. Revision B's slice was laid
-  out on the slice of the recorded build (runs/revb_slice_m6.rst) and has not
-  been built again on the present slice; its hold pass's list of nets to
-  route again names that build's neighbours. Revision A's configuration lists
+  hand-off and release 1.0 wait on the base top. Revision B's slice is being
+  laid out again on the present slice: its patch and held route ran
+  (m9-revb-slice-layout-1), and the route of every net again from the guides of its repair pass was still running when this was written; its hold pass, final stage, views and sign-off have not run on it. Revision A's configuration lists
   removed gates of the old top's build.
 - The top before the handshake mend (f5d2a1a), for the record of its causes.
   Its sign-off without the DRC deck (m6-top-signoff-12 and -12b) read setup
   -88.7 ps at SS on paths that cross both slice rows between the south and
   the north strip (review row R26), slew up to 0.783 ns on nets over the
   slices, one output miss of 20.1 ps and 4 corner spacings beside its held
-  routes (runs/m6_top_trunk.rst, runs/m6_top_close.rst). Those items are the
-  ones to watch on the present top.
+  routes (runs/m6_top_trunk.rst, runs/m6_top_close.rst). On the present top
+  those setup paths meet (m9-top-signoff-2); the slew and spacing items
+  remain.
 - Nets across a slice row. They run at the minimum width on M7 behind BUFx12f
   drivers, and their slew and setup stay open. The 0.16 um M7 rule did not
   route in three attempts: on 983 nets in the detailed route and with M7
@@ -171,13 +180,15 @@ Open:
   pass, with guides that count its tracks (m6-top-close-ndr). It now goes
   only to crossing nets of failing paths (2 nets in m8-top-close-1). The next attempt is a
   route down the channels with repeaters placed there.
-- Flat timing has not run on the present top. On the top before the mend
-  (m6-flat-4) it read func SS setup -88.7 ps with TNS -2,268 ps, where the
-  top's own failing endpoints added up to -193 ps, so flat timing also failed
-  on endpoints that no record names. `make flat-timing` now counts its
-  failing endpoints by kind (ports, inside the top, top to slice, slice to
-  top, slice to slice, inside a slice) and lists them beside its report; the
-  kinds are to be stated once it has run on the present top.
+- Flat timing across the hierarchy (m9-flat-1, func mode) fails at SS on
+  port paths only: 91 endpoints, worst -25.1 ps (TNS -1,017.7 ps), all pilot
+  inputs and `rst_n` into the top. Flat timing takes its budget reference
+  from all registers, the slices' included, and their clocks arrive later,
+  so the reference stands 32 ps after the top's own (872.8 ps against
+  840.4 ps at SS). No endpoint inside the top, between top and slices or
+  inside a slice misses; func FF passes (setup +117.3 ps, hold +1.0 ps). The
+  shift modes were stopped before their end to free memory for revision B's
+  route.
 - The slice's clock tree is still about 420 ps deep. Settings alone did not
   shorten it (runs/clock_tree_m6.rst), and the flow changes it needs (gates on
   the root's net, banks ahead, a buffer at the clock port) are not made.
@@ -237,9 +248,10 @@ passed in 21.6 minutes, with another layout run of 8 threads on the machine
 for its last 10 minutes, which is 1.6 minutes over the aim. Its function
 checks ended after 14 minutes, and the slice's and the top's placements at
 14.6 and 20.8 minutes, so the placements set the time. A run on commit
-e00ffb7, beside a slice route of 8 threads, passed in 23.4 minutes, and one
+e00ffb7, beside a slice route of 8 threads, passed in 23.4 minutes, one
 on ba31c91, beside the top's trim pass and the slice's sign-off, in 23.2
-minutes, so the aim is not shown to hold.
+minutes, and one on 3b4dfce, beside the top's sign-off of 6 jobs and flat
+timing, in 26.4 minutes, so the aim is not shown to hold.
 
 CI leaves out these checks:
 - Revision A's mutants, 9.9 min alone on 6 threads. They are drawn on the
