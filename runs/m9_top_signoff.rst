@@ -81,6 +81,12 @@ the ECO, closure, final, DRC-repair and revision stages. With that order the
 trim pass's own database reads hold +6.1 ps, where the flow had read -8.4 ps,
 and setup TNS -52.6 ps, where it had read -33.7 ps.
 
+``make`` judges stages by date. The scripts changed here had their dates set
+back in the build area, so that the slice's chain and the top's stages up to
+the trim pass were not run again: they ran with the SDC read before the
+parasitics. A clean ``make`` runs them with the present scripts, and its
+repairs would then see the routed reference; that has not been run.
+
 Second skew pass
 ----------------
 
