@@ -375,10 +375,12 @@ $(ECO2_SLICE_REPAIR).odb: $(ECO2_SLICE_REPAIR)_placed.odb eco/route.tcl
 # register at SS (m6-revb-slice-signoff-4). One buffer goes ahead of that register, with no repair, and
 # its nets are routed beside every other wire, as in the base slice's 5_8_hold. That route left two
 # corner spacings on M3 against held wires (m6-revb-slice-signoff-5), which are routed again with it.
+# On the present slice the route again left 22 scan-enable pins at up to 338 ps against 320
+# (m9-revb-slice-layout-1), so the pass also repairs slew at a 10% margin, as the base slice's does.
 ECO2_SLICE_DELAY_PINS = u_bus_stage.dl_out[51]$$$$_DFF_P_/D
 ECO2_SLICE_REROUTE_NETS = clknet_leaf_191_u_seed_unit.stepper_clk seed_d[9]
 $(eval $(call held_eco,$(ECO2_SLICE_DIR),5_7_hold,5_6_repair,$(SLICE_SDC),\
-  OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) ECO_REPAIR=0 \
+  OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) ECO_REPAIR=0 ECO_SLEW_MARGIN=10 \
   ECO_DELAY_PINS='$(ECO2_SLICE_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
   ECO_REROUTE_NETS='$(ECO2_SLICE_REROUTE_NETS)',$(SLICE_STAGE),,$(SLICE_SETTINGS)))
 
