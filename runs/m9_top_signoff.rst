@@ -195,7 +195,8 @@ Flat timing
 -----------
 
 ``make flat-timing`` on the outputs of m9-top-signoff-2 and of the slice's
-m8-slice-signoff-2 (m9-flat-1):
+m8-slice-signoff-2 (m9-flat-1; the shift modes were stopped once to free
+memory for revision B's route and run again alone afterwards):
 
 =============================  ============================================
 Mode and corner                Result
@@ -204,8 +205,8 @@ func SS                        setup -25.1 ps, TNS -1,017.7 ps, on 91
                                endpoints, every one at a port (pilot
                                inputs, ``rst_n``); hold +24.9 ps
 func FF                        setup +117.3 ps, hold +1.0 ps
-shift SS, shift FF             stopped before their end, to free memory
-                               for revision B's route
+shift SS                       setup +6.26 ns, hold +32.8 ps
+shift FF                       setup +6.56 ns, hold +1.0 ps
 =============================  ============================================
 
 By kind at func SS: 91 failing endpoints at ports, none inside the top,
