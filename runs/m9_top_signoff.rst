@@ -257,9 +257,25 @@ Revision B's slice was laid out again from the signed-off slice
   nets, one net within the setup margin buffered, 361 nets changed). This
   stage ran before the flow read its SDC after the parasitics.
 
-Its route of every net again from the guides (``5_6_repair``, 29 GB) was
-stopped once after 73 minutes, when it would not have fitted in memory
-beside the top's sign-off, and started again after the CI run. It had not
-ended when this record was written, so the hold pass, the final stage, the
-views and sign-off of revision B's slice have not run on the present
-slice.
+Its route of every net again from the guides (``5_6_repair``) was stopped
+once after 73 minutes, when it would not have fitted in memory beside the
+top's sign-off, and run again after the CI run: 18,134, 1,915, 1,036, 28, 3,
+3 and 0 violations in 1 h 14 min on 4 threads, peak 28.7 GB. Its own report
+read setup +4.1 ps and hold +6.1 ps, with 22 scan-enable pins at up to
+338 ps against the slew limit of 320 ps. The hold pass (``5_7_hold``) now
+repairs slew at a 10% margin, as the base slice's does: 4 buffers on 5 nets,
+with the BUFx2 ahead of ``dl_out[51]`` and the two held neighbours of the
+recorded build, 9 nets routed beside the held wires (0 violations). The
+final stage reads setup +4.1 ps, hold +6.1 ps and no slew over the limit;
+the GDS and the four views followed (m9-revb-slice-layout-2).
+
+Sign-off's equiv, frozen, slack, electrical, clocks and routing groups on it
+(m9-revb-slice-check-1, ``--only``, 3 jobs): equivalence, slack (36 of 36),
+electrical and, once the configuration named the tie cell that this build's
+patch removes (``_62790__357``; it named the recorded build's), frozen pass.
+Routing is open on 10 corner spacings (1 M2, 9 M3) beside the hold pass's
+held route, among them the slew buffers' nets; the clocks group had not
+ended when this was written; the hold pass's list of held
+neighbours to route again still names the recorded build's two nets, and is
+to take these pairs' nets next, as the base slice's did. The full sign-off
+of revision B's slice, and revisions A and B of the top, have not run.
