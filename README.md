@@ -160,10 +160,13 @@ Open:
   The DRC deck marks the same pairs (43 on M2.S.6 and M3.S.6), which
   failed that run and are listed as pending since.
 - Revisions A and B on the present top. Their tops, their sign-off and the
-  hand-off and release 1.0 wait on the base top. Revision B's slice is being
-  laid out again on the present slice: its patch and held route ran
-  (m9-revb-slice-layout-1), and the route of every net again from the guides of its repair pass was still running when this was written; its hold pass, final stage, views and sign-off have not run on it. Revision A's configuration lists
-  removed gates of the old top's build.
+  hand-off and release 1.0 wait on the base top. Revision B's slice has been
+  laid out again on the present slice to GDS and views
+  (m9-revb-slice-layout-2): sign-off's equivalence, frozen, slack and
+  electrical groups pass on it, and routing is open on 10 corner spacings
+  beside its hold pass's held route (m9-revb-slice-check-1); its full
+  sign-off has not run. Revision A's configuration lists removed gates of the
+  old top's build.
 - The top before the handshake mend (f5d2a1a), for the record of its causes.
   Its sign-off without the DRC deck (m6-top-signoff-12 and -12b) read setup
   -88.7 ps at SS on paths that cross both slice rows between the south and
