@@ -11,7 +11,7 @@ It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 ![Routed top of the present RTL (m9-top-skew-3), metal layers M2 to M7 with the slices' own](runs/pcc_top_final_m9.png)
 
 The figures in this README come from the layouts built in the work tree at
-commits 827f476 to 3b4dfce and from the sign-off runs named beside them; every
+commits 827f476 to 0b2119f and from the sign-off runs named beside them; every
 run is listed in `runs/runs.rst` and recorded in `runs/`.
 
 **Slice.** The slice stands on the outline of the specification's 46%
