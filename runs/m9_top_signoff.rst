@@ -274,8 +274,9 @@ Sign-off's equiv, frozen, slack, electrical, clocks and routing groups on it
 electrical and, once the configuration named the tie cell that this build's
 patch removes (``_62790__357``; it named the recorded build's), frozen pass.
 Routing is open on 10 corner spacings (1 M2, 9 M3) beside the hold pass's
-held route, among them the slew buffers' nets; the clocks group had not
-ended when this was written; the hold pass's list of held
+held route, among them the slew buffers' nets; the clocks group fails on
+clock slew at TT, 60.7 ps against 60 ps on 5 of 14,796 clock pins
+(``u_seed_unit.seeds[659]``; the base slice reads 59.7 ps); the hold pass's list of held
 neighbours to route again still names the recorded build's two nets, and is
 to take these pairs' nets next, as the base slice's did. The full sign-off
 of revision B's slice, and revisions A and B of the top, have not run.

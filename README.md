@@ -163,9 +163,10 @@ Open:
   hand-off and release 1.0 wait on the base top. Revision B's slice has been
   laid out again on the present slice to GDS and views
   (m9-revb-slice-layout-2): sign-off's equivalence, frozen, slack and
-  electrical groups pass on it, and routing is open on 10 corner spacings
-  beside its hold pass's held route (m9-revb-slice-check-1); its full
-  sign-off has not run. Revision A's configuration lists removed gates of the
+  electrical groups pass on it; routing is open on 10 corner spacings
+  beside its hold pass's held route, and clock slew misses by 0.7 ps at TT
+  on 5 pins (60.7 ps against 60, m9-revb-slice-check-1); its full sign-off
+  has not run. Revision A's configuration lists removed gates of the
   old top's build.
 - The top before the handshake mend (f5d2a1a), for the record of its causes.
   Its sign-off without the DRC deck (m6-top-signoff-12 and -12b) read setup
