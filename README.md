@@ -253,8 +253,10 @@ checks ended after 14 minutes, and the slice's and the top's placements at
 14.6 and 20.8 minutes, so the placements set the time. A run on commit
 e00ffb7, beside a slice route of 8 threads, passed in 23.4 minutes, one
 on ba31c91, beside the top's trim pass and the slice's sign-off, in 23.2
-minutes, and one on 3b4dfce, beside the top's sign-off of 6 jobs and flat
-timing, in 26.4 minutes, so the aim is not shown to hold.
+minutes, one on 3b4dfce, beside the top's sign-off of 6 jobs and flat
+timing, in 26.4 minutes, one on 818f834 in 22.3 minutes and one on 0b2119f,
+beside a sign-off run of 3 jobs only, in 17.8 minutes. The aim is met on a
+lightly loaded machine and not shown to hold beside layout runs.
 
 CI leaves out these checks:
 - Revision A's mutants, 9.9 min alone on 6 threads. They are drawn on the
