@@ -200,7 +200,7 @@ ECO_TOP_BASE ?= $(TOP_DIR)
 ECO_SLICE_BASE ?= $(SLICE_DIR)
 ECO1_TOP_DIR ?= build/pcc_top_eco1
 ECO2_SLICE_DIR ?= build/pcc_slice_eco2
-ECO2_SLICE_FINAL_INPUT ?= 5_7_hold
+ECO2_SLICE_FINAL_INPUT ?= 5_8_spacing
 ECO2_TOP_DIR ?= build/pcc_top_eco2
 PYTHON ?= python3
 
@@ -213,9 +213,9 @@ ECO_ROUTE ?= held
 # there, so revision B's top, which starts from revision A's, renames nothing.
 ECO_RENAME = u_readout.u_compare.best_angle=u_readout.u_compare.best_key
 
-ECO_CELL_LEFS = $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+ECO_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-ECO_LIBS = $(foreach vt,R L,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+ECO_LIBS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 
 .PHONY: eco1-layout eco2-slice-layout eco2-slice-views eco2-layout
@@ -383,6 +383,21 @@ $(eval $(call held_eco,$(ECO2_SLICE_DIR),5_7_hold,5_6_repair,$(SLICE_SDC),\
   OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) ECO_REPAIR=0 ECO_SLEW_MARGIN=10 \
   ECO_DELAY_PINS='$(ECO2_SLICE_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
   ECO_REROUTE_NETS='$(ECO2_SLICE_REROUTE_NETS)',$(SLICE_STAGE),,$(SLICE_SETTINGS)))
+
+# SPACING AND CLOCK SLEW ON THE HELD ROUTE
+# The hold pass's held route left 10 corner spacings (1 on M2, 9 on M3) beside the wires that it held,
+# each between a net that it routed and a held one (m9-revb-slice-check-1). This pass routes again only
+# the pass's own net of each pair (eco/spacing_nets_revb_slice.txt, written by flow/top/spacing_nets.py
+# --prefer with the hold pass's routed list), beside every other wire.
+# Sign-off's clocks group read 60.7 ps of clock slew at TT against 60 on 5 seed registers of
+# clknet_leaf_6_u_seed_unit.stepper_clk, whose BUFx8 drives 20 registers up to 27 um away (74.6 ps at
+# the farthest at SS in the flow, against 58.1 ps at its output); the leaf buffer takes a BUFx12f.
+# That clocks the leaf's registers a few ps earlier, so hold is repaired after it.
+ECO2_SLICE_SPACING_NETS = eco/spacing_nets_revb_slice.txt
+$(eval $(call held_eco,$(ECO2_SLICE_DIR),5_8_spacing,5_7_hold,$(SLICE_SDC),\
+  OUT_DIR=$(ECO2_SLICE_DIR) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) ECO_REPAIR=0 \
+  ECO_RESIZE=clkbuf_leaf_6_u_seed_unit.stepper_clk=BUFx12f_ASAP7_75t_R ECO_HOLD_REPAIR=1 \
+  ECO_REROUTE_NETS='$$(shell cat $(ECO2_SLICE_SPACING_NETS))',$(SLICE_STAGE) $(ECO2_SLICE_SPACING_NETS),,$(SLICE_SETTINGS)))
 
 $(ECO2_SLICE_DIR)/6_final.gds: $(ECO2_SLICE_DIR)/6_final.odb flow/common/gds.mk
 	$(MAKE) -f flow/common/gds.mk GDS_DIR=$(ECO2_SLICE_DIR) GDS_DESIGN=pcc_slice

@@ -160,7 +160,20 @@ $(eval $(call held_eco,$(TOP_DIR),5_6_skew,5_5_trim,constraints/pcc_top.func.sdc
   ECO_REROUTE_NETS='$$(shell cat $(TOP_SPACING_NETS))',\
   $(TOP_STAGE) $(TOP_SPACING_NETS),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
 
-TOP_FINAL_INPUT ?= 5_6_skew
+# The spacing pass reads the skew pass's routed wires and routes again, beside every other wire, only
+# the net of each corner-spacing pair that the skew pass routed (flow/top/spacing_nets_7.txt, written
+# by flow/top/spacing_nets.py --prefer build/pcc_top/5_6_skew_routed.txt from the routing group's
+# violations.txt of m9-top-signoff-2: 44 pairs, 34 nets). The held route does not see corner spacing
+# against the wires that it holds (its scratch session ended with 0 violations where sign-off read 44,
+# each beside a held wire), so each round leaves new pairs in proportion to the nets that it routes:
+# the skew pass routed 413 nets again each time and left 85, 59 and 44 pairs; routing the pass's own
+# net of each pair, and holding the other, routes a tenth as many.
+TOP_SPACING_NETS_7 ?= flow/top/spacing_nets_7.txt
+$(eval $(call held_eco,$(TOP_DIR),5_7_spacing,5_6_skew,constraints/pcc_top.func.sdc,\
+  $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_REROUTE_NETS='$$(shell cat $(TOP_SPACING_NETS_7))',\
+  $(TOP_STAGE) $(TOP_SPACING_NETS_7),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
+
+TOP_FINAL_INPUT ?= 5_7_spacing
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
 	STAGE_INPUT=$(TOP_FINAL_INPUT).odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
 

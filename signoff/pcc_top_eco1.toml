@@ -34,12 +34,12 @@ lib = { slow = "build/pcc_slice/pcc_slice_ss.lib", typical = "build/pcc_slice/pc
 start = "build/pcc_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "u_readout.u_compare.best_key*", "u_readout.u_compare.best_angle*", "_25223_", "_25243_", "_25244_",
-  "_25257_", "_25292_", "_25293_", "_25296_", "_30663_", "_30664_", "_30665_", "_30666_", "_30667_",
-  "_30668_", "_30669_", "_30670_", "_30671_", "_30672_", "_30673_", "_30674_", "_30992_", "_30993_",
-  "_31044_", "_31045_", "_31046_", "_31047_", "place13533"
+  "u_readout.u_compare.best_key*", "u_readout.u_compare.best_angle*", "_25501_", "_25502_", "_25505_",
+  "_25506_", "_30875_", "_30876_", "_30877_", "_30878_", "_30879_", "_30880_", "_30881_", "_30882_",
+  "_30883_", "_30884_", "_30885_", "_30886_", "_30887_", "_30888_", "_30889_", "_30890_", "_30891_",
+  "_31170_", "_31171_", "_31180_", "_31181_", "place13739"
 ]
-reason = "the base's 7 flops of u_compare.best_key hold the angle and take the revision's name u_compare.best_angle in place, on their own leaves, since equivalence pairs registers by name. Revision A removes the base compare's key logic that no load reaches once the 10 changed register inputs take their new cones: 25 gates and one placement buffer. These are named as in the base build that the patch ran on (m6-top-trim-2, 5_5_revision_removed.txt of the revision's folder), and they must be renewed when the base is rebuilt"
+reason = "the base's 7 flops of u_compare.best_key hold the angle and take the revision's name u_compare.best_angle in place, on their own leaves, since equivalence pairs registers by name. Revision A removes the base compare's key logic that no load reaches once the 10 changed register inputs take their new cones: 25 gates and one placement buffer. These are named as in the base build that the patch ran on (the top of the skew pass, m9-top-skew-3; 5_5_revision_removed.txt of the revision's folder), and they must be renewed when the base is rebuilt"
 
 # SCAN
 [[inserted]]

@@ -7,8 +7,14 @@ merges them with the nets already listed that it still has, one name a line, sor
 corner-spacing pair, or a pair whose nets are not both named, stops the script: the list must
 answer every marker that the runs name.
 
+With --prefer (the routed list of the held pass that made the markers), a pair of which exactly one
+net was routed by that pass gives only that net: the other is a held wire, and routing it again as
+well puts new wires beside other held ones. A pair of which neither or both were routed gives both.
+
     spacing_nets.py --def build/pcc_top/5_6_skew_placed.def --list flow/top/spacing_nets.txt \
         build/signoff/pcc_top/routing/violations.txt [...]
+    spacing_nets.py --def build/pcc_top/5_6_skew_routed.def --prefer build/pcc_top/5_6_skew_routed.txt \
+        --list flow/top/spacing_nets_7.txt build/signoff/pcc_top/routing/violations.txt
 """
 import argparse
 import re
@@ -39,11 +45,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--list", required=True)
+    parser.add_argument("--prefer", help="routed list of the held pass that made the markers")
     parser.add_argument("violations", nargs="+")
     args = parser.parse_args()
 
     present = def_nets(args.def_file)
+    preferred = None
+    if args.prefer:
+        with open(args.prefer) as source:
+            preferred = {line.strip().replace("\\", "") for line in source if line.strip()}
+        if not preferred:
+            sys.exit(f"spacing_nets: {args.prefer} names no net")
     wanted = set()
+    single = 0
     for path in args.violations:
         with open(path) as source:
             for number, line in enumerate(source, 1):
@@ -53,7 +67,13 @@ def main():
                 match = PAIR.match(line)
                 if not match:
                     sys.exit(f"spacing_nets: {path}:{number}: not a corner-spacing pair: {line}")
-                wanted.update(match.groups())
+                pair = match.groups()
+                routed = [name for name in pair if preferred is not None and name in preferred]
+                if len(routed) == 1:
+                    wanted.add(routed[0])
+                    single += 1
+                else:
+                    wanted.update(pair)
     missing = sorted(wanted - present)
     kept = wanted & present
     try:
@@ -65,6 +85,8 @@ def main():
     names = sorted((listed & present) | kept)
     with open(args.list, "w") as sink:
         sink.write("".join(name + "\n" for name in names))
+    if preferred is not None:
+        print(f"spacing_nets: {single} pairs give only the net that {args.prefer} routed")
     print(f"spacing_nets: {len(wanted)} nets in the markers, {len(kept)} in the database, "
           f"{len(missing)} not there, {len(names)} listed")
     for name in missing:
