@@ -173,7 +173,20 @@ $(eval $(call held_eco,$(TOP_DIR),5_7_spacing,5_6_skew,constraints/pcc_top.func.
   $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_REROUTE_NETS='$$(shell cat $(TOP_SPACING_NETS_7))',\
   $(TOP_STAGE) $(TOP_SPACING_NETS_7),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
 
-TOP_FINAL_INPUT ?= 5_7_spacing
+# ROUTE AGAIN FROM THE GUIDES
+# The spacing pass cleared 29 of the 44 pairs and left 19 new ones beside other held wires, 34 in all
+# (m10-top-route-check-1): in the scratch session the held wires are special nets, and the router's
+# check sees no corner spacing against them (a check of the scratch session's routed DEF around the
+# south cluster found 0 markers where sign-off finds 11). Routing the pass's own net again gave the
+# same wire where nothing else moved. The pairs crowd two spots at the die's middle, the north strip
+# and the south edge, where each net routed again met a new held wire at a rate of one in two. Every
+# signal wire is therefore removed and routed again from the guides, as the closure pass did, so that
+# the router sees every corner; no cell changes.
+$(TOP_DIR)/5_8_route.odb: $(TOP_DIR)/5_7_spacing.odb flow/common/eco.tcl $(TOP_STAGE)
+	STAGE_INPUT=5_7_spacing.odb ECO_STAGE=5_8_route ECO_SDC=constraints/pcc_top.func.sdc ECO_REPAIR=0 ECO_ROUTE_ALL=1 \
+	  $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_8_route.log flow/common/eco.tcl
+
+TOP_FINAL_INPUT ?= 5_8_route
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
 	STAGE_INPUT=$(TOP_FINAL_INPUT).odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
 

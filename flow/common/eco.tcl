@@ -434,7 +434,9 @@ set_routing_layers -clock M4-$max_routing_layer -signal M2-$max_routing_layer
 # Every signal wire is removed and the router starts again from the guides, which stay as they were
 # for unchanged nets. With only the changed nets unrouted, the slice's detailed route stopped in its
 # first pass with DRT-1231 on the scan-enable pin of a flop that no repair had touched.
-if {$changed + $unwired > 0} {
+# ECO_ROUTE_ALL=1 routes every signal net again from its guides even where the pass changed nothing.
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+if {$changed + $unwired > 0 || $route_all} {
   set removed 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
