@@ -1,0 +1,71 @@
+Corner spacings beside held routes, and the revisions on the present top
+========================================================================
+
+The top of the present RTL had been laid out through its skew pass and signed
+off with 44 corner spacings beside the held routes of its trim and skew passes
+(record "The top's skew pass and its sign-off", m9-top-signoff-2). Revision B's
+slice had 10 beside its hold pass's held route (m9-revb-slice-check-1). This
+record covers the spacing passes on both, what they showed about the held
+route, the route again from the guides that replaced them on the top, and the
+revisions' layouts on the present top. Slack is at SS with 5% OCV unless a
+corner is named.
+
+Revision A's patch on the present top
+-------------------------------------
+
+``make ECO_ROUTE=all eco1-layout``, left running at the end of the previous
+record, stopped in 9 s: ``eco/cones.py`` found no LEF for
+``FILLERxp5_ASAP7_75t_SL``. The present top holds SLVT cells (fill, decap,
+buffers and the skew pass's two faster gates), and the revision patches read
+the RVT and LVT LEFs and Liberty only. ``eco/eco.mk`` now reads all three
+flavours. The patch then proved 200 of 262 candidate nets equal and added 77
+cells (9 inverters) for 60 changed points; 26 cells of the base's key logic
+and one placement buffer lose their loads and are removed, and
+``signoff/pcc_top_eco1.toml`` names them under ``[frozen] except``.
+
+The held route does not see corner spacing against held wires
+---------------------------------------------------------------
+
+The spacing pass of the top (``5_7_spacing``, m10-top-spacing-1) read the skew
+pass's database and routed again, beside every other wire, only the net of
+each pair that the skew pass had routed: ``flow/top/spacing_nets.py --prefer``
+with the skew pass's routed list gave one net for each of the 44 pairs, 34
+nets in all. The scratch session ended with 0 violations; setup +7.0 ps and
+hold +1.05 ps in the flow's report, as before. Sign-off's routing group
+(m10-top-route-check-1, ``--only routing``, 8 min) then read 34 corner
+spacings (7 on M2, 26 on M3, 1 on M4): 29 of the 44 pairs were gone, 15 were
+unchanged and 19 were new.
+
+- ``drt::check_drc`` on the scratch session's routed DEF, over the south
+  cluster (x 266 to 286 um, y 0 to 12 um), found 0 markers where sign-off
+  finds 11. In the scratch session every held net is a special net, and the
+  router's check does not see corner spacing between a routed wire and those
+  shapes.
+- A net routed again beside unchanged held wires takes the same wire: the 15
+  unchanged pairs are of that kind.
+- The pairs crowd two spots at the die's middle, the north strip (x 258 to
+  278 um, y 555 to 573 um) and the south edge (x 266 to 285 um, y 0 to
+  9 um), with four more along the north strip. There each net routed again
+  met a new held wire at a rate of about one in two (19 new pairs from 34
+  nets), against one in ten over the skew pass's 413 nets.
+
+Rounds of held routes therefore do not converge there. The top now routes
+every signal wire again from its guides after the spacing pass (``5_8_route``,
+``ECO_ROUTE_ALL=1`` in ``flow/common/eco.tcl``), as its closure pass did, and
+no cell changes.
+
+Revision B's slice took the same kind of pass (``5_8_spacing``,
+m10-revb-slice-spacing-1): the hold pass's own net of each of its 10 pairs
+routed again (8 nets), and the leaf buffer of the 5 seed registers that
+missed clock slew at TT (``clkbuf_leaf_6_u_seed_unit.stepper_clk``, a BUFx8
+driving 20 registers up to 27 um away, 74.6 ps at the farthest at SS in the
+flow against 58.1 ps at its output) took a BUFx12f. Setup +3.1 ps and hold
++1.9 ps in the flow's report (from +4.1 and +6.1: the leaf's registers are
+clocked a few ps earlier; hold repair at the pass's 5 ps margin found
+nothing to buffer on its estimate). Its routing group (m10-revb-slice-route-check-1)
+read 14 corner spacings (1 on M2, 13 on M3): 9 of the 10 pairs unchanged and
+5 new, two of them beside the resized leaf's net.
+Sign-off's clocks group on it (m10-revb-slice-clocks-1, ``--only clocks``,
+38 min) passes: clock slew 56.9 ps at TT (from 60.7 ps), worst at
+``u_seed_unit.seeds[913]``, and port register skew 23.8 ps at SS; the
+pending row for the clock slew is removed.
