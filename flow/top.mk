@@ -186,7 +186,21 @@ $(TOP_DIR)/5_8_route.odb: $(TOP_DIR)/5_7_spacing.odb flow/common/eco.tcl $(TOP_S
 	STAGE_INPUT=5_7_spacing.odb ECO_STAGE=5_8_route ECO_SDC=constraints/pcc_top.func.sdc ECO_REPAIR=0 ECO_ROUTE_ALL=1 \
 	  $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/5_8_route.log flow/common/eco.tcl
 
-TOP_FINAL_INPUT ?= 5_8_route
+# FIX PASS
+# The route from the guides (m10-top-route-1) ended with one violation in the router's report, a
+# short on M6 between net27655 and the edge of g_slice[5], and with setup -41.9 ps at SS on one endpoint:
+# u_sequencer.idle at the south edge, behind a net held across both slice rows (net13802) that the route
+# took 111 ps long with 336 ps of slew. The register keeps 187 ps of hold at FF on its input and 536 ps
+# of setup on its own outputs, so its clock pin takes four BUFx2 in series, about 60 ps later, and the
+# short's net is routed again beside every other wire. With the later clock alone its scan input missed
+# hold by 15.6 ps at FF (m10-top-fix-1), so that pin takes four BUFx2 too.
+TOP_FIX_DELAY_PINS = $(foreach n,1 2 3 4,u_sequencer.idle$$$$_SDFF_PN0_/CLK u_sequencer.idle$$$$_SDFF_PN0_/SI)
+$(eval $(call held_eco,$(TOP_DIR),5_9_fix,5_8_route,constraints/pcc_top.func.sdc,\
+  $(TOP_STAGE_ENV) ECO_REPAIR=0 ECO_DELAY_PINS='$(TOP_FIX_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
+  ECO_DRC_REPORT=$(TOP_DIR)/reports/5_8_route_drc.rpt,\
+  $(TOP_STAGE),$(SLICE_DIR)/pcc_slice.lef,$(TOP_SETTINGS)))
+
+TOP_FINAL_INPUT ?= 5_9_fix
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(TOP_STAGE)
 	STAGE_INPUT=$(TOP_FINAL_INPUT).odb $(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/common/final.tcl
 

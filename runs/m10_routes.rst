@@ -69,3 +69,42 @@ Sign-off's clocks group on it (m10-revb-slice-clocks-1, ``--only clocks``,
 38 min) passes: clock slew 56.9 ps at TT (from 60.7 ps), worst at
 ``u_seed_unit.seeds[913]``, and port register skew 23.8 ps at SS; the
 pending row for the clock slew is removed.
+
+The top routed again from its guides
+------------------------------------
+
+``5_8_route`` (m10-top-route-1, 8 threads beside revision A's route) removed
+every signal wire of the spacing pass's database and routed from the guides:
+8,275 violations after the first pass, one after the last (a short on M6
+between ``net27655`` and the edge of ``g_slice[5]``), no antenna, 1 h 55 min
+in all beside another route of 8 threads. Sign-off's routing group on its
+final database (m10-top-route-check-2) read that short and **no corner
+spacing**. The flow's final report read setup -41.9 ps at SS on one endpoint
+and hold +1.8 ps:
+
+- ``u_sequencer.idle`` at the south edge, behind ``net13802``, a net held
+  across both slice rows, which the route took 111 ps long with 336 ps of
+  slew at the register (the held passes had kept its earlier wire). The
+  register keeps 187 ps of hold on its input at FF and 536 ps of setup on
+  its own outputs, and its leaf is the south tap's last level (855 ps at SS).
+- The stage's own report read -5,241.9 ps there, since ``eco.tcl`` read the
+  SDC before the new parasitics at its end; it now reads it after them, as
+  the other stages do.
+
+The fix pass (``5_9_fix``, held) put four BUFx2 in series ahead of the
+register's clock pin and routed the short's net again (m10-top-fix-1):
+setup +2.4 ps, but the register's scan input then missed hold by 15.6 ps at
+FF. Run again with four BUFx2 ahead of the scan input as well (m10-top-fix-2):
+setup +2.5 ps at SS (``pilot_reset_q``) and hold +1.9 ps at FF in the flow's
+report, 10 nets routed beside every other wire.
+
+Revision A, routed from its guides on the earlier base
+------------------------------------------------------
+
+Revision A's layout on the skew pass's top (m10-reva-layout-1, ``ECO_ROUTE=all``)
+routed to 0 violations in 36 passes (2 h 40 min beside the top's route), and
+its final report read setup -43.4 ps at ``u_sequencer.idle`` (the same path
+and cause as the base's route from the guides) and -2.3 ps on three
+``u_compare.best_angle`` registers behind the patch's buffers, hold +2.4 ps.
+Since the base changed after it, revision A is laid out again on the fixed
+base (below), with the held route.

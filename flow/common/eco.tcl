@@ -466,5 +466,9 @@ global_connect
 write_db $out/$stage.odb
 
 # REPORTS
+# The SDC is read again after the parasitics, since the port budgets count from the routed mean
+# arrival (read_stage_sdc); read before them, this report read -5,241.9 ps on the top's route from the
+# guides (m10-top-route-1), where the final stage read -41.9 ps.
 extract_corners $out/${stage}.spef
+read_stage_sdc $::env(ECO_SDC)
 timing_report $reports/${stage}_timing.txt
