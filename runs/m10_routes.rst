@@ -77,7 +77,7 @@ The top routed again from its guides
 every signal wire of the spacing pass's database and routed from the guides:
 8,275 violations after the first pass, one after the last (a short on M6
 between ``net27655`` and the edge of ``g_slice[5]``), no antenna, 1 h 55 min
-in all beside another route of 8 threads. Sign-off's routing group on its
+to the final stage beside another route of 8 threads. Sign-off's routing group on its
 final database (m10-top-route-check-2) read that short and **no corner
 spacing**. The flow's final report read setup -41.9 ps at SS on one endpoint
 and hold +1.8 ps:
@@ -102,9 +102,14 @@ Revision A, routed from its guides on the earlier base
 ------------------------------------------------------
 
 Revision A's layout on the skew pass's top (m10-reva-layout-1, ``ECO_ROUTE=all``)
-routed to 0 violations in 36 passes (2 h 40 min beside the top's route), and
+routed to 0 violations in 36 passes (1 h 51 min to GDS beside the top's route), and
 its final report read setup -43.4 ps at ``u_sequencer.idle`` (the same path
 and cause as the base's route from the guides) and -2.3 ps on three
 ``u_compare.best_angle`` registers behind the patch's buffers, hold +2.4 ps.
 Since the base changed after it, revision A is laid out again on the fixed
 base (below), with the held route.
+Sign-off's routing group on the fix pass's final database
+(m10-top-route-check-3) reads the M6 short gone and one corner spacing on M3
+(``net13865``, which the pass routed, and ``net29305`` at 274.49, 4.11 um, in
+the south cluster). No further held round is run on it; the pending rows say
+so.
