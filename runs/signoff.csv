@@ -15,18 +15,18 @@ pcc_slice,timed_endpoints,61278
 pcc_slice,wire_length_um,529111
 pcc_slice_eco2,bench_cycles,72791
 pcc_slice_eco2,bench_search_cycles,1208
-pcc_slice_eco2,cell_area_um2,12406.6
+pcc_slice_eco2,cell_area_um2,12284.7
 pcc_slice_eco2,core_area_um2,32206.6
 pcc_slice_eco2,die_area_um2,32481.9
 pcc_slice_eco2,excepted_endpoints,0
 pcc_slice_eco2,exceptions,2
-pcc_slice_eco2,hold_slack_ns,-0.000273
+pcc_slice_eco2,hold_slack_ns,0.001921
 pcc_slice_eco2,period_ns,0.941176
-pcc_slice_eco2,power_mw,95.1413
-pcc_slice_eco2,setup_slack_ns,0.016594
+pcc_slice_eco2,power_mw,95.2789
+pcc_slice_eco2,setup_slack_ns,0.003053
 pcc_slice_eco2,synth_cells,72716
 pcc_slice_eco2,timed_endpoints,61316
-pcc_slice_eco2,wire_length_um,528181
+pcc_slice_eco2,wire_length_um,531336
 pcc_top,bench_cycles,72791
 pcc_top,bench_search_cycles,1208
 pcc_top,cell_area_um2,4740.53

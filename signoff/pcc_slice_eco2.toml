@@ -35,8 +35,8 @@ plusargs = ["+seed=1"]
 [frozen]
 start = "build/pcc_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["*overflow*", "_62790__357"]
-reason = "revision B adds nine flops, the overflow flag of each ring engine (g_ring_engine[r].u_ring_engine overflow) and the readout's bit 44 (u_readout_mux word_overflow), as new sinks on existing clk leaves; no start cell has overflow in its name. The patch removes _62790__357, the tie cell that held rdo_data bit 44 at 0 behind its port buffer. It is named as in the base slice of m8-slice-signoff-2, which the patch ran on (5_5_revision_removed.txt of the revision's folder), and must be renewed when the base is rebuilt"
+except = ["*overflow*", "_62790__357", "clkbuf_leaf_6_u_seed_unit.stepper_clk"]
+reason = "revision B adds nine flops, the overflow flag of each ring engine (g_ring_engine[r].u_ring_engine overflow) and the readout's bit 44 (u_readout_mux word_overflow), as new sinks on existing clk leaves; no start cell has overflow in its name. The patch removes _62790__357, the tie cell that held rdo_data bit 44 at 0 behind its port buffer. It is named as in the base slice of m8-slice-signoff-2, which the patch ran on (5_5_revision_removed.txt of the revision's folder), and must be renewed when the base is rebuilt. The revision's spacing pass gives clkbuf_leaf_6_u_seed_unit.stepper_clk, the leaf buffer of 20 seed registers, a BUFx12f for a BUFx8, which the legalizer moves 1.4 um along its row: on the revision's held routes that leaf's far registers read 60.7 ps of clock slew at TT against 60 ps, and 56.9 ps with the larger buffer (m10-revb-slice-clocks-1)"
 
 # SCAN
 [[inserted]]
