@@ -113,3 +113,20 @@ Sign-off's routing group on the fix pass's final database
 (``net13865``, which the pass routed, and ``net29305`` at 274.49, 4.11 um, in
 the south cluster). No further held round is run on it; the pending rows say
 so.
+
+Revision B's slice, signed off
+------------------------------
+
+The full ``signoff run --record`` of revision B's slice after its spacing
+pass (m10-revb-slice-signoff-1, 4 jobs, 47 min) read **SIGNOFF FAIL** with 26
+groups passing: setup +3.1 ps and hold +1.9 ps at every mode and corner,
+clock slew and port register skew, equivalence, LVS, IR, electrical, gate
+simulation, mutants and the bench pass. It failed on:
+
+- frozen: the resized seed leaf buffer (BUFx8 to BUFx12f, moved 1.4 um along
+  its row) counts as a changed start cell of the clock tree. The
+  configuration now names it under ``[frozen] except`` with its reason.
+- the DRC deck: 3 corner-to-corner spacings on M3 (M3.S.6), at pairs that the
+  router's check also names. They are now a pending row.
+
+Routing is open on its 14 corner spacings (pending row).
