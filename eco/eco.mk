@@ -285,7 +285,7 @@ endef
 
 # One revision of one level: folder, start database, level, prefix, generic base, generic revision,
 # mapped revision, mapped netlists in the start database, LEFs, settings, SDC, environment of the stages,
-# block LEFs, renamed registers, stage before the final one
+# block LEFs, renamed registers, stage before the final one, route of the changed nets (ECO_ROUTE if empty)
 define eco_layout
 $(1)/instances.txt: $(2) eco/instances.tcl
 	@mkdir -p $(1)/logs $(1)/reports
@@ -313,9 +313,9 @@ $(1)/5_5_revision_wires.txt: $(1)/5_5_revision_scratch.def eco/bands.py eco/held
 	$$(call held_bands,$(1),5_5_revision,$(13),$(10))
 
 $(1)/5_5_revision.odb: $(1)/5_5_revision_placed.odb eco/route.tcl \
-    $(if $(filter held,$(ECO_ROUTE)),$(1)/5_5_revision_wires.txt)
-	STAGE_INPUT=5_5_revision_placed.odb ECO_STAGE=5_5_revision ECO_ROUTE=$(ECO_ROUTE) \
-	  ECO_CHANGED=$(1)/5_5_revision_$(if $(filter held,$(ECO_ROUTE)),routed,changed).txt \
+    $(if $(filter held,$(or $(16),$(ECO_ROUTE))),$(1)/5_5_revision_wires.txt)
+	STAGE_INPUT=5_5_revision_placed.odb ECO_STAGE=5_5_revision ECO_ROUTE=$(or $(16),$(ECO_ROUTE)) \
+	  ECO_CHANGED=$(1)/5_5_revision_$(if $(filter held,$(or $(16),$(ECO_ROUTE))),routed,changed).txt \
 	  ECO_WIRES=$(1)/5_5_revision_wires.txt \
 	  ECO_SDC=$(strip $(11)) OUT_DIR=$(1) SETTINGS=$(strip $(10)) SDC_FILE=$(strip $(11)) $(12) \
 	  $(OPENROAD) -log $(1)/logs/5_5_revision.log eco/route.tcl
@@ -333,12 +333,19 @@ $(ECO_TOP_BASE)/6_final.v: $(ECO_TOP_BASE)/6_final.odb ;
 $(ECO1_TOP_DIR)/6_final.v: $(ECO1_TOP_DIR)/6_final.odb ;
 
 # REVISION A, TOP
+# Revision A's changed nets lie in the readout, in the north strip, where held routes leave corner
+# spacings beside the wires that they hold (runs/m10_routes.rst). Held in bands on the fixed top
+# (m10-reva-layout-2) the route also took nets held across the slice rows on longer ways: a crossing net
+# into the slices' cfg_data[20] read 419 ps and setup -83.3 ps, and hold missed by 15.8 ps in the
+# readout. Every signal net of revision A's top is therefore routed from its guides, as the base's
+# 5_8_route does.
+ECO1_TOP_ROUTE ?= all
 $(eval $(call eco_layout,$(ECO1_TOP_DIR),$(ECO_TOP_BASE)/6_final.odb,pcc_top,rev_a_,\
   $(ECO1_DIR)/logic/base_top.v,$(ECO1_DIR)/logic/pcc_top.v,$(ECO1_DIR)/pcc_top/1_synth.v,\
   $(ECO_TOP_BASE)/6_final.v,$(ECO_CELL_LEFS) $(ECO_SLICE_BASE)/pcc_slice.lef,\
   $(TOP_SETTINGS),constraints/pcc_top.func.sdc,\
   BLOCK_LIB_SLOW=$(ECO_SLICE_BASE)/pcc_slice_ss.lib BLOCK_LIB_FAST=$(ECO_SLICE_BASE)/pcc_slice_ff.lib,\
-  $(ECO_SLICE_BASE)/pcc_slice.lef,$(ECO_RENAME),5_5_revision))
+  $(ECO_SLICE_BASE)/pcc_slice.lef,$(ECO_RENAME),5_5_revision,$(ECO1_TOP_ROUTE)))
 
 $(ECO1_TOP_DIR)/6_final.gds: $(ECO1_TOP_DIR)/6_final.odb $(ECO_SLICE_BASE)/6_final.gds $(ECO_SLICE_BASE)/pcc_slice.lef \
     flow/common/gds.mk

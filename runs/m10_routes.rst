@@ -130,3 +130,17 @@ simulation, mutants and the bench pass. It failed on:
   router's check also names. They are now a pending row.
 
 Routing is open on its 14 corner spacings (pending row).
+
+Revision A on the fixed top
+---------------------------
+
+Laid out again on the fixed base with the held route in bands
+(m10-reva-layout-2: the same 77 cells and 26 removed cells, 148 changed nets,
+332 routed in three bands and a last session, 0 violations in the last),
+revision A's final report read setup -83.3 ps at SS and hold -15.8 ps at FF.
+The setup misses are the slices' ``cfg_data[20]`` inputs behind ``_24618_``,
+whose net crosses the slice rows and which the held route took on a longer
+way (419 ps, 251 ps of slew); the hold misses are readout registers
+(``u_readout.g_component[0].upper_sum``). Its sign-off was stopped before any
+group answered. Revision A's top is now routed from its guides
+(``ECO1_TOP_ROUTE = all`` in ``eco/eco.mk``), as the base's route pass is.
