@@ -144,3 +144,37 @@ way (419 ps, 251 ps of slew); the hold misses are readout registers
 (``u_readout.g_component[0].upper_sum``). Its sign-off was stopped before any
 group answered. Revision A's top is now routed from its guides
 (``ECO1_TOP_ROUTE = all`` in ``eco/eco.mk``), as the base's route pass is.
+
+The top's sign-off
+------------------
+
+The full ``signoff run --record`` of the fix pass's layout (m10-top-signoff-1,
+commit ebf2837, 6 jobs, 107 min beside revision B slice's sign-off, revision
+A's route and a CI run) reads **SIGNOFF OPEN**: 26 groups pass and all that
+fails is on the pending list.
+
+=============================  ============================================
+Group                          Result
+=============================  ============================================
+slack                          setup +2.0 ps at SS (``rst_n`` into
+                               ``pilot_reset_q``), hold +1.9 ps at FF
+                               (``rst_n_q`` into ``u_registers.clk_ready``),
+                               outputs +33.7 ps; met in every mode and
+                               corner
+clocks                         port registers 34.6 ps of 47.1 (clk) and
+                               88.3 ps of 94.1 (axil_clk) from the mean at
+                               SS; clock slew 48.9 ps at TT
+ir                             0.43% VDD, 0.44% VSS
+lvs, equiv, gatesim, mutants   pass (mutants 90% and 85%)
+power                          774.3 mW at TT
+routing (open)                 one corner spacing on M3 beside the fix
+                               pass's held route
+drc (open)                     the same pair as M3.S.6, nothing else
+electrical (open)              slew: 325 pins at SS over 0.32 ns on nets
+                               across the slice rows, worst 0.693 ns
+=============================  ============================================
+
+Against the skew pass's sign-off (m9-top-signoff-2), the deck's corner
+spacings fell from 43 to 1 and the router's from 44 to 1, setup fell from +7.0 to +2.0 ps
+and hold rose from +1.0 to +1.9 ps. The layout picture is
+``runs/pcc_top_final_m10.png``.

@@ -29,15 +29,15 @@ pcc_slice_eco2,timed_endpoints,61316
 pcc_slice_eco2,wire_length_um,531336
 pcc_top,bench_cycles,72791
 pcc_top,bench_search_cycles,1208
-pcc_top,cell_area_um2,4740.53
+pcc_top,cell_area_um2,4741.11
 pcc_top,core_area_um2,315896
 pcc_top,die_area_um2,318329
 pcc_top,excepted_endpoints,8
 pcc_top,exceptions,3
-pcc_top,hold_slack_ns,0.000954
+pcc_top,hold_slack_ns,0.001868
 pcc_top,period_ns,0.941176
-pcc_top,power_mw,774.238
-pcc_top,setup_slack_ns,0.007025
+pcc_top,power_mw,774.246
+pcc_top,setup_slack_ns,0.001985
 pcc_top,synth_cells,18495
 pcc_top,timed_endpoints,29010
-pcc_top,wire_length_um,839061
+pcc_top,wire_length_um,838849
