@@ -306,10 +306,15 @@ last column.
        register behind a pipeline stage for each strip, an RTL change that
        needs the same review as the plan), the scan chains cross one row at
        a time, and ``vectors_left`` is placed with the pilot input.
-     - Sign-off of the present top (m9-top-signoff-2): setup met at every
-       mode and corner, +7.0 ps at SS, with the reset register where it
-       stands; the placement fix is not made (run record "The top's skew
-       pass and its sign-off").
+     - Sign-off of the present top (m10-top-signoff-1): setup met at every
+       mode and corner, +2.0 ps at SS, with the reset register where it
+       stands. After the route from the guides one such path,
+       ``beat_count`` into ``u_sequencer.idle``, read -41.9 ps behind a
+       crossing net that the route made 111 ps long; that register is
+       clocked about 60 ps later through four buffers (its hold and its own
+       outputs had over 180 ps to spare). The placement fix is not made
+       (run record "Corner spacings beside held routes, and the revisions
+       on the present top").
    * - R27
      - ``tready``, ``res_valid`` and ``awready`` were registers cleared by
        ``rst_n_q``, so each fell one edge late. At E2, the second clk edge

@@ -8,10 +8,10 @@ It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 
 ![Routed slice on the 46% outline, metal layers M2 to M6](runs/pcc_slice_final_m6.png)
 
-![Routed top of the present RTL (m9-top-skew-3), metal layers M2 to M7 with the slices' own](runs/pcc_top_final_m9.png)
+![Routed top of the present RTL (m10-top-fix-2), metal layers M2 to M7 with the slices' own](runs/pcc_top_final_m10.png)
 
 The figures in this README come from the layouts built in the work tree at
-commits 827f476 to 0b2119f and from the sign-off runs named beside them; every
+commits 827f476 to ebf2837 and from the sign-off runs named beside them; every
 run is listed in `runs/runs.rst` and recorded in `runs/`.
 
 **Slice.** The slice stands on the outline of the specification's 46%
@@ -28,23 +28,25 @@ no slew, routing or deck marker, IR 0.860% and 1.022%.
 have been mended (6cca97a, b739a43 and 9bf713b, review row R27), so that no
 port takes a transfer at a clk edge at which the top's logic is in reset; the
 slice's RTL is unchanged. The top of that RTL has been laid out on the rebuilt
-slice's views: placed, its clock built on its own trunk, routed, and taken
-through its ECO, closure, trim and skew passes to a final database and GDS
-(m9-top-skew-3, runs/pcc_top_final_m9.png). Its full `signoff run`
-(m9-top-signoff-2, commit 3b4dfce) reads **SIGNOFF FAIL** (26 groups pass):
-setup +7.0 ps and hold +1.0 ps at every mode and corner, port register skew
-and clock slew met, LVS, IR (0.43% and 0.44%), equivalence, gate simulation
-and mutants pass. It fails on the DRC deck, on 43 corner-to-corner spacings
-(M2.S.6, M3.S.6) that are the same pairs as the router's corner-spacing
-markers, which are now listed as pending too. It is open on slew (323 pins at
-SS on nets across the slice rows, worst 0.693 ns) and on 44 corner spacings
-beside the held routes of its trim and skew passes, both listed in
-`signoff/pending`. Flat timing across the hierarchy fails on port paths only
-(m9-flat-1: 91 input paths at SS, worst -25.1 ps, since flat timing counts the
-input budgets from a reference 32 ps later than the top's own). Revisions A
-and B have not been laid out on this top. The flow's own timing now matches
-sign-off's: every stage reads its SDC after its parasitics, since the port
-budgets count from the register at the routed mean (runs/m9_top_signoff.rst).
+slice's views: placed, its clock built on its own trunk, routed, taken through
+its ECO, closure, trim and skew passes, then routed again from its guides and
+given a held fix pass, to a final database and GDS (m10-top-fix-2,
+runs/pcc_top_final_m10.png). Its full `signoff run` (m10-top-signoff-1,
+commit ebf2837) reads **SIGNOFF OPEN**: 26 groups pass, with setup +2.0 ps and
+hold +1.9 ps at every mode and corner, port register skew and clock slew met,
+LVS, IR (0.43% and 0.44%), equivalence, gate simulation and mutants; all that
+fails is on the pending list. It is open on slew (325 pins at SS on nets
+across the slice rows, worst 0.693 ns) and on one corner spacing on M3, which
+the router and the DRC deck both mark, beside the fix pass's held route. The
+held route's scratch session does not check corner spacing against the wires
+that it holds, and rounds of held routes did not clear the 44 pairs that the
+trim and skew passes had left (runs/m10_routes.rst); the route from the
+guides cleared them all. Revision B's slice has been laid out again and
+signed off with open items (below); revision A's top is being routed again
+from its guides on the present top, and revision B's top has not been laid
+out on it. The flow's own timing matches sign-off's: every stage reads its
+SDC after its parasitics, since the port budgets count from the register at
+the routed mean (runs/m9_top_signoff.rst).
 
 The design as a whole is **not signed off**.
 
@@ -57,9 +59,11 @@ from its route from the guides at 827f476 (m8-slice-hold-3), and from its full
 (9bf713b): its placement, tree and global route at 928d289 and 9bf713b
 (m7-top-place-1 to m7-top-grt-1), its route at 5fb095e (m8-top-route-1), its
 ECO pass and closure pass at 827f476 (m8-top-eco-1, m8-top-close-1), its
-trim pass at ba31c91 (m8-top-trim-1), and its skew pass, final stage and GDS
-at 3b4dfce (m9-top-skew-3), with the full `signoff run` of that layout
-(m9-top-signoff-2) and flat timing on its outputs (m9-flat-1). The sign-off
+trim pass at ba31c91 (m8-top-trim-1), its skew pass at 3b4dfce
+(m9-top-skew-3), its spacing pass at 58f9ff9 (m10-top-spacing-1), its route
+from the guides at 14f9ddd (m10-top-route-1) and its fix pass, final stage
+and GDS at 35a7c52 (m10-top-fix-2), with the full `signoff run` of that
+layout (m10-top-signoff-1). The sign-off
 rows of the top before the mend (f5d2a1a) are left out; they are in the
 records. Other figures name their run in `runs/runs.rst`,
 and the runs are recorded in `runs/`. Placed slack is at SS with placement
@@ -81,23 +85,23 @@ only view are estimates.
 | Inter-slice channels | 12 um at most | 7.56 um (7.536 and 7.584 um as placed) | floorplan check, CI |
 | Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -0.1 ps, TNS -0.1 ps, for the present RTL on the rebuilt slice's views; +6.6 ps before the handshake mend | m7-top-place-1, m6-top-grt-4 |
 | Top global route | no overflow | 0 | m7-top-grt-1 |
-| Top setup, sign-off | 0 ps or better | +7.0 ps at SS (func), met in every mode and corner; `awready` +54.9 ps | m9-top-signoff-2 |
-| Top hold, sign-off | 0 ps or better | +1.0 ps at FF | m9-top-signoff-2 |
-| Top slew | 0.32 ns at most | **open**: 323 pins over at SS, worst 0.693 ns, on nets across the slice rows | m9-top-signoff-2 |
-| Top clock slew and port register skew | 60 ps at TT, 47 ps (94.1 ps for axil_clk) | met: clock slew 49.3 ps at TT; port registers within 34.5 ps of the mean for clk and 84.9 ps for axil_clk at SS | m9-top-signoff-2 |
-| Top routing, DRC, LVS | none beyond stock classes, M7 at most | **open**: 44 corner spacings (8 M2, 36 M3) beside the held routes of the trim and skew passes; the DRC deck finds 43 corner-to-corner spacings (M2.S.6, M3.S.6) at the same pairs, on 650 of 3,248 windows; LVS passes | m9-top-signoff-2 |
-| Top IR drop | 1.0% (3% per rail with the slice) | 0.43% VDD, 0.44% VSS; 1.29% and 1.46% with the slice's own | m9-top-signoff-2, m8-slice-signoff-2 |
+| Top setup, sign-off | 0 ps or better | +2.0 ps at SS (func, `rst_n` into `pilot_reset_q`), met in every mode and corner; outputs +33.7 ps | m10-top-signoff-1 |
+| Top hold, sign-off | 0 ps or better | +1.9 ps at FF | m10-top-signoff-1 |
+| Top slew | 0.32 ns at most | **open**: 325 pins over at SS, worst 0.693 ns, on nets across the slice rows | m10-top-signoff-1 |
+| Top clock slew and port register skew | 60 ps at TT, 47 ps (94.1 ps for axil_clk) | met: clock slew 48.9 ps at TT; port registers within 34.6 ps of the mean for clk and 88.3 ps for axil_clk at SS | m10-top-signoff-1 |
+| Top routing, DRC, LVS | none beyond stock classes, M7 at most | **open**: one corner spacing on M3 beside the fix pass's held route, which the DRC deck also marks (M3.S.6), and nothing else; 44 such pairs on the skew pass's layout (m9-top-signoff-2); LVS passes | m10-top-signoff-1 |
+| Top IR drop | 1.0% (3% per rail with the slice) | 0.43% VDD, 0.44% VSS; 1.29% and 1.46% with the slice's own | m10-top-signoff-1, m8-slice-signoff-2 |
 | Flat timing across the hierarchy | 0 ps or better | **fails** at func SS on 91 port paths, worst -25.1 ps (budget reference 32 ps later than the top's own); none inside the top, between top and slices or inside a slice; func FF passes (+117.3 ps, hold +1.0 ps), and so does shift mode at SS and FF | `make flat-timing`, m9-flat-1 |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
 | Bank reads and engine clock edges | as the specification states them | every run of both benches | `make activity-check` |
-| Top power (TT, workload) | not specified | 774.2 mW, of which 761.9 mW in the slices' own runs | m9-top-signoff-2 |
+| Top power (TT, workload) | not specified | 774.3 mW, of which 761.9 mW in the slices' own runs | m10-top-signoff-1 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
 | Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench), top 90% and 85%, and the same on revision B's slice and top; the base's survivors caught by the activity check or proved equivalent | `signoff run --only mutants` in CI (revision A's in `make signoff`); `make activity-check` and `make mutant-proofs` in `make signoff` |
 | Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the present top (m9-top-skew-3), 122,071 flops; scan inputs reach only SI pins enabled by `scan_en` (`make scan-inputs-check`) | `make scan-check`, m9-checks-1 |
 | Reset, four-state | no control output unknown after reset | passes on the signed-off slice and the present top's final netlist | `make reset-check-routed`, m9-checks-1 |
 | Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on the present layouts: slice 45.42% utilized, channels 7.54 to 7.58 um, SLVT 0.4% at both levels, readout loop 13 cycles, IR 1.29% and 1.46% with the slice's | `make targets-check`, m9-checks-1 |
-| Full sign-off | SIGNOFF PASS | slice PASS; top **FAIL** on the DRC deck's 43 corner spacings, open on slew and the router's 44 corner spacings, 26 groups pass | m8-slice-signoff-2, m9-top-signoff-2 |
+| Full sign-off | SIGNOFF PASS | slice PASS; top **OPEN** (26 groups pass; open on slew and one corner spacing); revision B's slice FAIL on frozen (since mended, m10-revb-slice-frozen-1) and on 3 corner spacings of the deck (since pending), open on 14 corner spacings | m8-slice-signoff-2, m10-top-signoff-1, m10-revb-slice-signoff-1 |
 
 ### Size
 
@@ -144,38 +148,48 @@ Closed:
   present RTL, m7-top-place-1) and routed globally with no overflow.
 - The hand-off target (`make handoff`), which packages each revision's views
   with a manifest and fails on any missing or unsigned input.
-- Timing of the present top in sign-off (m9-top-signoff-2): setup and hold
+- Timing of the present top in sign-off (m10-top-signoff-1): setup and hold
   at every mode and corner, port register skew for both clocks and clock
-  slew, with the own scan, reset and target checks passing on it
-  (m9-checks-1). The flow's own final report equals sign-off's slack to
-  0.1 ps, since every stage reads its SDC after its parasitics.
+  slew. The flow's own final report equals sign-off's slack to 0.1 ps,
+  since every stage reads its SDC after its parasitics.
+- The top's routing but for one pair: the route from the guides
+  (m10-top-route-1) left no corner spacing, where held routes had left 44.
+- Revision B's slice on the present slice: clock slew at TT met with a
+  larger leaf buffer (56.9 ps, m10-revb-slice-clocks-1), and sign-off's
+  timing, equivalence, LVS, IR, electrical and function groups pass
+  (m10-revb-slice-signoff-1).
 
 Open:
 - The top of the present RTL (review row R27). Its full sign-off
-  (m9-top-signoff-2, runs/m9_top_signoff.rst) is open on slew across the
-  slice rows (below) and on 44 corner spacings beside the held routes of its
-  trim and skew passes. The skew pass routes both nets of each pair that
-  sign-off names again, which cleared those pairs and left new ones beside
-  other held wires (85, then 59, then 44); no further round has run.
-  The DRC deck marks the same pairs (43 on M2.S.6 and M3.S.6), which
-  failed that run and are listed as pending since.
-- Revisions A and B on the present top. Their tops, their sign-off and the
-  hand-off and release 1.0 wait on the base top. Revision B's slice has been
-  laid out again on the present slice to GDS and views
-  (m9-revb-slice-layout-2): sign-off's equivalence, frozen, slack and
-  electrical groups pass on it; routing is open on 10 corner spacings
-  beside its hold pass's held route, and clock slew misses by 0.7 ps at TT
-  on 5 pins (60.7 ps against 60, m9-revb-slice-check-1); its full sign-off
-  has not run. Revision A's configuration lists removed gates of the
-  old top's build.
+  (m10-top-signoff-1, runs/m10_routes.rst) reads SIGNOFF OPEN: open on slew
+  across the slice rows (below) and on one corner spacing on M3 beside the
+  held route of its fix pass, which the deck also marks. The held route's
+  scratch session holds every other net as special wires, and the router's
+  check does not see corner spacing against them (0 markers there where
+  sign-off finds 11); a route of a net again beside unchanged held wires
+  takes the same wire. The fix pass routed 27 nets that way and left one
+  pair; no further round has run.
+- Revisions A and B on the present top. Revision A held in bands on it
+  missed setup by 83.3 ps on a crossing net that the held route lengthened
+  (m10-reva-layout-2); it is being routed again from its guides, and has no
+  sign-off. Revision B's top has not been laid out on it. The hand-off and
+  release 1.0 wait on them. Revision B's slice is laid out on the present
+  slice and signed off with open items (m10-revb-slice-signoff-1): its
+  frozen group failed on the resized leaf buffer, which the configuration
+  now lists (the group passes since, m10-revb-slice-frozen-1); the deck
+  marks 3 corner spacings on M3 and the router 14, beside the held routes
+  of its hold and spacing passes, both pending; a route from its guides
+  (29 GB, over an hour) has not run.
 - The top before the handshake mend (f5d2a1a), for the record of its causes.
   Its sign-off without the DRC deck (m6-top-signoff-12 and -12b) read setup
   -88.7 ps at SS on paths that cross both slice rows between the south and
   the north strip (review row R26), slew up to 0.783 ns on nets over the
   slices, one output miss of 20.1 ps and 4 corner spacings beside its held
   routes (runs/m6_top_trunk.rst, runs/m6_top_close.rst). On the present top
-  those setup paths meet (m9-top-signoff-2); the slew and spacing items
-  remain.
+  those setup paths meet (m10-top-signoff-1); one of them,
+  `beat_count` into `u_sequencer.idle`, read -41.9 ps after the route from
+  the guides and meets with that register clocked about 60 ps later
+  (m10-top-fix-2). The slew item remains.
 - Nets across a slice row. They run at the minimum width on M7 behind BUFx12f
   drivers, and their slew and setup stay open. The 0.16 um M7 rule did not
   route in three attempts: on 983 nets in the detailed route and with M7
@@ -255,7 +269,9 @@ e00ffb7, beside a slice route of 8 threads, passed in 23.4 minutes, one
 on ba31c91, beside the top's trim pass and the slice's sign-off, in 23.2
 minutes, one on 3b4dfce, beside the top's sign-off of 6 jobs and flat
 timing, in 26.4 minutes, one on 818f834 in 22.3 minutes and one on 0b2119f,
-beside a sign-off run of 3 jobs only, in 17.8 minutes. The aim is met on a
+beside a sign-off run of 3 jobs only, in 17.8 minutes, and one on f9bc8b9,
+beside the top's sign-off of 6 jobs and a held route of 8 threads, in 36.0
+minutes. The aim is met on a
 lightly loaded machine and not shown to hold beside layout runs.
 
 CI leaves out these checks:
