@@ -74,7 +74,7 @@ only view are estimates.
 |---|---|---|---|
 | Clock | 0.941176 ns | constrained at 0.941176 ns | SDC |
 | Slice outline | at most 32,500 um2 (locked goal) | 127.44 x 254.88 um, 32,482 um2 | `pcc_slice.lef` |
-| Slice utilization | 46%, from 45 to 47% routed | 45% routed in the flow's report (14,627 um2); 45.42% by `make targets-check` | m8-slice-hold-3, m9-checks-1 |
+| Slice utilization | 46%, from 45 to 47% routed | 45% routed in the flow's report (14,627 um2); 45.42% by `make targets-check` | m8-slice-hold-3, m10-checks-1 |
 | Slice setup WNS at SS, placed | within 5% of the period (-47 ps) | -9.5 ps, TNS -18.8 ps | m6-slice-place |
 | Slice setup, sign-off (SS, FF, TT) | 0 ps or better | +27.2 ps | m8-slice-signoff-2 |
 | Slice hold, sign-off | 0 ps or better | +4.4 ps | m8-slice-signoff-2 |
@@ -98,9 +98,9 @@ only view are estimates.
 | Top power (TT, workload) | not specified | 774.3 mW, of which 761.9 mW in the slices' own runs | m10-top-signoff-1 |
 | Coverage | 90% of lines and branches | slice 100% / 100%, top 100% / 99.5% | `signoff run --only coverage`, in CI |
 | Mutants | 85% caught, 70% in control logic | slice 96.7% and 90% (with the slice bench), top 90% and 85%, and the same on revision B's slice and top; the base's survivors caught by the activity check or proved equivalent | `signoff run --only mutants` in CI (revision A's in `make signoff`); `make activity-check` and `make mutant-proofs` in `make signoff` |
-| Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the present top (m9-top-skew-3), 122,071 flops; scan inputs reach only SI pins enabled by `scan_en` (`make scan-inputs-check`) | `make scan-check`, m9-checks-1 |
-| Reset, four-state | no control output unknown after reset | passes on the signed-off slice and the present top's final netlist | `make reset-check-routed`, m9-checks-1 |
-| Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on the present layouts: slice 45.42% utilized, channels 7.54 to 7.58 um, SLVT 0.4% at both levels, readout loop 13 cycles, IR 1.29% and 1.46% with the slice's | `make targets-check`, m9-checks-1 |
+| Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the present top (m10-top-fix-2), 122,071 flops; scan inputs reach only SI pins enabled by `scan_en` (`make scan-inputs-check`) | `make scan-check`, m10-checks-1 |
+| Reset, four-state | no control output unknown after reset | passes on the signed-off slice and the present top's final netlist | `make reset-check-routed`, m10-checks-1 |
+| Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on the present layouts: slice 45.42% utilized, channels 7.54 to 7.58 um, SLVT 0.4% at both levels, readout loop 13 cycles, IR 1.29% and 1.46% with the slice's | `make targets-check`, m10-checks-1 |
 | Full sign-off | SIGNOFF PASS | slice PASS; top **OPEN** (26 groups pass; open on slew and one corner spacing); revision B's slice FAIL on frozen (since mended, m10-revb-slice-frozen-1) and on 3 corner spacings of the deck (since pending), open on 14 corner spacings | m8-slice-signoff-2, m10-top-signoff-1, m10-revb-slice-signoff-1 |
 
 ### Size
