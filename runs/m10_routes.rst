@@ -49,7 +49,13 @@ unchanged and 19 were new.
   met a new held wire at a rate of about one in two (19 new pairs from 34
   nets), against one in ten over the skew pass's 413 nets.
 
-Rounds of held routes therefore do not converge there. The top now routes
+Rounds of held routes therefore do not converge there. A route in the
+patched database itself, with every other net left routed but without
+guides (the global router gave none to routed nets), was tried on revision
+B's slice as a way for the router to hold every wire and still see its
+corners: its first pass reached 30% with 85 violations and 25.7 GB, and the
+memory guard stopped it twice beside the top's routes, so it is not
+concluded. The top now routes
 every signal wire again from its guides after the spacing pass (``5_8_route``,
 ``ECO_ROUTE_ALL=1`` in ``flow/common/eco.tcl``), as its closure pass did, and
 no cell changes.
