@@ -184,3 +184,19 @@ Against the skew pass's sign-off (m9-top-signoff-2), the deck's corner
 spacings fell from 43 to 1 and the router's from 44 to 1, setup fell from +7.0 to +2.0 ps
 and hold rose from +1.0 to +1.9 ps. The layout picture is
 ``runs/pcc_top_final_m10.png``.
+
+Flat timing and revision A from its guides
+------------------------------------------
+
+Flat timing of the signed-off slice and the present top (m10-flat-1, func
+SS) fails on port paths only, as before: 99 endpoints, worst -28.6 ps (TNS
+-1,101.8 ps), hold +24.9 ps; top to slice +27.4 ps, slice to top +85.3 ps,
+nothing inside a level misses. The top's own margin on those paths fell by
+5 ps with this layout. Func FF and shift mode were not run again.
+
+Revision A routed from its guides on the fixed top (m10-reva-layout-3, 1 h
+34 min to GDS alone) reads setup -10.6 ps at SS on three
+``u_compare.best_angle`` registers behind the patch's buffers, hold +2.6 ps,
+and the route ends with one M6 short between ``net20922`` and the edge of
+``g_slice[2]``. ``u_sequencer.idle`` meets. No fix pass and no sign-off have
+run on it.

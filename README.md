@@ -42,8 +42,8 @@ held route's scratch session does not check corner spacing against the wires
 that it holds, and rounds of held routes did not clear the 44 pairs that the
 trim and skew passes had left (runs/m10_routes.rst); the route from the
 guides cleared them all. Revision B's slice has been laid out again and
-signed off with open items (below); revision A's top is being routed again
-from its guides on the present top, and revision B's top has not been laid
+signed off with open items (below); revision A's top has been routed from
+its guides on the present top (setup -10.6 ps in the flow, no sign-off), and revision B's top has not been laid
 out on it. The flow's own timing matches sign-off's: every stage reads its
 SDC after its parasitics, since the port budgets count from the register at
 the routed mean (runs/m9_top_signoff.rst).
@@ -91,7 +91,7 @@ only view are estimates.
 | Top clock slew and port register skew | 60 ps at TT, 47 ps (94.1 ps for axil_clk) | met: clock slew 48.9 ps at TT; port registers within 34.6 ps of the mean for clk and 88.3 ps for axil_clk at SS | m10-top-signoff-1 |
 | Top routing, DRC, LVS | none beyond stock classes, M7 at most | **open**: one corner spacing on M3 beside the fix pass's held route, which the DRC deck also marks (M3.S.6), and nothing else; 44 such pairs on the skew pass's layout (m9-top-signoff-2); LVS passes | m10-top-signoff-1 |
 | Top IR drop | 1.0% (3% per rail with the slice) | 0.43% VDD, 0.44% VSS; 1.29% and 1.46% with the slice's own | m10-top-signoff-1, m8-slice-signoff-2 |
-| Flat timing across the hierarchy | 0 ps or better | **fails** at func SS on 91 port paths, worst -25.1 ps (budget reference 32 ps later than the top's own); none inside the top, between top and slices or inside a slice; func FF passes (+117.3 ps, hold +1.0 ps), and so does shift mode at SS and FF | `make flat-timing`, m9-flat-1 |
+| Flat timing across the hierarchy | 0 ps or better | **fails** at func SS on 99 port paths, worst -28.6 ps (budget reference about 32 ps later than the top's own); none inside the top, between top and slices or inside a slice; func FF and shift mode not run again on this layout (they passed on the skew pass's, m9-flat-1) | `make flat-timing`, m10-flat-1 |
 | Search interval, one-symbol searches | 1,280 cycles at most | 1,208 cycles | bench, `test=workload` |
 | Readout loop | 16 cycles at most | 13 cycles in every bench run | `make targets-check` |
 | Bank reads and engine clock edges | as the specification states them | every run of both benches | `make activity-check` |
@@ -171,8 +171,9 @@ Open:
   pair; no further round has run.
 - Revisions A and B on the present top. Revision A held in bands on it
   missed setup by 83.3 ps on a crossing net that the held route lengthened
-  (m10-reva-layout-2); it is being routed again from its guides, and has no
-  sign-off. Revision B's top has not been laid out on it. The hand-off and
+  (m10-reva-layout-2); routed from its guides (m10-reva-layout-3) it reads
+  setup -10.6 ps on three `u_compare.best_angle` registers and one M6 short,
+  with no fix pass and no sign-off. Revision B's top has not been laid out on it. The hand-off and
   release 1.0 wait on them. Revision B's slice is laid out on the present
   slice and signed off with open items (m10-revb-slice-signoff-1): its
   frozen group failed on the resized leaf buffer, which the configuration
@@ -198,14 +199,14 @@ Open:
   pass, with guides that count its tracks (m6-top-close-ndr). It now goes
   only to crossing nets of failing paths (2 nets in m8-top-close-1). The next attempt is a
   route down the channels with repeaters placed there.
-- Flat timing across the hierarchy (m9-flat-1, func mode) fails at SS on
-  port paths only: 91 endpoints, worst -25.1 ps (TNS -1,017.7 ps), all pilot
+- Flat timing across the hierarchy (m10-flat-1, func mode) fails at SS on
+  port paths only: 99 endpoints, worst -28.6 ps (TNS -1,101.8 ps), pilot
   inputs and `rst_n` into the top. Flat timing takes its budget reference
   from all registers, the slices' included, and their clocks arrive later,
-  so the reference stands 32 ps after the top's own (872.8 ps against
-  840.4 ps at SS). No endpoint inside the top, between top and slices or
-  inside a slice misses; func FF passes (setup +117.3 ps, hold +1.0 ps), and
-  so do shift SS and shift FF (hold +32.8 ps and +1.0 ps).
+  so the reference stands about 32 ps after the top's own (m9-flat-1). No
+  endpoint inside the top, between top and slices or inside a slice misses.
+  Func FF and shift mode have not run on this layout; on the skew pass's
+  they passed (m9-flat-1).
 - The slice's clock tree is still about 420 ps deep. Settings alone did not
   shorten it (runs/clock_tree_m6.rst), and the flow changes it needs (gates on
   the root's net, banks ahead, a buffer at the clock port) are not made.
@@ -271,7 +272,7 @@ minutes, one on 3b4dfce, beside the top's sign-off of 6 jobs and flat
 timing, in 26.4 minutes, one on 818f834 in 22.3 minutes and one on 0b2119f,
 beside a sign-off run of 3 jobs only, in 17.8 minutes, and one on f9bc8b9,
 beside the top's sign-off of 6 jobs and a held route of 8 threads, in 36.0
-minutes. The aim is met on a
+minutes, and one on aa0db82, beside a route of 8 threads, in 25.7 minutes. The aim is met on a
 lightly loaded machine and not shown to hold beside layout runs.
 
 CI leaves out these checks:
