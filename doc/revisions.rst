@@ -338,7 +338,7 @@ as on the slice's held fix passes (same run record and section). Revision B's
 slice therefore takes one more pass, ``eco/repair.tcl``, after which every
 signal wire is removed and the slice is routed again from the guides that the
 pass's incremental global route keeps for every net (``ECO_ROUTE=all``), as in
-the base slice's ``5_7_drc``. The router then checks every rule between all
+the base slice's ``5_7_route``. The router then checks every rule between all
 wires. The same pass repairs setup on the routed parasitics, which the patch
 stage could only estimate:
 
@@ -511,7 +511,7 @@ The fourth layout keeps the buffers of the patch's loads at their drivers
 and then routes every signal net again from its guides, so that the router
 checks corner spacing between all wires. The route ended with no violation
 after five passes on 4 threads (61 minutes, 29.2 GB, as the base slice's
-``5_7_drc`` on 8 threads). Setup meets by 16.6 ps at SS, ``word[35]`` by
+route from its guides on 8 threads). Setup meets by 16.6 ps at SS, ``word[35]`` by
 27.0 ps, and hold between registers by 2.7 ps at FF in the flow.
 
 ``make eco2-slice-changes`` on the second, the third and the fourth layout:

@@ -362,7 +362,7 @@ $(eval $(call eco_layout,$(ECO2_SLICE_DIR),$(ECO_SLICE_BASE)/6_final.odb,pcc_sli
 # REPAIR ON THE ROUTED REVISION
 # On the routed revision the patch missed setup on new paths, and its loads on nets of the start slowed
 # paths of the start. A last pass repairs the patch's own cells on the routed parasitics (eco/repair.tcl)
-# and then routes every signal net again from its guides, as the base slice's 5_7_drc does. A held route
+# and then routes every signal net again from its guides, as the base slice's 5_7_route does. A held route
 # of the changed nets is not checked for corner spacing against the wires that it holds, and on the third
 # layout it left 240 such markers beside the 1,326 nets that it routed.
 ECO2_SLICE_REPAIR = $(ECO2_SLICE_DIR)/5_6_repair
@@ -380,10 +380,10 @@ $(ECO2_SLICE_REPAIR).odb: $(ECO2_SLICE_REPAIR)_placed.odb eco/route.tcl
 # HOLD ON THE ROUTED REVISION
 # The route again made the input wire of dl_in[51] faster, and sign-off read hold -0.3 ps at its bus
 # register at SS (m6-revb-slice-signoff-4). One buffer goes ahead of that register, with no repair, and
-# its nets are routed beside every other wire, as in the base slice's 5_8_hold. That route left two
+# its nets are routed beside every other wire (a held route). That route left two
 # corner spacings on M3 against held wires (m6-revb-slice-signoff-5), which are routed again with it.
 # On the present slice the route again left 22 scan-enable pins at up to 338 ps against 320
-# (m9-revb-slice-layout-1), so the pass also repairs slew at a 10% margin, as the base slice's does.
+# (m9-revb-slice-layout-1), so the pass also repairs slew at a 10% margin.
 ECO2_SLICE_DELAY_PINS = u_bus_stage.dl_out[51]$$$$_DFF_P_/D
 ECO2_SLICE_REROUTE_NETS = clknet_leaf_191_u_seed_unit.stepper_clk seed_d[9]
 $(eval $(call held_eco,$(ECO2_SLICE_DIR),5_7_hold,5_6_repair,$(SLICE_SDC),\

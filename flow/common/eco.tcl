@@ -100,6 +100,14 @@ if {[info exists ::env(ECO_RESIZE)]} {
   legalize
 }
 
+# CLOCK LEAF DRIVE
+# Leaf buffers whose registers read more than ECO_CLOCK_LEAF_SLEW ps of clock slew at the slow corner
+# take the next larger buffer (flow/common/clock_leaf.tcl), ahead of the repairs.
+if {[info exists ::env(ECO_CLOCK_LEAF_SLEW)]} {
+  source flow/common/clock_leaf.tcl
+  if {[clock_leaf_drive $::env(ECO_CLOCK_LEAF_SLEW)] > 0} { legalize }
+}
+
 # LONG CLOCK BRANCHES
 # The top's tree builder left a branch from the spine to the south strip, 274 um down the middle channel,
 # with no buffer (593 ps to its leaf). Each clock net whose pins span more than ECO_CLOCK_SPAN um up the

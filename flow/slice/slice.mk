@@ -108,32 +108,19 @@ $(eval $(call held_eco,$(SLICE_DIR),5_6_fix,5_5_fix,constraints/pcc_slice.func.s
   $(SLICE_STAGE),,$(SLICE_SETTINGS)))
 
 # The held passes leave corner spacing between their rerouted nets and the wires that they held, which
-# the scratch session's router does not check. The slice is then routed again from its guides
-# (flow/common/drc_repair.tcl), cells unchanged.
-$(SLICE_DIR)/5_7_drc.odb: $(SLICE_DIR)/5_6_fix.odb flow/common/drc_repair.tcl $(SLICE_STAGE)
-	STAGE_INPUT=5_6_fix.odb ECO_STAGE=5_7_drc $(SLICE_ENV) $(OPENROAD) \
-	  -log $(SLICE_DIR)/logs/5_7_drc.log flow/common/drc_repair.tcl
+# the scratch session's router does not check. The last pass therefore routes every signal net again
+# from its guides, as the full ECO pass does, and no held route comes after it. Ahead of that route it
+# gives the leaf buffers whose registers read more than 68 ps of clock slew at SS the next larger
+# buffer (about 55 ps at TT, against sign-off's 60), repairs slew with the full pass's margin of 20%
+# (a route from the guides lengthened two long scan-enable nets by 13%, to 363 ps at FF against the
+# limit of 320) and repairs hold at the pass's margin. Its rules name no cell or net, so they hold for
+# any build of the chain.
+$(SLICE_DIR)/5_7_route.odb: $(SLICE_DIR)/5_6_fix.odb flow/common/eco.tcl flow/common/clock_leaf.tcl $(SLICE_STAGE)
+	STAGE_INPUT=5_6_fix.odb ECO_STAGE=5_7_route ECO_SDC=constraints/pcc_slice.func.sdc ECO_REPAIR=0 \
+	  ECO_CLOCK_LEAF_SLEW=68 ECO_SLEW_MARGIN=20 ECO_HOLD_REPAIR=1 ECO_ROUTE_ALL=1 $(SLICE_ENV) $(OPENROAD) \
+	  -log $(SLICE_DIR)/logs/5_7_route.log flow/common/eco.tcl
 
-# The hold pass after the route again puts one buffer ahead of a bus register (dl_in[84] read -1.3 ps
-# of hold at FF there in one route), and repairs slew alone: the route again lengthened the wires of
-# two long scan-enable nets, whose 49 pins then read up to 363 ps against the limit of 320, and with a
-# margin of 10% six such nets are split. Its changed nets are routed beside every other wire, and the
-# held neighbours against which that route left corner spacing at sign-off are routed again with them
-# (the first line from m7-slice-signoff-1, the next ones from m8-slice-signoff-1, the last one from
-# m8-slice-check-2).
-SLICE_DELAY_PINS = u_bus_stage.dl_out[84]$$$$_DFF_P_/D
-SLICE_REROUTE_NETS = _16308_ bank_data[217] net7493 \
-  _00509_ _03703_ seed_q[152] _03761_ _26670_ clknet_leaf_108_clk_regs g_ring_engine[4].u_ring_engine/acc_i[8] \
-  clknet_leaf_49_u_seed_unit.stepper_clk engine_clock_enable g_ring_engine[0].u_ring_engine/_2360_ \
-  g_ring_engine[1].u_ring_engine/_2811_ g_ring_engine[2].u_ring_engine/acc_q[6] g_ring_engine[4].u_ring_engine/_4127_ \
-  seed_d[215] net9826 \
-  _00498_ _32430_ _03762_ _04745_
-$(eval $(call held_eco,$(SLICE_DIR),5_8_hold,5_7_drc,constraints/pcc_slice.func.sdc,\
-  $(SLICE_ENV) ECO_REPAIR=0 ECO_SLEW_MARGIN=10 ECO_DELAY_PINS='$(SLICE_DELAY_PINS)' ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
-  ECO_REROUTE_NETS='$(SLICE_REROUTE_NETS)',\
-  $(SLICE_STAGE),,$(SLICE_SETTINGS)))
-
-SLICE_FINAL_INPUT ?= 5_8_hold
+SLICE_FINAL_INPUT ?= 5_7_route
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/$(SLICE_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(SLICE_STAGE)
 	STAGE_INPUT=$(SLICE_FINAL_INPUT).odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log flow/common/final.tcl
 
