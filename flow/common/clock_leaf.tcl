@@ -49,7 +49,10 @@ proc clock_leaf_drive {limit} {
     if {[$db findMaster $larger] eq "NULL"} { error "clock leaf: no master $larger" }
     puts [format "clock leaf: %s drives %s at %.1f ps, %s to %s" [$inst getName] [$net getName] $worst \
       $master $larger]
-    replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $larger
+    # The database's name, escapes and all, is what the timer's instance lookup takes.
+    set cell [sta::find_instance [$inst getName]]
+    if {$cell eq "NULL" || $cell eq ""} { error "clock leaf: no timing instance for [$inst getName]" }
+    replace_cell $cell $larger
     incr resized
   }
   puts "clock leaf: $resized leaf buffers resized, $kept over $limit ps on the largest buffer"
