@@ -96,29 +96,18 @@ $(SLICE_DIR)/5_4_eco_shift.odb: $(SLICE_DIR)/5_3_eco.odb flow/common/eco.tcl con
 $(eval $(call held_eco,$(SLICE_DIR),5_4_fix,5_3_eco,constraints/pcc_slice.func.sdc,$(SLICE_ENV),$(SLICE_STAGE),,\
   $(SLICE_SETTINGS)))
 
-# The first fix pass delays a leaf of port registers, and the second repairs hold on the wires that the
-# first one routed.
-$(eval $(call held_eco,$(SLICE_DIR),5_5_fix,5_4_fix,constraints/pcc_slice.func.sdc,$(SLICE_ENV),$(SLICE_STAGE),,\
-  $(SLICE_SETTINGS)))
-
-# The second pass's incremental global route dropped the wire of a net that no repair had touched, and
-# the pass counted unwired nets before that route, so a third pass repairs nothing and routes the nets
-# left without wires.
-$(eval $(call held_eco,$(SLICE_DIR),5_6_fix,5_5_fix,constraints/pcc_slice.func.sdc,$(SLICE_ENV) ECO_REPAIR=0,\
-  $(SLICE_STAGE),,$(SLICE_SETTINGS)))
-
-# The held passes leave corner spacing between their rerouted nets and the wires that they held, which
-# the scratch session's router does not check. The last pass therefore routes every signal net again
-# from its guides, as the full ECO pass does, and no held route comes after it. Ahead of that route it
-# gives the leaf buffers whose registers read more than 68 ps of clock slew at SS the next larger
-# buffer (about 55 ps at TT, against sign-off's 60), repairs slew with the full pass's margin of 20%
-# (a route from the guides lengthened two long scan-enable nets by 13%, to 363 ps at FF against the
-# limit of 320) and repairs hold at the pass's margin. Its rules name no cell or net, so they hold for
-# any build of the chain.
-$(SLICE_DIR)/5_7_route.odb: $(SLICE_DIR)/5_6_fix.odb flow/common/eco.tcl flow/common/clock_leaf.tcl $(SLICE_STAGE)
-	STAGE_INPUT=5_6_fix.odb ECO_STAGE=5_7_route ECO_SDC=constraints/pcc_slice.func.sdc ECO_REPAIR=0 \
-	  ECO_CLOCK_LEAF_SLEW=68 ECO_SLEW_MARGIN=20 ECO_HOLD_REPAIR=1 ECO_ROUTE_ALL=1 $(SLICE_ENV) $(OPENROAD) \
-	  -log $(SLICE_DIR)/logs/5_7_route.log flow/common/eco.tcl
+# The held pass leaves corner spacing between its rerouted nets and the wires that it held, which the
+# scratch session's router does not check. The last pass therefore routes every signal net again from
+# its guides, as the full ECO pass does, and no held route comes after it. Ahead of that route it gives
+# the leaf buffers whose registers read more than 68 ps of clock slew at SS the next larger buffer
+# (about 55 ps at TT, against sign-off's 60), and repairs on the held pass's routed wires as that pass
+# does: port register leaves, slew at a margin of 20% (a route from the guides lengthened two long
+# scan-enable nets by 13%, to 363 ps at FF against the limit of 320), hold and setup. Its rules name no
+# cell or net, so they hold for any build of the chain.
+$(SLICE_DIR)/5_7_route.odb: $(SLICE_DIR)/5_4_fix.odb flow/common/eco.tcl flow/common/clock_leaf.tcl \
+    flow/common/port_skew.tcl $(SLICE_STAGE)
+	STAGE_INPUT=5_4_fix.odb ECO_STAGE=5_7_route ECO_SDC=constraints/pcc_slice.func.sdc ECO_CLOCK_LEAF_SLEW=68 \
+	  ECO_ROUTE_ALL=1 $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_7_route.log flow/common/eco.tcl
 
 SLICE_FINAL_INPUT ?= 5_7_route
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/$(SLICE_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(SLICE_STAGE)
