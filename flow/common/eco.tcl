@@ -158,7 +158,9 @@ if {$stage ne "5_4_eco_shift"} { free_scan_enable }
 # the scan-enable tree in that route, so slew and setup are repaired with margins. With ECO_REPAIR=0
 # the pass only routes the nets that have lost their wires.
 if {$repair} {
-  repair_design -slew_margin $eco_slew_margin
+  # ECO_SLEW_MARGIN (percent) overrides the level's margin for a pass whose route is the last.
+  set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $eco_slew_margin}]
+  repair_design -slew_margin $slew_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
     -max_buffer_percent $max_hold_buffer_percent
   if {$stage ne "5_4_eco_shift"} { hold_scan_enable }
