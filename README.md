@@ -16,19 +16,27 @@ run is listed in `runs/runs.rst` and recorded in `runs/`.
 
 **Slice.** The slice stands on the outline of the specification's 46%
 utilization, 127.44 x 254.88 um, and routes at 45%. `make` builds it in one
-chain: placement, tree and route, a full ECO pass, three held fix passes, a
-route again from its guides, and a held pass that adds one hold buffer,
-repairs slew and routes again the held neighbours of its own nets. That chain,
-run from an empty build area (m7-slice-rebuild) and then again from its
-route from the guides (m8-slice-hold-3), reads **SIGNOFF PASS** in its full
-`signoff run` (m8-slice-signoff-2, 28 groups): setup +27.2 ps, hold +4.4 ps,
-no slew, routing or deck marker, IR 0.860% and 1.022%.
+chain: placement, tree and route, a full ECO pass, a held fix pass, and a
+last pass that upsizes clock leaf buffers over 68 ps of slew at SS, repairs
+slew at a 40% margin, hold and setup, and routes every signal net again from
+its guides (runs/m11_slice.rst). No rule of the chain names a cell or net of
+one build. The earlier chain ended on a held pass with lists of neighbours
+taken from one build's sign-off markers; that build (m8-slice-hold-3) reads
+**SIGNOFF PASS** (m8-slice-signoff-2, 28 groups: setup +27.2 ps, hold
++4.4 ps, clock slew 59.7 ps, no slew, routing or deck marker, IR 0.860% and
+1.022%). Its lists name nets of that build, so a build from an empty
+build area routes other neighbours again beside the held wires, where corner
+spacings can stand, and its seed leaf met clock slew by 0.3 ps. The
+present chain's build from an empty build area (m11-slice-rebuild) has not
+ended at this commit, and its sign-off has not run; the slice figures below
+are of m8-slice-hold-3.
 
 **Top.** The RTL was frozen at 2f40d2d. Since then the top's port handshakes
 have been mended (6cca97a, b739a43 and 9bf713b, review row R27), so that no
 port takes a transfer at a clk edge at which the top's logic is in reset; the
-slice's RTL is unchanged. The top of that RTL has been laid out on the rebuilt
-slice's views: placed, its clock built on its own trunk, routed, taken through
+slice's RTL is unchanged. The top of that RTL has been laid out on the views
+of the slice built at 827f476 (m8-slice-hold-3), which the present chain no
+longer builds (below): placed, its clock built on its own trunk, routed, taken through
 its ECO, closure, trim and skew passes, then routed again from its guides and
 given a held fix pass, to a final database and GDS (m10-top-fix-2,
 runs/pcc_top_final_m10.png). Its full `signoff run` (m10-top-signoff-1,
@@ -48,12 +56,16 @@ out on it. The flow's own timing matches sign-off's: every stage reads its
 SDC after its parasitics, since the port budgets count from the register at
 the routed mean (runs/m9_top_signoff.rst).
 
+The top, revision A's top and revision B's slice in the work tree were laid
+out on that earlier slice. A clean `make` now lays the top and the revisions
+out on the present slice's views, and none of them has been run so.
+
 The design as a whole is **not signed off**.
 
 ## Targets and results
 
-Slice figures come from the slice built in the work tree from an empty build
-area (m7-slice-rebuild, flow files of f5d2a1a to 928d289) and taken again
+Slice figures come from the slice of the earlier chain, built in the work tree
+from an empty build area (m7-slice-rebuild, flow files of f5d2a1a to 928d289) and taken again
 from its route from the guides at 827f476 (m8-slice-hold-3), and from its full
 `signoff run` (m8-slice-signoff-2). Top figures are of the present RTL
 (9bf713b): its placement, tree and global route at 928d289 and 9bf713b
@@ -101,7 +113,7 @@ only view are estimates.
 | Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the present top (m10-top-fix-2), 122,071 flops; scan inputs reach only SI pins enabled by `scan_en` (`make scan-inputs-check`) | `make scan-check`, m10-checks-1 |
 | Reset, four-state | no control output unknown after reset | passes on the signed-off slice and the present top's final netlist | `make reset-check-routed`, m10-checks-1 |
 | Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on the present layouts: slice 45.42% utilized, channels 7.54 to 7.58 um, SLVT 0.4% at both levels, readout loop 13 cycles, IR 1.29% and 1.46% with the slice's | `make targets-check`, m10-checks-1 |
-| Full sign-off | SIGNOFF PASS | slice PASS; top **OPEN** (26 groups pass; open on slew and one corner spacing); revision B's slice FAIL on frozen (since mended, m10-revb-slice-frozen-1) and on 3 corner spacings of the deck (since pending), open on 14 corner spacings | m8-slice-signoff-2, m10-top-signoff-1, m10-revb-slice-signoff-1 |
+| Full sign-off | SIGNOFF PASS | slice PASS on the earlier chain's build (m8-slice-hold-3), present chain not yet signed off; top **OPEN** (26 groups pass; open on slew and one corner spacing); revision B's slice FAIL on frozen (since mended, m10-revb-slice-frozen-1) and on 3 corner spacings of the deck (since pending), open on 14 corner spacings | m8-slice-signoff-2, m10-top-signoff-1, m10-revb-slice-signoff-1 |
 
 ### Size
 
@@ -139,8 +151,8 @@ Closed:
   (`make mutant-proofs`). Both are seen to fail on caught mutants.
 - Constraints for both levels in both modes. `signoff run --early` passes on
   the placed slice and the placed top in CI.
-- The slice on the 46% outline, built by one `make` chain from an empty build
-  area and signed off (SIGNOFF PASS, m8-slice-signoff-2, runs/m8_layout.rst).
+- The slice on the 46% outline of the earlier chain (m8-slice-hold-3), signed
+  off (SIGNOFF PASS, m8-slice-signoff-2, runs/m8_layout.rst).
 - The utilization check holds the routed slice from 45 to 47%, and every own
   check has a failure demonstration (`...-fails` targets).
 - The top's floorplan on the new slice: 7.56 um channels on a 5.4 um column
@@ -160,6 +172,10 @@ Closed:
   (m10-revb-slice-signoff-1).
 
 Open:
+- The slice of the present chain, which ends on a route from the guides in
+  place of a held pass with build-specific lists (runs/m11_slice.rst): its
+  build from an empty build area (m11-slice-rebuild) and its sign-off have
+  not ended at this commit.
 - The top of the present RTL (review row R27). Its full sign-off
   (m10-top-signoff-1, runs/m10_routes.rst) reads SIGNOFF OPEN: open on slew
   across the slice rows (below) and on one corner spacing on M3 beside the
