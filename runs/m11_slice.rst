@@ -74,5 +74,15 @@ ring engine 3's lane 0 over 27 x 19 um), 57 pins over in all. A margin of
 Result
 ------
 
-The route of the last pass had not ended when this record was written, and
-no sign-off of the chain has run.
+m11-slice-rebuild: route 0 violations, no antenna; flow's final report setup
++11.9 ps at SS, hold +3.9 ps at FF, 46% utilization (14,676 um2), 61 pins
+over the slew limit (worst 404.0 ps, scan-enable pins).
+
+m11-slice-signoff-1 (``signoff run --record``, 14 jobs): **SIGNOFF FAIL**,
+27 groups pass (slack 36 of 36, clocks, routing, drc, lvs, ir, equiv,
+gatesim, mutants); electrical fails on slew: 61 pins at FF (worst
+0.404 ns), 42 at TT, 43 at SS (0.383 ns), scan-enable pins of ring engines
+0 and 1 and the seed unit. The corner spacings and the clock slew miss of
+the held pass are gone; the slew item is a pending row. A 40% margin did
+not cover the estimate's error on these nets (404 ps against under 192 ps
+estimated); a bound on their fanout ahead of the route is not built.

@@ -27,9 +27,11 @@ taken from one build's sign-off markers; that build (m8-slice-hold-3) reads
 1.022%). Its lists name nets of that build, so a build from an empty
 build area routes other neighbours again beside the held wires, where corner
 spacings can stand, and its seed leaf met clock slew by 0.3 ps. The
-present chain's build from an empty build area (m11-slice-rebuild) has not
-ended at this commit, and its sign-off has not run; the slice figures below
-are of m8-slice-hold-3.
+present chain's build from an empty build area (m11-slice-rebuild) reads
+**SIGNOFF FAIL** on slew only (m11-slice-signoff-1: 27 groups pass, routing,
+drc and clocks among them; 61 scan-enable pins over 0.32 ns, worst
+0.404 ns at FF, pending row); the other slice figures below are of
+m8-slice-hold-3.
 
 **Top.** The RTL was frozen at 2f40d2d. Since then the top's port handshakes
 have been mended (6cca97a, b739a43 and 9bf713b, review row R27), so that no
@@ -173,9 +175,9 @@ Closed:
 
 Open:
 - The slice of the present chain, which ends on a route from the guides in
-  place of a held pass with build-specific lists (runs/m11_slice.rst): its
-  build from an empty build area (m11-slice-rebuild) and its sign-off have
-  not ended at this commit.
+  place of a held pass with build-specific lists (runs/m11_slice.rst):
+  sign-off fails on slew only (61 scan-enable pins, worst 0.404 ns,
+  m11-slice-signoff-1).
 - The top of the present RTL (review row R27). Its full sign-off
   (m10-top-signoff-1, runs/m10_routes.rst) reads SIGNOFF OPEN: open on slew
   across the slice rows (below) and on one corner spacing on M3 beside the
