@@ -12,7 +12,8 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"} {
   if {![file exists $spef]} { error "eco: no $spef for the held pass" }
   read_corner_spef $spef
 } else {
-  extract_corners $out/${stage}_before.spef
+  set spef $out/${stage}_before.spef
+  extract_corners $spef
 }
 read_stage_sdc $::env(ECO_SDC)
 timing_report $reports/${stage}_before.txt
@@ -160,6 +161,19 @@ if {$stage ne "5_4_eco_shift"} { free_scan_enable }
 if {$repair} {
   # ECO_SLEW_MARGIN (percent) overrides the level's margin for a pass whose route is the last.
   set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $eco_slew_margin}]
+  # ECO_MAX_FANOUT bounds the loads of every net that repair_design sees. On the slice, only
+  # scan-enable nets drive more than 16 pins, and routed they read 1.4 to 2.4 times their placement
+  # estimate: one BUFx24 driving 70 SE pins over 31 x 18 um read 169 ps estimated and 404 ps routed.
+  if {[info exists ::env(ECO_MAX_FANOUT)]} { set_max_fanout $::env(ECO_MAX_FANOUT) [current_design] }
+  # A net that a repair creates has no extracted wire, and after read_spef the timer gives it none, so
+  # the repair times its new nets on pin loads alone. With ECO_ESTIMATE_NEW_NETS=1 every net is estimated
+  # from placement here, after the edits above (the estimator stops a repair with EST-0104 when edits
+  # follow its estimate), and the extraction is read again over the estimate: the nets that the repair
+  # creates are then timed on estimated wires, and every routed net on its extracted one.
+  if {[info exists ::env(ECO_ESTIMATE_NEW_NETS)] && $::env(ECO_ESTIMATE_NEW_NETS)} {
+    estimate_parasitics -placement
+    read_corner_spef $spef
+  }
   repair_design -slew_margin $slew_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
     -max_buffer_percent $max_hold_buffer_percent

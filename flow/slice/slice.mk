@@ -102,14 +102,15 @@ $(eval $(call held_eco,$(SLICE_DIR),5_4_fix,5_3_eco,constraints/pcc_slice.func.s
 # the leaf buffers whose registers read more than 68 ps of clock slew at SS the next larger buffer
 # (about 55 ps at TT, against sign-off's 60), and repairs on the held pass's routed wires as that pass
 # does: port register leaves, slew, hold and setup. Slew is repaired at a margin of 40%, not the level's
-# 20%: the nets that a repair creates are timed on estimated wires until they are routed, and after the
-# full ECO pass, whose repair had left no net over 256 ps on that estimate, four new scan-enable nets
-# read 332 to 379 ps at SS routed (1.48 times 256), and the held pass's new one 349 ps. Its rules name
-# no cell or net, so they hold for any build of the chain.
+# 20%, the nets that the repair creates are timed on wires estimated from placement (the extraction
+# gives them none), and no net may drive more than 32 loads: on the slice only scan-enable nets drive
+# more than 16, and routed they read 1.4 to 2.4 times their placement estimate (one BUFx24 driving
+# 70 SE pins over 31 x 18 um, 169 ps estimated, read 404 ps routed). Its rules name no cell or net,
+# so they hold for any build of the chain.
 $(SLICE_DIR)/5_7_route.odb: $(SLICE_DIR)/5_4_fix.odb flow/common/eco.tcl flow/common/clock_leaf.tcl \
     flow/common/port_skew.tcl $(SLICE_STAGE)
 	STAGE_INPUT=5_4_fix.odb ECO_STAGE=5_7_route ECO_SDC=constraints/pcc_slice.func.sdc ECO_CLOCK_LEAF_SLEW=68 \
-	  ECO_SLEW_MARGIN=40 ECO_ROUTE_ALL=1 $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_7_route.log flow/common/eco.tcl
+	  ECO_SLEW_MARGIN=40 ECO_ESTIMATE_NEW_NETS=1 ECO_MAX_FANOUT=32 ECO_ROUTE_ALL=1 $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_7_route.log flow/common/eco.tcl
 
 SLICE_FINAL_INPUT ?= 5_7_route
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/$(SLICE_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(SLICE_STAGE)
