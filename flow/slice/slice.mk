@@ -112,7 +112,19 @@ $(SLICE_DIR)/5_7_route.odb: $(SLICE_DIR)/5_4_fix.odb flow/common/eco.tcl flow/co
 	STAGE_INPUT=5_4_fix.odb ECO_STAGE=5_7_route ECO_SDC=constraints/pcc_slice.func.sdc ECO_CLOCK_LEAF_SLEW=68 \
 	  ECO_SLEW_MARGIN=40 ECO_ESTIMATE_NEW_NETS=1 ECO_MAX_FANOUT=32 ECO_ROUTE_ALL=1 $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_7_route.log flow/common/eco.tcl
 
-SLICE_FINAL_INPUT ?= 5_7_route
+# The clock leaves of the last pass are judged at SS against a threshold that assumes TT reads about 0.81
+# of SS. A leaf whose slew is set by its wire reads nearer its SS figure at TT, so this step times the
+# routed slice at TT alone, as sign-off does, and gives each leaf buffer whose register clock pins read
+# more than 58 ps there (sign-off's limit is 60) the same buffer in the next faster threshold flavour,
+# which changes no place and no wire (flow/common/leaf_vt.tcl). The step's database is then timed at SS
+# and FF (flow/common/leaf_timing.tcl), and the chain stops if setup or hold is missed.
+$(SLICE_DIR)/5_8_leaf.odb: $(SLICE_DIR)/5_7_route.odb flow/common/leaf_vt.tcl flow/common/leaf_timing.tcl $(SLICE_STAGE)
+	STAGE_INPUT=5_7_route LEAF_STAGE=5_8_leaf LEAF_TT_SLEW=58 $(SLICE_ENV) $(OPENROAD) \
+	  -log $(SLICE_DIR)/logs/5_8_leaf.log flow/common/leaf_vt.tcl
+	STAGE_INPUT=5_8_leaf.odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/5_8_leaf_timing.log \
+	  flow/common/leaf_timing.tcl || { rm -f $@; exit 1; }
+
+SLICE_FINAL_INPUT ?= 5_8_leaf
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/$(SLICE_FINAL_INPUT).odb flow/common/final.tcl flow/common/vt_share.tcl $(SLICE_STAGE)
 	STAGE_INPUT=$(SLICE_FINAL_INPUT).odb $(SLICE_ENV) $(OPENROAD) -log $(SLICE_DIR)/logs/6_final.log flow/common/final.tcl
 
