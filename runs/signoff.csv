@@ -1,18 +1,18 @@
 name,figure,value
 pcc_slice,bench_cycles,72791
 pcc_slice,bench_search_cycles,1208
-pcc_slice,cell_area_um2,12313.8
+pcc_slice,cell_area_um2,12471
 pcc_slice,core_area_um2,32206.6
 pcc_slice,die_area_um2,32481.9
 pcc_slice,excepted_endpoints,0
 pcc_slice,exceptions,2
-pcc_slice,hold_slack_ns,0.002934
+pcc_slice,hold_slack_ns,0.003411
 pcc_slice,period_ns,0.941176
-pcc_slice,power_mw,95.2598
-pcc_slice,setup_slack_ns,0.011921
+pcc_slice,power_mw,95.3042
+pcc_slice,setup_slack_ns,0.024368
 pcc_slice,synth_cells,72683
 pcc_slice,timed_endpoints,61278
-pcc_slice,wire_length_um,529058
+pcc_slice,wire_length_um,539557
 pcc_slice_eco2,bench_cycles,72791
 pcc_slice_eco2,bench_search_cycles,1208
 pcc_slice_eco2,cell_area_um2,12284.7

@@ -6,32 +6,38 @@ against 128 angles on 8 distance rings and reports the best angle and ring.
 It is built in ASAP7 at 1.0625 GHz as eight hardened slices (`pcc_slice`,
 32 antennas and eight 128 x 64 banks each) under one top (`pcc_top`).
 
-![Routed slice on the 46% outline, metal layers M2 to M6](runs/pcc_slice_final_m6.png)
+![Routed slice of the present chain's last pass (m12-slice-route-1) on the 46% outline, metal layers M2 to M6](runs/pcc_slice_final_m12.png)
 
 ![Routed top of the present RTL (m10-top-fix-2), metal layers M2 to M7 with the slices' own](runs/pcc_top_final_m10.png)
 
 The figures in this README come from the layouts built in the work tree at
-commits 827f476 to ebf2837 and from the sign-off runs named beside them; every
+commits 827f476 to ebf2837 and, for the slice's present chain, 61c5961, and
+from the sign-off runs named beside them; every
 run is listed in `runs/runs.rst` and recorded in `runs/`.
 
 **Slice.** The slice stands on the outline of the specification's 46%
-utilization, 127.44 x 254.88 um, and routes at 45%. `make` builds it in one
-chain: placement, tree and route, a full ECO pass, a held fix pass, and a
-last pass that upsizes clock leaf buffers over 68 ps of slew at SS, repairs
-slew at a 40% margin, hold and setup, and routes every signal net again from
-its guides (runs/m11_slice.rst). No rule of the chain names a cell or net of
-one build. The earlier chain ended on a held pass with lists of neighbours
-taken from one build's sign-off markers; that build (m8-slice-hold-3) reads
-**SIGNOFF PASS** (m8-slice-signoff-2, 28 groups: setup +27.2 ps, hold
-+4.4 ps, clock slew 59.7 ps, no slew, routing or deck marker, IR 0.860% and
-1.022%). Its lists name nets of that build, so a build from an empty
-build area routes other neighbours again beside the held wires, where corner
-spacings can stand, and its seed leaf met clock slew by 0.3 ps. The
-present chain's build from an empty build area (m11-slice-rebuild) reads
-**SIGNOFF FAIL** on slew only (m11-slice-signoff-1: 27 groups pass, routing,
-drc and clocks among them; 61 scan-enable pins over 0.32 ns, worst
-0.404 ns at FF, pending row); the other slice figures below are of
-m8-slice-hold-3.
+utilization, 127.44 x 254.88 um, and routes at 46%. `make` builds it in one
+chain: placement, tree and route, a full ECO pass, a held fix pass, a last
+pass, and a last step. The last pass upsizes clock leaf buffers over 68 ps of
+slew at SS, repairs slew at a 40% margin with every net's fanout bounded at
+32 and the nets that the repair creates timed on estimated wires, repairs
+hold and setup, and routes every signal net again from its guides. The last
+step times the routed slice at TT alone and gives each clock leaf buffer
+over 58 ps there the same buffer in a faster threshold flavour, with no place
+or wire changed (runs/m11_slice.rst, runs/m12_slice.rst). No rule of the
+chain names a cell or net of one build.
+
+The last pass without the last step (commit 61c5961), run on the held fix
+pass of a build from an empty build area (m11-slice-rebuild, m12-slice-route-1),
+reads **SIGNOFF FAIL** (m12-slice-signoff-1): 26 groups pass, slew,
+routing, drc and slack among them; 3 register clock pins of one seed leaf
+read 60.558 ps at TT against 60; and the pending row for slew failed, since
+nothing failed under it any more (the row is gone). The last step is for the
+clock slew miss. The chain with the step (d8bd7fe) has not been built to its
+end or signed off at this commit. The earlier chain, which ended on a held pass
+with lists of neighbours taken from one build's sign-off markers, read
+**SIGNOFF PASS** on its build m8-slice-hold-3 (m8-slice-signoff-2), which
+the top below was laid out on.
 
 **Top.** The RTL was frozen at 2f40d2d. Since then the top's port handshakes
 have been mended (6cca97a, b739a43 and 9bf713b, review row R27), so that no
@@ -69,7 +75,9 @@ The design as a whole is **not signed off**.
 Slice figures come from the slice of the earlier chain, built in the work tree
 from an empty build area (m7-slice-rebuild, flow files of f5d2a1a to 928d289) and taken again
 from its route from the guides at 827f476 (m8-slice-hold-3), and from its full
-`signoff run` (m8-slice-signoff-2). Top figures are of the present RTL
+`signoff run` (m8-slice-signoff-2); where a row gives a second figure, it is
+of the present chain's last pass at 61c5961 (m12-slice-route-1,
+m12-slice-signoff-1), without the last step. Top figures are of the present RTL
 (9bf713b): its placement, tree and global route at 928d289 and 9bf713b
 (m7-top-place-1 to m7-top-grt-1), its route at 5fb095e (m8-top-route-1), its
 ECO pass and closure pass at 827f476 (m8-top-eco-1, m8-top-close-1), its
@@ -88,13 +96,14 @@ only view are estimates.
 |---|---|---|---|
 | Clock | 0.941176 ns | constrained at 0.941176 ns | SDC |
 | Slice outline | at most 32,500 um2 (locked goal) | 127.44 x 254.88 um, 32,482 um2 | `pcc_slice.lef` |
-| Slice utilization | 46%, from 45 to 47% routed | 45% routed in the flow's report (14,627 um2); 45.42% by `make targets-check` | m8-slice-hold-3, m10-checks-1 |
+| Slice utilization | 46%, from 45 to 47% routed | 45% routed in the flow's report (14,627 um2); 45.42% by `make targets-check`; 46% (14,834 um2) | m8-slice-hold-3, m10-checks-1; m12-slice-route-1 |
 | Slice setup WNS at SS, placed | within 5% of the period (-47 ps) | -9.5 ps, TNS -18.8 ps | m6-slice-place |
-| Slice setup, sign-off (SS, FF, TT) | 0 ps or better | +27.2 ps | m8-slice-signoff-2 |
-| Slice hold, sign-off | 0 ps or better | +4.4 ps | m8-slice-signoff-2 |
-| Slice slew and port register skew | 0.32 ns, 47 ps | no pin over (worst 0.313 ns at FF); port registers within 20.8 ps | m8-slice-signoff-2 |
-| Slice router markers, DRC, LVS | none beyond stock classes | none; lvs and parasitics pass | m8-slice-signoff-2 |
-| Slice IR drop | 2.0% | 0.860% VDD, 1.022% VSS | m8-slice-signoff-2 |
+| Slice setup, sign-off (SS, FF, TT) | 0 ps or better | +27.2 ps; +24.4 ps | m8-slice-signoff-2; m12-slice-signoff-1 |
+| Slice hold, sign-off | 0 ps or better | +4.4 ps; +3.4 ps | m8-slice-signoff-2; m12-slice-signoff-1 |
+| Slice slew and port register skew | 0.32 ns, 47 ps | no pin over (worst 0.313 ns at FF); port registers within 20.8 ps; no pin over and skew met | m8-slice-signoff-2; m12-slice-signoff-1 |
+| Slice clock slew | 60 ps at TT | 59.7 ps; **fails**: 60.558 ps on 3 pins of one seed leaf, which the chain's last step is for (not yet built) | m8-slice-signoff-2; m12-slice-signoff-1 |
+| Slice router markers, DRC, LVS | none beyond stock classes | none; lvs and parasitics pass; none, lvs and parasitics pass | m8-slice-signoff-2; m12-slice-signoff-1 |
+| Slice IR drop | 2.0% | 0.860% VDD, 1.022% VSS; within the limit (ir passes) | m8-slice-signoff-2; m12-slice-signoff-1 |
 | Top outline | at most 330,000 um2 (locked goal) | 554.04 x 574.56 um, 318,330 um2 | m6-top-grt-2 |
 | Inter-slice channels | 12 um at most | 7.56 um (7.536 and 7.584 um as placed) | floorplan check, CI |
 | Top setup WNS at SS, placed | within 5% of the period (-47 ps) | -0.1 ps, TNS -0.1 ps, for the present RTL on the rebuilt slice's views; +6.6 ps before the handshake mend | m7-top-place-1, m6-top-grt-4 |
@@ -115,7 +124,7 @@ only view are estimates.
 | Scan shift through every chain | every flop on a chain, shifts through | passes at both levels on the signed-off slice and the present top (m10-top-fix-2), 122,071 flops; scan inputs reach only SI pins enabled by `scan_en` (`make scan-inputs-check`) | `make scan-check`, m10-checks-1 |
 | Reset, four-state | no control output unknown after reset | passes on the signed-off slice and the present top's final netlist | `make reset-check-routed`, m10-checks-1 |
 | Own targets (utilization band, channels, SLVT share, readout loop, IR sum) | as the specification states them | 7 of 7 pass on the present layouts: slice 45.42% utilized, channels 7.54 to 7.58 um, SLVT 0.4% at both levels, readout loop 13 cycles, IR 1.29% and 1.46% with the slice's | `make targets-check`, m10-checks-1 |
-| Full sign-off | SIGNOFF PASS | slice PASS on the earlier chain's build (m8-slice-hold-3), present chain not yet signed off; top **OPEN** (26 groups pass; open on slew and one corner spacing); revision B's slice FAIL on frozen (since mended, m10-revb-slice-frozen-1) and on 3 corner spacings of the deck (since pending), open on 14 corner spacings | m8-slice-signoff-2, m10-top-signoff-1, m10-revb-slice-signoff-1 |
+| Full sign-off | SIGNOFF PASS | slice PASS on the earlier chain's build (m8-slice-hold-3); FAIL on the present chain's last pass without its last step (clock slew, and a pending row under which nothing failed, m12-slice-signoff-1); the chain with the last step not yet built; top **OPEN** (26 groups pass; open on slew and one corner spacing); revision B's slice FAIL on frozen (since mended, m10-revb-slice-frozen-1) and on 3 corner spacings of the deck (since pending), open on 14 corner spacings | m8-slice-signoff-2, m10-top-signoff-1, m10-revb-slice-signoff-1 |
 
 ### Size
 
@@ -175,9 +184,11 @@ Closed:
 
 Open:
 - The slice of the present chain, which ends on a route from the guides in
-  place of a held pass with build-specific lists (runs/m11_slice.rst):
-  sign-off fails on slew only (61 scan-enable pins, worst 0.404 ns,
-  m11-slice-signoff-1).
+  place of a held pass with build-specific lists, and on a step that gives
+  slow clock leaves a faster threshold flavour (runs/m11_slice.rst,
+  runs/m12_slice.rst). Without that step its sign-off fails on clock slew
+  at TT only (60.558 ps on 3 pins, m12-slice-signoff-1); the chain with the
+  step has not been built to its end or signed off.
 - The top of the present RTL (review row R27). Its full sign-off
   (m10-top-signoff-1, runs/m10_routes.rst) reads SIGNOFF OPEN: open on slew
   across the slice rows (below) and on one corner spacing on M3 beside the
