@@ -85,4 +85,5 @@ gatesim, mutants); electrical fails on slew: 61 pins at FF (worst
 0 and 1 and the seed unit. The corner spacings and the clock slew miss of
 the held pass are gone; the slew item is a pending row. A 40% margin did
 not cover the estimate's error on these nets (404 ps against under 192 ps
-estimated); a bound on their fanout ahead of the route is not built.
+estimated). The cause and the pass's fanout bound are in the record "The
+slice's last pass: fanout, wires of new nets and the clock leaves' flavour".
