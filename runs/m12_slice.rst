@@ -79,3 +79,19 @@ and free) is missed.
 Tried on the tree's database with estimated wires and a limit of 45 ps, the
 step changed 10 flavours; there its timing check failed, as it must, on
 hold before repair (-16.7 ps with scan_en held).
+
+Build from an empty build area
+------------------------------
+
+m13-slice-rebuild-1 built the chain of d8bd7fe from an empty build area on a
+new machine at 8 threads, up to the held fix pass, in 4 h 41 min: the full
+ECO pass (``5_3_eco``) read setup +26.5 ps and hold +5.1 ps with 86 pins
+over the slew limit at SS in the flow (worst 380.1 ps), and the held fix
+pass (``5_4_fix``) setup +26.5 ps, hold +5.0 ps and 31 pins over (worst
+350.0 ps), all scan-enable pins of ring engine 3's lane 0, which the last
+pass repairs. The last pass's clock-leaf step then read three leaves over
+68 ps at SS (72.9, 71.8 and 70.3 ps), where the same step of
+m11-slice-rebuild read four (70.3, 69.1, 75.4 and 68.5 ps): builds of the
+same flow files at the same thread count on two machines differ, so
+m12-slice-signoff-1 does not stand for this build. The last pass, the leaf
+step, the final stage and sign-off of this build have not run to their end.
