@@ -34,7 +34,8 @@ routing, drc and slack among them; 3 register clock pins of one seed leaf
 read 60.558 ps at TT against 60; and the pending row for slew failed, since
 nothing failed under it any more (the row is gone). The last step is for the
 clock slew miss. The chain with the step (d8bd7fe) has not been built to its
-end or signed off at this commit. The earlier chain, which ended on a held pass
+end or signed off at this commit: its build from an empty build area reached
+the held fix pass (m13-slice-rebuild-1). The earlier chain, which ended on a held pass
 with lists of neighbours taken from one build's sign-off markers, read
 **SIGNOFF PASS** on its build m8-slice-hold-3 (m8-slice-signoff-2), which
 the top below was laid out on.
